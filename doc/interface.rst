@@ -1,0 +1,515 @@
+==================================
+dmrs_jce Interface Specification
+==================================
+
+1 Design
+========
+
+The block ``dmrs_jce`` is the joint channel estimator for PUSCH with DMRS
+bundling. It takes least-squares pilot estimates for 16 receive antennas over
+up to four slots, tracks the phase of the channel from slot to slot, and
+returns one joint estimate per antenna and subcarrier for each window of slots
+over which the channel holds still. Work arrives in tiles of 4 PRBs (48
+subcarriers), two DMRS symbols per slot, 16 antennas and 1 to 4 slots.
+
+This document gives everything that can be seen at the ports and registers.
+The values of the joint estimates and of the slot information are those of the
+project's bit-exact reference model, whose formats and rounding points are
+given in the dmrs_jce Block Specification, Section 4.
+
+2 Ports
+=======
+
+The block has the ports listed below. Every output is driven directly by a
+register, and no combinational path runs from an input to an output. The edge
+column gives the side of the outline on which the pin is placed.
+
+.. table:: Ports
+
+   ==================  =====  =====  ====  ==================================================
+   Port                Dir    Width  Edge  Description
+   ==================  =====  =====  ====  ==================================================
+   ``clk``             in     1      S     Core clock
+   ``rst_n``           in     1      S     Core reset, active low, asynchronous input
+   ``s_axis_tvalid``   in     1      W     Input stream valid
+   ``s_axis_tready``   out    1      W     Input stream ready
+   ``s_axis_tdata``    in     128    W     Four pilot estimates (Section 4.1)
+   ``s_axis_tuser``    in     13     W     Subcarrier, symbol, slot and antenna (Section 4.1)
+   ``s_axis_tlast``    in     1      W     Last beat of a tile
+   ``m_axis_tvalid``   out    1      E     Output stream valid
+   ``m_axis_tready``   in     1      E     Output stream ready
+   ``m_axis_tdata``    out    128    E     Four joint estimates or one slot's information
+   ``m_axis_tuser``    out    16     E     Beat kind and position (Section 5.1)
+   ``m_axis_tlast``    out    1      E     Last beat of a tile
+   ``cfg_clk``         in     1      S     Configuration clock
+   ``cfg_rst_n``       in     1      S     Configuration reset, active low, asynchronous input
+   ``cfg_req``         in     1      S     Register request, four-phase level
+   ``cfg_we``          in     1      S     Write (1) or read (0)
+   ``cfg_addr``        in     8      S     Register word address
+   ``cfg_wdata``       in     32     S     Write data
+   ``cfg_ack``         out    1      S     Register acknowledge, four-phase level
+   ``cfg_rdata``       out    32     S     Read data, valid while ``cfg_ack`` is high
+   ``scan_en``         in     1      S     Scan shift enable
+   ``scan_in``         in     16     S     Scan chain inputs
+   ``scan_out``        out    16     S     Scan chain outputs
+   ==================  =====  =====  ====  ==================================================
+
+The ``s_axis_`` and ``m_axis_`` ports belong to ``clk``, and the ``cfg_`` ports
+other than the two clock and reset inputs belong to ``cfg_clk``. Inputs are
+sampled at the rising edge of their clock, and outputs change after it.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Both must run whenever either
+reset is asserted and for the reset lengths of Section 3.4 after it.
+
+.. table:: Clocks
+
+   ===========  ===========  ===========  ==========================================
+   Clock        Mode         Period       Use
+   ===========  ===========  ===========  ==========================================
+   ``clk``      ``func``     740.7 ps     Core: streams, datapath, register file
+   ``clk``      ``shift``    10 ns        Scan shift
+   ``cfg_clk``  both         10 ns        Register port
+   ===========  ===========  ===========  ==========================================
+
+3.2 Core reset
+--------------
+
+``rst_n`` may be asserted and released at any time. It is synchronized into
+``clk``, and the request then passes to the configuration side, which blocks
+the register port and answers back. Only then does the internal core reset
+start. The core reset clears every core register, which has the effects below.
+
+* Every tile held by the block, complete or partial, is discarded, and so are
+  beats accepted after ``rst_n`` falls but before the core reset starts. Both
+  memory halves return to ingest, and the next beat accepted opens a new tile
+  in half 0. Memory contents are not cleared, so words that a later tile does
+  not write hold values that are not specified.
+* ``s_axis_tready`` is low from the start of the core reset until after it
+  ends.
+* ``m_axis_tvalid`` is low from the start of the core reset until the next
+  tile's first output beat. A beat that was presented but not accepted is
+  withdrawn.
+* Every register returns to its reset value (Section 6), the staged and the
+  active settings alike. ``ERROR`` and ``TILES`` read 0.
+* A register access that has not been acknowledged when the core reset starts
+  is held by the configuration side and completed after the core reset ends
+  (Section 8). ``cfg_ack`` never rises while the core reset is in progress.
+
+The configuration side itself is not reset by ``rst_n``.
+
+3.3 Configuration reset
+-----------------------
+
+``cfg_rst_n`` may be asserted and released at any time. It clears the
+configuration side of the register port and nothing else.
+
+* ``cfg_ack`` is low while ``cfg_rst_n`` is asserted and until the reset ends.
+* An access in progress is dropped. A write that was in progress may or may
+  not have been applied, and a read returns nothing.
+* The core is not affected. Tiles in flight continue, and the registers keep
+  their values.
+* A core reset requested while ``cfg_rst_n`` is asserted does not wait for
+  the configuration side, because the configuration side in reset reads as
+  blocked.
+
+The master of the register port must hold ``cfg_req`` low while
+``cfg_rst_n`` is asserted. The first access after the configuration reset is
+performed exactly once.
+
+3.4 Reset lengths
+-----------------
+
+Each reset must be held for at least the length given below. The lengths count
+every synchronizer, the round trip between the two domains, the reset
+distribution tree and the clock-gate enable register, so that every register
+sees a clock edge with its reset asserted.
+
+.. table:: Minimum reset lengths
+
+   ==============================  ==============================================
+   Reset                           Minimum length
+   ==============================  ==============================================
+   ``rst_n`` alone                 set by the RTL
+   ``cfg_rst_n`` alone             set by the RTL
+   ``rst_n`` and ``cfg_rst_n``     set by the RTL
+   ==============================  ==============================================
+
+3.5 Modes
+---------
+
+In functional mode (``func``) ``scan_en`` must be held at 0. In scan shift
+mode (``shift``) ``scan_en`` is held at 1, ``clk`` runs at 10 ns, and the 16
+chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the
+registers of the ``cfg_clk`` domain. ``scan_out`` is 0 in the RTL and carries
+the chain outputs after scan stitching. In functional mode its value is not
+specified.
+
+4 Input stream
+==============
+
+4.1 Beat format
+---------------
+
+Each input beat carries four least-squares estimates of one antenna, one slot
+and one DMRS symbol, at four adjacent subcarriers. Estimate i (i = 0 to 3)
+belongs to subcarrier sc + i, where sc is the subcarrier field of
+``s_axis_tuser``. Its fields are placed in ``s_axis_tdata`` as follows.
+
+.. table:: Estimate fields in ``s_axis_tdata`` and ``m_axis_tdata``
+
+   =========================  ==========================================
+   Bits                       Field
+   =========================  ==========================================
+   ``[32i+15:32i]``           I of estimate i, signed Q1.15
+   ``[32i+31:32i+16]``        Q of estimate i, signed Q1.15
+   =========================  ==========================================
+
+The fields of ``s_axis_tuser`` are listed below.
+
+.. table:: Fields of ``s_axis_tuser``
+
+   ==========  ==============  =================================================
+   Bits        Field           Legal values
+   ==========  ==============  =================================================
+   ``[5:0]``   subcarrier sc   0, 4, 8 to 44 (a multiple of four below 48)
+   ``[6]``     symbol          0 or 1 (first or second DMRS symbol of the slot)
+   ``[8:7]``   slot            0 to 3
+   ``[12:9]``  antenna         0 to 15
+   ==========  ==============  =================================================
+
+A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. The source must hold the beat unchanged while
+``s_axis_tvalid`` is high and ``s_axis_tready`` is low.
+
+4.2 Tiles
+---------
+
+A tile is the sequence of beats from the first beat after reset or after the
+previous tile's ``s_axis_tlast`` beat, up to and including the next beat with
+``s_axis_tlast`` high. The beats of a tile may arrive in any order.
+
+The slot count n of a tile is one more than the highest slot index among its
+beats. A legal tile has exactly 384 n beats, one for each combination of
+antenna (16), slot (n), symbol (2) and subcarrier group (12), each present
+once. A tile is handed to processing when its ``s_axis_tlast`` beat is
+accepted.
+
+4.3 Errors
+----------
+
+Two faults are detected. Each sets a sticky bit in the ``ERROR`` register
+(Section 6) and marks the tile as errored.
+
+.. table:: Input faults
+
+   ====================  ==============================================  ===========
+   Fault                 Condition                                       ERROR bit
+   ====================  ==============================================  ===========
+   Beat count            The tile's beat count differs from 384 n        0
+   Subcarrier            sc is not a multiple of four, or sc >= 48       1
+   ====================  ==============================================  ===========
+
+The beat counter saturates, so a tile of any length above 1,536 beats also
+sets the beat count error. A beat with a subcarrier error is still counted and
+still written, to the word of group floor(sc / 4). For sc of 48 or above these
+are unused words, and for the other bad values the beat replaces the word of
+a legal group.
+
+An errored tile is processed like any other. Its output has the legal beat
+count for its slot count and window count, and its flags are specified
+(Section 5.4), but the values of its estimates and slot information are not.
+A tile whose beat count is right but which repeats one word and misses another
+is not detected, and its values are not specified either.
+
+4.4 Flow control
+----------------
+
+``s_axis_tready`` is driven from a register behind a two-entry skid buffer.
+It goes low for the reasons below, and for no other.
+
+* A write meets a read of the same memory macro and waits one cycle
+  (Section 8). This can drop ``s_axis_tready`` for single cycles.
+* The tile is complete and the other memory half still holds a tile whose
+  combining pass has not finished. ``s_axis_tready`` stays low until that half
+  is free.
+* The core is in reset (Section 3.2).
+
+5 Output stream
+===============
+
+5.1 Beat formats
+----------------
+
+The output stream carries two kinds of beat, told apart by bit 0 of
+``m_axis_tuser``. The fields of ``m_axis_tuser`` are listed below.
+
+.. table:: Fields of ``m_axis_tuser``
+
+   ===========  ===================  =============================  ==========================
+   Bits         Field                Estimate beat                  Slot information beat
+   ===========  ===================  =============================  ==========================
+   ``[0]``      kind                 0                              1
+   ``[2:1]``    window index w       window of the estimates        0
+   ``[6:3]``    antenna              antenna a                      0
+   ``[12:7]``   first subcarrier     4 g for group g                0
+   ``[14:13]``  slot                 0                              slot s
+   ``[15]``     tile error           1 on an errored tile           1 on an errored tile
+   ===========  ===================  =============================  ==========================
+
+An estimate beat carries the joint estimates of antenna a in window w at
+subcarriers 4 g to 4 g + 3, packed as in Section 4.1. The joint estimate is one
+estimate per antenna and subcarrier per window. It averages every stored
+estimate of the window, both DMRS symbols of each of its L slots, after each
+is derotated by its slot's filtered phase, and is then smoothed across
+subcarriers.
+
+A slot information beat carries the tracker's results for one slot s of the
+tile. Its fields in ``m_axis_tdata`` are listed below.
+
+.. table:: Fields of a slot information beat
+
+   =============  ===============================================================
+   Bits           Field
+   =============  ===============================================================
+   ``[31:0]``     Filtered phase of slot s, binary angle (2^32 is one turn),
+                  two's complement
+   ``[63:32]``    Phase step per slot (Doppler), same units
+   ``[79:64]``    Normalized magnitude rho(s), unsigned Q1.15, 0 for slot 0
+   ``[80]``       1 when a window opens at slot s (always 1 for slot 0)
+   ``[127:81]``   0
+   =============  ===============================================================
+
+``m_axis_tlast`` is high on the last slot information beat of each tile and
+low on every other beat.
+
+5.2 Order
+---------
+
+Each tile produces one output sequence, and tiles leave in the order they
+arrived. A tile with W windows and n slots gives exactly 192 W estimate beats
+followed by n slot information beats. W is the number of slot information
+beats with bit 80 set, so 1 <= W <= n. A tile with one window of four slots
+gives 196 beats, and a tile with four windows of one slot gives 772.
+
+The estimate beats leave by window (w = 0 to W - 1), then by antenna pair
+(p = 0 to 7, pairing antennas p and p + 8), and within a pair in the order
+that the loop below gives. Here emit(a, g) stands for the beat of antenna a
+and group g.
+
+.. code-block:: text
+
+   for g in 0..11:
+       for a in (p, p + 8):
+           if g >= 1: emit(a, g - 1)
+           if g == 11: emit(a, 11)
+
+For each pair this gives the 24 beats (p, 0), (p+8, 0), (p, 1), (p+8, 1) and so
+on up to (p, 9), (p+8, 9), then (p, 10), (p, 11), (p+8, 10), (p+8, 11). The slot
+information beats follow for s = 0 to n - 1, and the beat of slot n - 1
+carries ``m_axis_tlast``.
+
+5.3 Windows
+-----------
+
+Slot 0 always opens a window. A window closes before slot s, and a new one
+opens at s, when rho(s) is below the threshold of the tile's settings
+(Section 6.3). A window of L slots spans the slots from its opening slot up to
+the slot before the next opening, or up to slot n - 1. A threshold of 0
+therefore gives one window of n slots, and a threshold of 0xFFFF gives n
+windows of one slot unless rho(s) saturates at its maximum.
+
+5.4 Errored tiles
+-----------------
+
+An errored tile gives 192 W estimate beats and n slot information beats, in
+the order of Section 5.2, with n computed from the tile's beats as in
+Section 4.2 and W equal to the number of its slot information beats with bit
+80 set. Bit 15 of ``m_axis_tuser`` is 1 on every beat of the tile and
+``m_axis_tlast`` marks its last beat. The data fields are not specified.
+``TILES`` counts the tile, and the ``ERROR`` bits of its faults are set.
+
+5.5 Flow control
+----------------
+
+A beat is transferred at a rising edge of ``clk`` where ``m_axis_tvalid`` and
+``m_axis_tready`` are both high. While ``m_axis_tvalid`` is high and
+``m_axis_tready`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` are held. Backpressure of any length and pattern never drops,
+repeats or reorders a beat and never changes its content. It only delays the
+stream and, once both memory halves are full, the input stream.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+Registers are 32 bits wide and addressed by word on ``cfg_addr``. They are
+listed below. Reads of an unmapped address return 0, writes to an unmapped
+address and to a read-only register are ignored, and bits not listed read 0.
+
+.. table:: Register map
+
+   ========  ==============  ===========  ==============  ====================================================
+   Address   Name            Access       Reset value     Content
+   ========  ==============  ===========  ==============  ====================================================
+   0x00      ``ID``          RO           0x4A434501      Block identifier
+   0x01      ``STATUS``      RO           0x00000000      [0] a tile is held by the sequencer,
+                                                          [1] a complete tile is waiting for the sequencer
+   0x02      ``ERROR``       W1C          0x00000000      [0] beat count error, [1] subcarrier error
+   0x03      ``TILES``       RO           0x00000000      Tiles completed, counted when the last slot
+                                                          information beat is accepted, wraps at 2^32
+   0x04      ``THRESHOLD``   RW, staged   0x00002000      [15:0] rho threshold, unsigned Q1.15
+   0x05      ``SMOOTHER``    RW, staged   0x033198CD      [9:0] c0, [19:10] c1, [29:20] c2, each signed Q1.9
+   0x06      ``KALMAN_*``    RW, staged   see 6.2         Kalman filter noise terms (Section 6.2)
+   0x0F      ``COMMIT``      WO           none            A write of any value commits the staged set
+   ========  ==============  ===========  ==============  ====================================================
+
+The reset value of ``SMOOTHER`` holds c0 = 205, c1 = 102 and c2 = 51, whose
+weighted sum c0 + 2 c1 + 2 c2 = 511 keeps the gain just below one. A write of 1
+to an ``ERROR`` bit clears it, and a write of 0 leaves it.
+
+6.2 Kalman noise registers
+--------------------------
+
+The Kalman filter noise terms, their formats and reset values are those of
+the tracker's fixed-point definition (dmrs_jce Tracker Numerics). They are
+staged registers like ``THRESHOLD``.
+
+6.3 Staged settings and commit
+------------------------------
+
+``THRESHOLD``, ``SMOOTHER`` and the Kalman registers are staged. A write
+changes only the staged copy, which is what a read returns. A write to
+``COMMIT`` copies every staged register at once into the active set, which
+cannot be read.
+
+Each tile samples the whole active set at its correlation start and uses that
+sample for all of its processing, including the smoother coefficients of its
+estimate beats. A commit therefore never changes a tile in flight, and a tile
+never uses a mix of two sets. A commit in the same cycle as a correlation
+start applies from the next tile. At the ports this gives the rule below.
+
+* A commit whose ``cfg_ack`` rises before the tile's ``s_axis_tlast`` beat is
+  accepted applies to that tile.
+* A commit whose ``cfg_req`` rises after the tile's first output beat is
+  presented on ``m_axis_tvalid`` does not apply to that tile.
+* A commit between the two may apply to that tile or only to the next.
+
+7 Register port handshake
+=========================
+
+The register port uses a four-phase handshake on ``cfg_clk``. One access is
+in progress at a time.
+
+1. The master drives ``cfg_we``, ``cfg_addr`` and, for a write,
+   ``cfg_wdata``, then raises ``cfg_req``. It holds all of them until
+   ``cfg_ack`` rises.
+2. The block performs the access in the core domain and raises ``cfg_ack``.
+   For a read, ``cfg_rdata`` holds the register value while ``cfg_ack`` is
+   high. On a write its value is not specified.
+3. The master lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` for the
+   next access once it has seen ``cfg_ack`` low.
+
+Request, address and data cross into ``clk`` as levels behind a two-flop
+synchronizer of the request, and the acknowledge and read data cross back the
+same way. The latency is therefore a few cycles of each clock and is not
+fixed. The master must not assume a latency.
+
+8 Requests that meet
+====================
+
+The places where two requests can meet on one address or resource are listed
+below, with the outcome. Where the order is free, any order listed is correct.
+
+.. list-table:: Outcome where requests meet
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A memory write meets a read of the same macro in the same issue cycle
+     - The read wins. The write waits exactly one cycle, because a macro is
+       never read two cycles running. Data is not affected, and
+       ``s_axis_tready`` may drop for one cycle.
+   * - A commit meets a correlation start
+     - The commit applies from the next tile (Section 6.3).
+   * - An error is set in the cycle in which a W1C write clears the same bit
+     - The set wins and the bit stays 1. Other bits of the same write are
+       cleared as usual.
+   * - A core reset meets a register access
+     - An access acknowledged before ``rst_n`` falls was performed before the
+       reset. For an access in progress when ``rst_n`` falls, the order is
+       free between two outcomes. Either ``cfg_ack`` rises before ``rst_n``
+       rises, and the access was performed before the reset (a write is then
+       cleared by the reset, and a read returns the value from before it). Or
+       ``cfg_ack`` rises after the core reset ends, and the access is
+       performed after the reset (a write takes effect and is kept, and a
+       read returns the value after the reset). ``cfg_ack`` never rises
+       during the core reset.
+   * - A core reset meets the return phase of an acknowledged access
+     - ``cfg_ack`` falls after ``cfg_req`` falls. Its fall may be delayed
+       until the core reset ends.
+   * - A configuration reset meets an access
+     - The access is dropped and ``cfg_ack`` stays low. A write may or may
+       not have been applied. The core is not affected.
+   * - An access starts in the first cycle after ``rst_n`` is released
+     - The access is accepted and completed after the core reset ends,
+       against the register values after the reset.
+   * - An access starts in the first cycle after ``cfg_rst_n`` is released
+     - The access is performed once, as usual.
+   * - A beat is offered in the first cycle after ``rst_n`` is released
+     - It is accepted when ``s_axis_tready`` rises and opens a new tile.
+   * - Output backpressure meets slot information beats
+     - The slot information beats wait. Each tile's slot information is
+       loaded at the start of its combining pass, and the next tile's
+       combining pass does not start while information beats are pending, so
+       a later tile's results never replace them and never overtake them.
+   * - A ``TILES`` or ``STATUS`` read meets an update of the register
+     - The read returns the value before or after the change. The order is
+       free.
+   * - An ``ERROR`` read meets a fault
+     - The read returns the bit before or after it is set. The order is free.
+
+A core reset and a configuration reset may overlap in any way. Each has the
+effect of Sections 3.2 and 3.3, and the core reset does not wait for a
+configuration side in reset.
+
+9 Throughput
+============
+
+A full tile (16 antennas, 4 slots, 2 symbols, 12 groups) holds 1,536 memory
+words of four estimates. Each of the two passes, correlation and combining,
+reads one word per cycle with 4 lanes, so a full tile takes 3,072 lane cycles,
+and a tile of n slots takes 768 n.
+
+With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, full tiles
+complete at a spacing of at most 3,200 ``clk`` cycles in steady state,
+whatever the order of the beats within a tile. The bound follows from the
+points below.
+
+* The sequencer issues the 1,536 correlation reads and, after the tracker,
+  the 1,536 combining reads back to back, then starts the next tile's
+  correlation pass at once if that tile is complete.
+* Between the last correlation read and the first combining read lie at most
+  128 cycles. They cover the memory latency of 11 cycles, the lane pipeline
+  and accumulator, and at most 96 cycles of tracker latency.
+* The next tile fills the other memory half while the current tile is
+  processed, which takes at least 3,072 cycles. The reads alternate the two
+  antennas of a pair on every word, so a macro is never read two cycles
+  running, and a write waits at most one cycle. The 1,536 beats of a full
+  tile are therefore written within 3,072 cycles for any arrival order, and
+  the next tile is complete before the current one finishes.
+* Output beats never hold the reads while ``m_axis_tready`` is high. A full
+  tile gives at most 772 output beats, well within its 3,200 cycles.
+
+The spacing is therefore at most 3,072 + 128 = 3,200 cycles. Output
+backpressure, gaps in the input stream and shorter tiles change the spacing
+but never the content of the output.
