@@ -356,20 +356,23 @@ address and to a read-only register are ignored, and bits not listed read 0.
 
 .. table:: Register map
 
-   ========  ==============  ===========  ==============  ====================================================
-   Address   Name            Access       Reset value     Content
-   ========  ==============  ===========  ==============  ====================================================
-   0x00      ``ID``          RO           0x4A434501      Block identifier
-   0x01      ``STATUS``      RO           0x00000000      [0] a tile is held by the sequencer,
-                                                          [1] a complete tile is waiting for the sequencer
-   0x02      ``ERROR``       W1C          0x00000000      [0] beat count error, [1] subcarrier error
-   0x03      ``TILES``       RO           0x00000000      Tiles completed, counted when the last slot
-                                                          information beat is accepted, wraps at 2^32
-   0x04      ``THRESHOLD``   RW, staged   0x00002000      [15:0] rho threshold, unsigned Q1.15
-   0x05      ``SMOOTHER``    RW, staged   0x033198CD      [9:0] c0, [19:10] c1, [29:20] c2, each signed Q1.9
-   0x06      ``KALMAN_*``    RW, staged   see 6.2         Kalman filter noise terms (Section 6.2)
-   0x0F      ``COMMIT``      WO           none            A write of any value commits the staged set
-   ========  ==============  ===========  ==============  ====================================================
+   ========  ==================  ===========  ============  ==================================================
+   Address   Name                Access       Reset value   Content
+   ========  ==================  ===========  ============  ==================================================
+   0x00      ``ID``              RO           0x4A434501    Block identifier
+   0x01      ``STATUS``          RO           0x00000000    [0] a tile is held by the sequencer,
+                                                            [1] a complete tile is waiting for the sequencer
+   0x02      ``ERROR``           W1C          0x00000000    [0] beat count error, [1] subcarrier error
+   0x03      ``TILES``           RO           0x00000000    Tiles completed, counted when the last slot
+                                                            information beat is accepted, wraps at 2^32
+   0x04      ``THRESHOLD``       RW, staged   0x00002000    [15:0] rho threshold, unsigned Q1.15
+   0x05      ``SMOOTHER``        RW, staged   0x033198CD    [9:0] c0, [19:10] c1, [29:20] c2, each signed Q1.9
+   0x06      ``KALMAN_Q_PHASE``  RW, staged   0x00000400    Phase process noise, UQ16.16
+   0x07      ``KALMAN_Q_STEP``   RW, staged   0x00000100    Phase step process noise, UQ16.16
+   0x08      ``KALMAN_R``        RW, staged   0x00010000    Measurement noise, UQ16.16
+   0x09      ``KALMAN_P_STEP``   RW, staged   0x01000000    Phase step variance at a window start, UQ16.16
+   0x0F      ``COMMIT``          WO           none          A write of any value commits the staged set
+   ========  ==================  ===========  ============  ==================================================
 
 The reset value of ``SMOOTHER`` holds c0 = 205, c1 = 102 and c2 = 51, whose
 weighted sum c0 + 2 c1 + 2 c2 = 511 keeps the gain just below one. A write of 1
@@ -378,14 +381,27 @@ to an ``ERROR`` bit clears it, and a write of 0 leaves it.
 6.2 Kalman noise registers
 --------------------------
 
-The Kalman filter noise terms, their formats and reset values are those of
-the tracker's fixed-point definition (dmrs_jce Tracker Numerics). They are
-staged registers like ``THRESHOLD``.
+The four Kalman registers set the noise terms of the two-state filter (phase,
+and phase step per slot) that runs within each window. Each is an unsigned
+32-bit value in UQ16.16. The four share one unit, because apart from rounding
+only their ratios set the filter gains. The filter and its gains are defined
+in the tracker numerics document of the block.
+
+.. table:: Kalman noise terms
+
+   ===================  ============================================================
+   Register             Use
+   ===================  ============================================================
+   ``KALMAN_Q_PHASE``   Added to the phase variance at each slot's prediction
+   ``KALMAN_Q_STEP``    Added to the phase step variance at each slot's prediction
+   ``KALMAN_R``         Variance of the phase measured from the correlation angles
+   ``KALMAN_P_STEP``    Phase step variance when a window opens (phase variance 0)
+   ===================  ============================================================
 
 6.3 Staged settings and commit
 ------------------------------
 
-``THRESHOLD``, ``SMOOTHER`` and the Kalman registers are staged. A write
+``THRESHOLD``, ``SMOOTHER`` and the four Kalman registers are staged. A write
 changes only the staged copy, which is what a read returns. A write to
 ``COMMIT`` copies every staged register at once into the active set, which
 cannot be read.
