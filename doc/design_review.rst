@@ -1,0 +1,216 @@
+=======================
+dmrs_jce Design Review
+=======================
+
+1 Scope
+=======
+
+The architecture of ``dmrs_jce`` was reviewed twice against the block
+requirements, each time by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets, clock and reset plans, and the
+design's own hazards. Only faults that could be shown with a failing case were
+kept. The first review covered the plan (findings R1 to R10), and the second
+covered the detailed design that followed (findings D1 to D6). D7 and D8 were
+found while the interface specification was written, and Section 3 works them
+through.
+
+Severity is serious where the fault breaks the function, the throughput or a
+target, and moderate where it gives a wrong outcome in a rarer case. The last
+column names the testbench run (workload, order, sizes, backpressure, idle,
+core reset, configuration reset, minimum resets, windows, registers) or the
+flow check that covers the fault. Results of these runs are recorded in runs/.
+
+2 Findings
+==========
+
+The findings are listed below.
+
+.. list-table:: Findings of the design reviews
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four columns of two macros, or two channels of four, place 8 of the
+       16 macros. Antennas 8 to 15 had no read path.
+     - serious
+     - One row of 16 macros along the north edge, facing in pairs across
+       eight channels, with two registered OR chains that bring the read
+       words to the middle of the row.
+     - flow check (16 macros, orientation, pins facing the channels),
+       workload
+   * - R2
+     - Two macros stacked are 168 um high. At 2:1 and 62% that needs at
+       least 12,526 um2 of cells, against about 10,200 to 11,500 um2 for
+       85,000 placed cells.
+     - serious
+     - The single row of R1. The outline is derived from the placed cell
+       area at RTL freeze.
+     - first placement, flow check
+   * - R3
+     - With the antenna outermost in the read order a macro is read for 96
+       cycles running and the read wins. Time-ordered arrival then gives a
+       tile every 4,172 cycles instead of 3,200.
+     - serious
+     - The reads alternate an antenna pair, later on every word (D4).
+     - order
+   * - R4
+     - The beat-count check expected 96 n beats, the count of one antenna,
+       instead of 384 n. Every legal tile set the error bit.
+     - serious
+     - The check expects 384 n.
+     - sizes
+   * - R5
+     - A coarse gate enable that resets to 0 keeps every clock edge from its
+       flops during a reset, which then keep an unknown state.
+     - serious
+     - Every coarse enable is forced on while its domain's reset is
+       asserted. The minimum reset length includes the enable register.
+     - four-state simulation, minimum resets
+   * - R6
+     - With the ingest gate closed, a beat accepted from an empty skid
+       buffer is not captured, because the enable for that edge was decided a
+       cycle earlier. A register request behind a closed gate hangs.
+     - moderate
+     - The skid buffer, the synchronizers and the register request logic
+       run on the ungated clock.
+     - idle
+   * - R7
+     - A core reset during a register read clears the acknowledge and read
+       data after the configuration side has sampled the acknowledge, and the
+       read returns 0.
+     - moderate
+     - ``cfg_ack`` is withheld while the core reset is asserted, later
+       completed by D3.
+     - core reset, minimum resets
+   * - R8
+     - With one-slot windows every second read completes a group. A hold
+       raised from a FIFO threshold stops the sequencer, but about ten stages
+       of reads, derotation and smoothing are already in flight, and the FIFO
+       overflows.
+     - serious
+     - The sequencer issues a group-completing read only when the FIFO has
+       room for every group in flight. Nothing after the read stalls.
+     - backpressure
+   * - R9
+     - The requirements give 3,072 cycles per full tile, but the tracker
+       turnaround between the passes adds to the tile spacing.
+     - moderate
+     - None to the architecture. With two halves and one port per macro the
+       next tile may still be in ingest during the turnaround (its ingest can
+       take 3,072 cycles), so its reads cannot be relied on to fill it. The
+       lanes take 3,072 cycles and the spacing is bound at 3,200.
+     - workload (``FIGURE tile_cycles``, held to 3,200 by the locked goal)
+   * - R10
+     - If 4 lanes place above about 105,000 cells, the sizing rule picks 2
+       lanes, and a tile then takes 6,272 cycles against a 3,200-cycle bound.
+     - moderate
+     - The throughput bound follows the lane count, and the locked limits
+       are restated if it changes.
+     - first synthesis
+   * - D1
+     - The combiner accumulated each symbol separately and gave two channels
+       per antenna and group for each window, 384 beats per window, instead
+       of one joint estimate.
+     - serious
+     - Both DMRS symbols of every slot of the window are accumulated into
+       one sum, scaled by 1/(2L). A window gives 192 estimate beats.
+     - workload, sizes, windows
+   * - D2
+     - The output formed the slot information beats from the tracker's
+       outputs. An output stall of 1,800 cycles across a tile boundary, with
+       the next tile stored, let the next tile's tracker run replace the
+       stalled tile's slot information.
+     - serious
+     - The output loads each tile's slot information at its combining start
+       and keeps 4 FIFO entries for the information beats. The next
+       combining pass waits while information beats are pending.
+     - backpressure
+   * - D3
+     - With R7's fix the configuration side learns of a core reset two
+       ``cfg_clk`` cycles after the core reset has started. A read whose
+       acknowledge is crossing back in that time completes during the core
+       reset.
+     - moderate
+     - The core reset starts only after the configuration side has blocked
+       ``cfg_ack`` and answered back. A pending request is replayed after the
+       core reset ends.
+     - core reset, minimum resets
+   * - D4
+     - With R3's fix a macro is read up to four cycles running. A source
+       that alternates beats of antennas a and a+8 of the pair being read
+       meets such a run on almost every beat, so a full tile's ingest takes
+       up to 7,680 cycles and the 3,200-cycle bound fails.
+     - serious
+     - The reads alternate the two antennas of a pair on every word, so a
+       macro is never read two cycles running, a write waits at most one
+       cycle, and ingest of a full tile takes at most 3,072 cycles.
+     - order
+   * - D5
+     - A ``SMOOTHER`` or ``THRESHOLD`` write during a tile applied new
+       values to part of the tile. The model cannot reproduce such a tile, so
+       a bit-exact check has no defined answer.
+     - serious
+     - Staged registers and ``COMMIT``. Each tile samples the active set at
+       its correlation start. A commit in the same cycle applies from the
+       next tile.
+     - registers
+   * - D6
+     - The request bus ran from the west end of the row. For the western
+       channels the bus and chain delays add to a constant, but for the
+       eastern channels both grow with the distance from the middle, so their
+       latencies differed by two cycles per channel and words issued on
+       consecutive cycles could meet at the join register.
+     - serious
+     - The issue register sits at the middle of the row. The bus runs
+       outward to both ends and serves the macros on the way back, so every
+       macro's word reaches the join register 11 cycles after issue.
+     - workload, order
+   * - D7
+     - Resets overlap and ``cfg_rst_n`` is released first (Section 3.1). A
+       configuration side that resets to "not blocked" lets the core reset
+       end while ``rst_n`` is still asserted.
+     - moderate
+     - The block register of the configuration side resets to blocked and
+       is cleared only after it has seen the core reset request released.
+     - minimum resets
+   * - D8
+     - A beat counter just wide enough for 1,536 beats wraps, so a tile of
+       2,432 beats in slot 0 counts 384 and passes as a legal one-slot tile
+       (Section 3.2).
+     - moderate
+     - The beat counter saturates, so any count above 1,536 is an error.
+     - sizes (a long tile above 2,048 beats)
+
+3 Worked cases
+==============
+
+3.1 Overlapping resets (D7)
+---------------------------
+
+Both resets are asserted together. While ``cfg_rst_n`` is asserted the
+configuration side reads as blocked, so the core reset starts without waiting
+for it. ``cfg_rst_n`` is then released while ``rst_n`` is still low. If the
+block register resets to "not blocked", the configuration side answers "not
+blocked" for the two ``cfg_clk`` cycles that the core reset request takes to
+reach it, and that level crosses into ``clk`` two cycles later. A core reset
+formed from the request and the blocked level then ends for a few cycles while
+``rst_n`` is asserted, and the core can take a beat or serve a register
+request inside what the ports see as a reset. Resetting the block register to
+blocked removes the gap, because the configuration side then leaves its reset
+blocked and unblocks only on a released core reset request.
+
+3.2 Beat counter wrap (D8)
+--------------------------
+
+A legal tile has at most 1,536 beats, so an 11-bit counter is enough for
+legal tiles. A source that sends 2,432 beats, all in slot 0, before
+``s_axis_tlast`` gives n = 1 and a count of 2,432, which wraps to 384 in 11
+bits. The check 384 n then passes and the tile is not marked as errored, while
+many of its words were written more than once. A saturating counter reads
+2,047 for this tile and sets the error, as the interface specification
+requires for any count above 1,536.
