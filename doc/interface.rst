@@ -351,8 +351,9 @@ stream and, once both memory halves are full, the input stream.
 ----------------
 
 Registers are 32 bits wide and addressed by word on ``cfg_addr``. They are
-listed below. Reads of an unmapped address return 0, writes to an unmapped
-address and to a read-only register are ignored, and bits not listed read 0.
+listed below. Reads of an unmapped address and of ``COMMIT`` return 0, writes
+to an unmapped address and to a read-only register are ignored, and bits not
+listed read 0 and ignore writes.
 
 .. table:: Register map
 

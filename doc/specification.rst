@@ -1,0 +1,731 @@
+==============================
+dmrs_jce Block Specification
+==============================
+
+1 Design
+========
+
+``dmrs_jce`` is the PUSCH DMRS-bundling joint channel estimator of the
+coverage-enhanced base-station baseband, which carries four instances. It is
+hardened flat as one ASAP7 macro with one sign-off level of the same name,
+clocked at 1.35 GHz (740.7 ps) at the SS corner, 0.63 V and 100 C.
+
+A cell-edge UE bundles DMRS over a window of up to four slots, and the block
+estimates one channel per receive antenna over that window. Work arrives in
+tiles of 4 PRBs (48 subcarriers), two DMRS symbols per slot, 16 antennas and 1
+to 4 slots, so a full tile holds 6,144 least-squares estimates. The datapath
+has LANES = 4 lanes, and each lane takes one estimate per cycle in each of two
+passes over the stored tile, correlation and then combining.
+
+The ports, stream formats, registers and the outcome wherever requests meet
+are given in the dmrs_jce Interface Specification. This document gives the
+internal design, its numerics, the physical plan and the verification plan.
+
+2 Function
+==========
+
+The block stores each tile and then makes two passes over it.
+
+1. Ingest writes the tile's estimates into one half of sixteen memories, one
+   memory per antenna, while the other half holds the previous tile.
+2. The correlation pass multiplies each estimate by the conjugate of the
+   previous slot's estimate at the same subcarrier, antenna and symbol, and
+   sums the products of all antennas and subcarriers into one complex
+   correlation C(s) per slot pair s = 1 to 3. It also sums the power P(s) of
+   each slot.
+3. The tracker takes the angle and normalized magnitude rho(s) of each
+   correlation. A window closes before slot s when rho(s) is below the
+   programmed threshold. Within each window a two-state Kalman filter tracks
+   the phase and the phase step per slot, and gives one cos/sin pair per
+   slot.
+4. The combining pass derotates every stored estimate by its slot's phase and
+   averages both symbols of every slot of a window into one joint estimate
+   per antenna and subcarrier.
+5. A five-tap symmetric smoother runs across the 48 subcarriers of each
+   antenna and window, and the output stream carries the smoothed estimates
+   followed by one information beat per slot.
+
+No state passes from one tile to the next except the settings and the
+counters of the register file.
+
+3 Units and data flow
+=====================
+
+Each unit is one module in its own file, and the top ``dmrs_jce`` holds them
+under the instance names given below. The units are listed in the order in
+which the data passes through them.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_ingest``
+     - ``jce_ingest``
+     - Two-entry skid buffer on the ungated clock, TUSER decode, write
+       requests, beat count, slot count, errors and half ownership.
+   * - ``u_tile_memory``
+     - ``jce_tile_memory``
+     - Sixteen ``jce_sram`` wrappers of ``fakeram_256x128`` in one row, the
+       registered request bus and the two registered OR chains of the read
+       path. Resolves a write that meets a read.
+   * - ``u_sequencer``
+     - ``jce_sequencer``
+     - Owns the halves handed over by ingest, issues the reads of both
+       passes, delays their tags by the memory latency, and holds the reads
+       against the output FIFO's free space.
+   * - ``u_correlator``
+     - ``jce_correlator``, ``jce_corr_lane``
+     - Lag product and power per lane, registered cross-lane sums, and the
+       saturating 40-bit accumulators C(s) and P(s).
+   * - ``u_tracker``
+     - ``jce_tracker`` and its submodules
+     - CORDIC angle and magnitude, rho, window decisions, Kalman filter and
+       the cos/sin pair of each slot. The only control-heavy unit.
+   * - ``u_combiner``
+     - ``jce_combiner``, ``jce_comb_lane``
+     - Derotation per lane, window accumulation and the 1/(2L) scale.
+   * - ``u_smoother``
+     - ``jce_smoother``
+     - Five-tap FIR across subcarriers, mirrored at the band edges, with two
+       interleaved antenna streams and a small output queue.
+   * - ``u_output``
+     - ``jce_output``
+     - 32-entry FIFO, slot information beats and the ``m_axis_`` master.
+   * - ``u_cfg_port``, ``u_registers``
+     - ``jce_cfg_port``, ``jce_registers``
+     - Four-phase register port in ``cfg_clk``, register file, staged and
+       active settings in ``clk``.
+   * - ``u_reset``, ``u_gate_<unit>``
+     - ``jce_reset``, ``jce_clock_gate``, ``jce_sync``
+     - Reset synchronizers, the reset handshake between the domains, reset
+       distribution, and one coarse clock gate per unit.
+
+Every unit has a ``busy`` output that is high while it has work or a pipeline
+draining, and that level drives the unit's coarse clock gate. Every unit
+takes the synchronous active-high reset of its domain from ``jce_reset``.
+
+The sequencer is the only unit that waits. Ingest hands a half over with
+``tile_valid``, its slot count and its error flag. The sequencer accepts it,
+issues the correlation reads, waits for ``track_done``, and issues the
+combining reads. Every read word arrives at the lanes with its tags (pass,
+slot, antenna, group, window, first and last flags) exactly ``MEM_LATENCY``
+cycles after issue. The correlator signals ``corr_done`` when C and P are
+final, the tracker answers with ``track_done``, and the combiner, smoother and
+output then run without any hold. The sequencer returns a half to ingest when
+it issues the half's last combining read.
+
+4 Numerics
+==========
+
+4.1 Rounding and saturation
+---------------------------
+
+Every narrowing rounds half away from zero and saturates. A division by 2^k
+is rounded as sign(x) floor((abs(x) + 2^(k-1)) / 2^k). Every saturating sum
+adds its terms in the read order of Section 5.2, one registered term per
+cycle. The RTL is bit-exact with the project's reference model in the model
+folder, which fixes every width, rounding point and order of addition.
+
+4.2 Formats
+-----------
+
+The formats of the datapath are listed below in data-flow order.
+
+.. list-table:: Datapath formats
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Quantity
+     - Computation
+     - Format
+   * - Estimate, input and output
+     - I and Q
+     - signed 16 bits, Q1.15
+   * - Lag product sum per lane
+     - re = ar br + ai bi, im = ai br - ar bi
+     - signed 33 bits
+   * - Lag product per lane
+     - sat12(round(sum / 2^20))
+     - signed 12 bits
+   * - Power per lane
+     - sat12(round((ar^2 + ai^2) / 2^20))
+     - signed 12 bits, 0 to 2047
+   * - Cross-lane sum
+     - sum of 4 lanes, registered
+     - signed 14 bits (Section 4.3)
+   * - Correlation C(s), s = 1 to 3
+     - saturating sum of cross-lane sums
+     - complex, signed 40 bits
+   * - Power P(s), s = 0 to 3
+     - saturating sum of cross-lane sums
+     - signed 40 bits
+   * - cos/sin pair of slot s
+     - from the tracker
+     - signed 12 bits, Q1.11
+   * - Derotation sum
+     - yr = xr c + xi s, yi = xi c - xr s
+     - signed 29 bits
+   * - Derotated estimate
+     - sat16(round(sum / 2^11))
+     - signed 16 bits
+   * - Window sum
+     - 2 L terms, saturating
+     - signed 19 bits (Section 4.3)
+   * - Joint estimate
+     - sat16(round(sum19 R[L] / 2^16))
+     - signed 16 bits
+   * - Smoother pre-add, product, sum
+     - x[k-1] + x[k+1], c1 times pre-add, three products
+     - 17, 27 and 29 bits
+   * - Smoothed estimate
+     - sat16(round(sum / 2^9))
+     - signed 16 bits, Q1.15
+
+The scale factors R[L] = 32768, 16384, 10923 and 8192 for L = 1 to 4 are
+2^16 / (2 L) rounded to the nearest integer. Only L = 3 is inexact, with a
+gain error of 3 parts in 100,000. The smoother taps c0, c1 and c2 are signed
+Q1.9, and the band edges are mirrored (x[-1] = x[1], x[-2] = x[2],
+x[48] = x[46], x[49] = x[45]). One band is the 48 subcarriers of one antenna
+in one window.
+
+4.3 Carry widths
+----------------
+
+The guard bits of the cross-lane sum and of the window sum follow the exact
+carry width of a multi-operand sum (Design and Implementation of Accelerators
+for Application Specific Neural Processing, Chapter 6, Sections 6.1.1 to
+6.1.3). The carry of N operands is at most N - 1, so it needs as many bits as
+N - 1 takes. The widths that follow are listed below.
+
+.. table:: Exact sum widths
+
+   ==================  ========  =================  =============  ==============
+   Sum                 Operands  Operand width      Carry bits     Sum width
+   ==================  ========  =================  =============  ==============
+   Cross-lane sum      4         12                 2              14
+   Window sum          8         16                 3              19
+   Smoother sum        3         27                 2              29
+   Derotation sum      2         28                 1              29
+   ==================  ========  =================  =============  ==============
+
+The extreme values confirm the signed widths. Four lanes at -2048 give -8192,
+the most negative 14-bit value, and eight terms at -32768 give -2^18, the most
+negative 19-bit value. The window accumulator therefore cannot saturate, and
+its saturation arm is built but unreachable.
+
+4.4 Accumulator bounds
+----------------------
+
+One slot pair of a full tile sums 16 antennas, 2 symbols and 12 groups, which
+is 384 cross-lane sums or 1,536 lane products. Each product is at most 2,048
+in magnitude, so the sum stays below 1,536 x 2,048 = 3,145,728, under 2^22.
+The 40-bit accumulators keep 17 bits of headroom, so saturation cannot occur
+within one tile. The saturation arms are built because the requirements ask
+for saturation at every narrowing.
+
+5 Memory and passes
+===================
+
+5.1 Organization
+----------------
+
+Macro m of the row (counted from the west) holds antenna m. Each macro is a
+``fakeram_256x128`` of 256 words of 128 bits, and a word holds four adjacent
+subcarriers of one antenna, slot and symbol. The word address is
+{half, slot[1:0], symbol, group[3:0]}, where group is the subcarrier divided
+by four. A half uses 96 words of its 128 (4 slots, 2 symbols, 12 groups), and
+groups 12 to 15 are unused. The figures that rest on the macro's timing and
+power model are estimates, because ``fakeram_256x128`` is an abstract model.
+
+5.2 Read order
+--------------
+
+Both passes read one word per cycle and alternate the two antennas of a pair
+(a and a + 8) on every word. The loops are listed below from outer to inner.
+
+.. table:: Read order
+
+   ===========  ===================================================================
+   Pass         Loops, outer to inner
+   ===========  ===================================================================
+   Correlation  pair p, symbol, group, slot 0 to n - 1, antenna (p, p + 8)
+   Combining    window w, pair p, group, symbol, slot in window, antenna (p, p + 8)
+   ===========  ===================================================================
+
+Each lane keeps the previous word of each antenna of the pair, so the lag
+product of slot s is formed when the word of slot s arrives. A slot 0 word
+gives power only. In the combining pass each lane keeps one window
+accumulator per antenna of the pair, and the word that completes a group
+(last symbol, last slot of the window) releases it to the scale stage.
+
+A macro is never read in two cycles running, because consecutive reads always
+belong to the two different antennas of a pair, and the last read of a pair
+and the first of the next belong to different antennas. The same holds
+across the boundary between the passes and between tiles.
+
+5.3 Write and read conflicts
+----------------------------
+
+Ingest writes the fill half while the sequencer reads the other half of the
+same macros. Reads and writes are issued from one issue register, and a write
+to the macro that is read in the same issue cycle waits. The read wins,
+because stopping the read path would need a hold at every stage behind it.
+Since a macro is never read two cycles running, the write goes out in the
+next cycle, and the wait is exactly one cycle. The tile memory signals this
+with ``wr_ready = !(rd_valid && rd_antenna == wr_antenna)``.
+
+5.4 Read path and memory latency
+--------------------------------
+
+The issue register sits at the middle of the row. The request bus (address,
+antenna select, read and write flags and 128 bits of write data) runs outward
+to both ends of the row in four registered stages and serves the macros on
+its way back toward the middle, through an input register at each macro. Two
+registered OR chains, one register per channel, bring the read words inward
+to one join register at the middle. A chain stage ORs a macro's word only
+under its own registered read select, so an unselected macro's output, which
+the model drives unknown when its enable is low, never reaches the chain.
+
+The way out, the way back to a macro's channel and the chain back to the
+middle add to the same number of stages for every channel, so every macro's
+word reaches the join register ``MEM_LATENCY`` = 11 cycles after issue. The
+tile memory's source gives the stage-by-stage count. A fixed latency lets the
+sequencer delay the tags of each read by 11 cycles and lets a conflict be
+resolved once, at issue.
+
+5.5 Tile handling
+-----------------
+
+Ingest fills one half. When the ``s_axis_tlast`` beat is written, it hands the
+half to the sequencer with the slot count n (one more than the highest slot
+index of the tile's beats) and the error flag, and opens the other half for
+the next tile as soon as that half is free. After a core reset ingest starts
+in half 0. The beat counter saturates, so no tile length can wrap it to a
+legal count. The tile rules and error outcomes are those of the dmrs_jce
+Interface Specification, Section 4.
+
+5.6 Output credit
+-----------------
+
+Output backpressure never stops the read path. Instead, the sequencer issues
+a group-completing combining read only when
+``fifo_free > groups_in_flight + 4``, where ``groups_in_flight`` counts the
+issued group-completing reads that have not yet produced a FIFO write. Four
+FIFO entries are always kept for the slot information beats (n is at most 4).
+The output loads a tile's slot information from the tracker at the tile's
+combining start, and the sequencer starts no combining pass while
+information beats of the previous tile are pending, so a later tracker run
+cannot replace them.
+
+With windows of one slot, the densest case, a group completes every second
+read, and the output drains one beat per cycle while ``m_axis_tready`` is
+high. A read-to-FIFO pipeline of D cycles then holds about D / 2 groups, and
+the smoother holds one more group for each of its two antenna streams. The
+credit rule therefore never holds the reads at full rate while D / 2 + 2 + 4
+stays below the FIFO depth of 32, which leaves room for a pipeline of up to
+about 50 cycles.
+
+6 Tracker
+=========
+
+The tracker is defined bit-exactly by its model and described in the
+tracker numerics document of the block, which gives its formats, iteration
+counts, rounding points and exact latency. Its main points are these.
+
+* C(s) is narrowed by saturation to 24 bits signed and P(s) to 24 bits
+  unsigned before the CORDIC.
+* A 20-iteration CORDIC in vectoring mode, after a pre-rotation into the
+  right half plane, gives the angle of C(s) as a 32-bit binary angle and its
+  magnitude, whose gain is removed by a constant multiply.
+* rho(s) = abs(C(s)) / ((P(s-1) + P(s)) / 2) is formed by a divider and
+  saturates at 0xFFFF in unsigned Q1.15. A window opens at slot s when rho(s)
+  is below the threshold.
+* The Kalman state (phase and phase step per slot) is cleared when a window
+  opens. Its measurement is the phase accumulated from the correlation
+  angles within the window. The gains of the first, second and third update
+  of a window depend only on the noise registers, so they are computed during
+  the correlation pass.
+* A 20-iteration CORDIC in rotation mode gives the cos/sin pair of each
+  slot's filtered phase in Q1.11.
+
+The latency from ``corr_done`` to ``track_done`` is at most 96 cycles for
+every slot count. The tracker samples the settings at ``tile_start`` with
+the rest of the active set.
+
+7 Throughput
+============
+
+A full tile takes 1,536 reads in each pass, so the lanes take 3,072 cycles
+per full tile, as the requirements ask for 4 lanes. The sustained tile
+spacing is at most 3,200 cycles for any arrival order, for the reasons given
+in the dmrs_jce Interface Specification, Section 9. The 128 cycles between the
+passes are budgeted as listed below.
+
+.. table:: Turnaround budget between the passes
+
+   ===============================================  ================
+   Step                                             Cycles
+   ===============================================  ================
+   Memory latency of the last correlation read      11
+   Lane pipeline, cross-lane sum and accumulator    set by the RTL
+   Tracker, ``corr_done`` to ``track_done``         at most 96
+   Sequencer restart of the combining pass          set by the RTL
+   Total                                            at most 128
+   ===============================================  ================
+
+With 2 lanes the lane cycles double to 6,144 and the bound becomes 6,272.
+Only 4 lanes are built and tested.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and crossings
+------------------------
+
+The two clocks are asynchronous. Their figures are listed below.
+
+.. table:: Clocks
+
+   ===========  ===========  ===========  ===========================
+   Clock        Mode         Period       Uncertainty, setup / hold
+   ===========  ===========  ===========  ===========================
+   ``clk``      ``func``     740.7 ps     22 ps / 10 ps
+   ``clk``      ``shift``    10 ns        22 ps / 10 ps
+   ``cfg_clk``  both         10 ns        0.3 ns / 0.3 ns
+   ===========  ===========  ===========  ===========================
+
+Every crossing goes through a ``jce_sync`` two-flop synchronizer of a level.
+The crossings are listed below. Data that crosses beside a request is held
+stable from before the request rises until after the acknowledge falls, so
+only the request and acknowledge levels are synchronized.
+
+.. table:: Clock domain crossings
+
+   ====================================  ============  ==========================================
+   Signal                                Direction     Form
+   ====================================  ============  ==========================================
+   ``rst_n``                             in to clk     two-flop synchronizer, then distribution
+   ``cfg_rst_n``                         in to cfg     two-flop synchronizer, then distribution
+   Register request level                cfg to clk    synchronized level, with we, addr, wdata
+                                                       held under it
+   Register acknowledge level            clk to cfg    synchronized level, with read data held
+                                                       under it
+   Core reset request                    clk to cfg    synchronized level
+   Blocked answer                        cfg to clk    synchronized level
+   ====================================  ============  ==========================================
+
+8.2 Reset sequence
+------------------
+
+Both resets are asynchronous inputs, and every flop uses a synchronous reset
+from a registered distribution tree. The core reset runs as a handshake with
+the configuration side, so that no register access is acknowledged while the
+register file is in reset.
+
+1. ``rst_n`` falls and is synchronized into ``clk``.
+2. The synchronized request crosses into ``cfg_clk``. The configuration side
+   stops acknowledging, holds any request in progress, and raises its
+   blocked level.
+3. The blocked level crosses back into ``clk``, and only then does the
+   internal core reset start. It clears every core flop, including the
+   coarse gate enable registers, which are forced on while the reset is
+   asserted so that every gated flop sees clock edges.
+4. After ``rst_n`` rises, the core reset ends and the core reset request is
+   released. The configuration side then unblocks and replays a held request.
+
+While ``cfg_rst_n`` is asserted the blocked level reads as blocked, so a core
+reset never waits for a configuration side in reset. The block register of
+the configuration side resets to blocked and is cleared only after it has
+seen the core reset request released, so releasing ``cfg_rst_n`` during a core
+reset never ends the core reset early. The configuration reset alone clears
+the configuration side and leaves the core running. The outcomes seen at the
+ports are given in the dmrs_jce Interface Specification, Sections 3 and 8.
+
+8.3 Reset lengths
+-----------------
+
+The minimum length of each reset counts every synchronizer, the round trip
+between the domains, the distribution tree and the gate enable register. The
+lengths are listed below, and the testbench applies exactly these lengths.
+
+.. table:: Minimum reset lengths
+
+   ==============================  =================  ==========================================
+   Reset                           Minimum length     Made up of
+   ==============================  =================  ==========================================
+   ``rst_n`` alone                 set by the RTL     clk synchronizer, crossing to cfg_clk and
+                                                      back, distribution tree, enable register
+   ``cfg_rst_n`` alone             set by the RTL     cfg_clk synchronizer, distribution tree
+   ``rst_n`` and ``cfg_rst_n``     set by the RTL     as ``rst_n`` alone, without the wait for
+                                                      the configuration side
+   ==============================  =================  ==========================================
+
+8.4 Modes and scan
+------------------
+
+The block has two modes. In ``func`` ``scan_en`` is 0 and both clocks run at
+their functional periods. In ``shift`` ``scan_en`` is 1 and ``clk`` runs at
+10 ns. Scan is full scan with ASAP7 ``SDFH`` flops, swapped in after the
+floorplan and stitched by location after global placement. There are 16
+chains, and chain 15 holds the flops of the ``cfg_clk`` domain, so no chain
+mixes the two clocks. The scan ports have 2.5 ns each way in ``shift``.
+
+9 Clock gating
+==============
+
+Each unit has a coarse ``jce_clock_gate`` near the clock root, wrapping an
+``ICGx1_ASAP7_75t_L`` or ``ICGx2_ASAP7_75t_L`` cell whose scan enable pin is
+tied to ``scan_en``. Its enable is the unit's ``busy`` level registered one
+cycle ahead, so the enable path starts at a flop next to the gate. While its
+domain's reset is asserted every enable is forced on. Synthesis adds fine
+gates below the coarse ones.
+
+The ingest skid buffer, the synchronizers and the register request logic stay
+on the ungated clock, because they must capture a transfer that arrives
+without notice. At least 90% of the flops must sit behind a gate, and the
+standard-cell power at idle (clocks running, no tiles) must be at most 15% of
+the power at full load. The ungated flops are few: the skid buffer holds two
+beats of 142 bits, and the synchronizers and request logic add under a
+hundred, against tens of thousands of datapath flops.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The die is a 2:1 rectangle at 62% utilization, counting cells, taps and
+macros over the core, and the outline is fixed at RTL freeze from the placed
+cell area. The sixteen macros of 16.72 um by 84.0 um cover 22,472 um2. ASAP7
+blocks of this kind place at about 0.12 um2 per cell, so the 85,000 planned
+cells take about 10,200 to 11,500 um2. The outline follows as listed below.
+
+.. table:: Outline from the placed cell area
+
+   ==============================  ==============  ==============
+   Quantity                        10,200 um2      11,500 um2
+   ==============================  ==============  ==============
+   Core area at 62%                52,697 um2      54,794 um2
+   Core height (2:1)               162.3 um        165.5 um
+   Core width                      324.6 um        331.0 um
+   Width left beside the macros    57.1 um         63.5 um
+   Channel width (8 channels)      7.1 um          7.9 um
+   Datapath band height            78.3 um         81.5 um
+   ==============================  ==============  ==============
+
+Two macros stacked would be 168 um high, more than either core height, so the
+macros stand in one row along the north edge, flush with it.
+
+10.2 Macro row and channels
+---------------------------
+
+The ``fakeram_256x128`` pins all lie on one 84 um edge on M4, and the macro
+blocks M1 to M4 over its whole area. The macros therefore face in pairs, the
+western one of each pair mirrored (MY) and the eastern one in R0, across eight
+channels, which open south into the datapath band. Macros of neighbouring
+pairs stand back to back.
+
+Each channel holds the input registers of its two macros (address, enable and
+write flag), one 128-bit write data register, one 128-bit stage of a read
+chain and its OR gates. That is about 280 scan flops of 0.36 um2 and 128 OR
+gates, about 115 um2 of the 600 um2 of a 7.1 um channel, so about four fifths
+of the channel is left for hold buffers, which the macro inputs need (about
+50 ps at every corner), and for taps. The channel rows are too short for the
+stock tap placement, so the flow places their taps by script.
+
+The signals along the row run on M6, which is horizontal and free over the
+macros. Between neighbouring channels pass the request bus out and back
+(about 2 x 142 wires) and one read chain (128 wires), about 410 wires. An
+84 um macro offers 1,312 M6 tracks at the 0.064 um pitch, so the row uses
+about a third of them.
+
+10.3 Datapath band and pins
+---------------------------
+
+The datapath band runs west to east below the row. The ingest registers sit
+at the west edge near the input pins. The correlator and combiner lanes sit
+under the middle of the row, where the issue register and the join register
+are, with the tracker beside them. The smoother, the output FIFO and the
+output registers follow toward the east edge and the output pins. The
+configuration domain sits at the south edge near its pins, and the clock root
+near the south centre.
+
+The pin sides are listed below.
+
+.. table:: Pin sides
+
+   =========  ================================================================
+   Edge       Ports
+   =========  ================================================================
+   West       ``s_axis_*``
+   East       ``m_axis_*``
+   South      ``clk``, ``rst_n``, ``cfg_*``, ``scan_*``
+   =========  ================================================================
+
+11 Power grid and IR drop
+=========================
+
+The grid has M1 and M2 rails and straps up to M9. M8 and M9 carry only power,
+and signal routing uses M1 to M7. Straps cross the macros on M5 and above and
+drop onto the macros' M4 supply pins.
+
+Static IR drop is at most 3% of the supply on each rail, which is 18.9 mV at
+0.63 V. The block is one level, so the whole budget is its own. The
+macros are taken at 1.5 mW each, 24 mW for the sixteen, which is about 38 mA
+at 0.63 V. The cell power comes from the workload run's activity and is
+first measured after placement. Because the macros draw their current in the
+north half and the lanes in the band below the middle of the row, the straps
+over the row and over the lanes set the drop, and their pitch is chosen from
+the first analysis.
+
+12 Timing budgets and Vt mix
+============================
+
+The core period is 740.7 ps. Less 22 ps of setup uncertainty and 5% OCV on
+the path delays, about 680 ps remain for a register-to-register path at SS. Placed timing at
+the slow corner, with scan flops, clock gates, OCV and uncertainty in, must
+come within 5% of the period (37 ps) before the flow goes further.
+
+The port budgets are counted from the mean clock arrival. Each port is driven
+by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. The budgets are listed below.
+
+.. table:: Port budgets
+
+   ==========================================  =========  ==========  =========================
+   Ports                                       Mode       Budget      Left inside the block
+   ==========================================  =========  ==========  =========================
+   ``s_axis_*`` inputs and ``s_axis_tready``   ``func``   330 ps      about 390 ps
+   ``m_axis_*`` outputs and ``m_axis_tready``  ``func``   300 ps      about 420 ps
+   ``cfg_*``                                   ``func``   5 ns        about 5 ns
+   ``scan_*``                                  ``shift``  2.5 ns      about 7.5 ns
+   ==========================================  =========  ==========  =========================
+
+Every input goes straight into a register and every output comes straight
+from one, so each port path is one flop and its wire.
+
+The known long paths and their plan are listed below.
+
+.. list-table:: Long paths
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Plan
+   * - Macro read
+     - Registered in the channel beside the macro after at most a two-input
+       select and the chain OR.
+   * - 40-bit saturating accumulate
+     - One add per cycle from a registered cross-lane sum.
+   * - cos/sin pair and pass controls to every lane
+     - Registered copies per lane.
+   * - Coarse gate enables near the root
+     - Enables registered one cycle ahead.
+   * - Read chain along the row
+     - One register per channel, 128 wires between neighbours on M6.
+
+Flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing
+needs it, and SLVT stays at or below 28% of the cells.
+
+13 Sizing
+=========
+
+The estimate for 4 lanes is listed below. The first synthesis counts the cells
+and confirms the lane count.
+
+.. table:: Cell estimate
+
+   ========================================  ==============================
+   Unit                                      Synthesized cells, estimate
+   ========================================  ==============================
+   Correlator (4 lanes)                      20,000
+   Combiner (4 lanes)                        16,000
+   Smoother                                  12,000
+   Tracker                                   10,000
+   Tile memory interface and read chains     8,000
+   Output, ingest, registers, clocking       9,000
+   Total                                     75,000
+   ========================================  ==============================
+
+Scan, the clock tree, hold buffers and repair bring the 75,000 synthesized
+cells to about 85,000 placed. The block stays flat, because sign-off fits
+about 110,000 synthesized cells in one ASAP7 level and a flat block keeps the
+lanes' one-cycle paths out of partition budgets. If 4 lanes placed above
+about 105,000 cells, the lane count would go to 2, and the throughput bound
+and the locked limits would be restated with it.
+
+14 Verification plan
+====================
+
+14.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from the dmrs_jce Interface
+Specification and the reference model, not from the RTL. It
+compares every output beat bit-exactly and in order against the model, checks
+the handshake rules of both streams, and reads every register against the
+register map. An errored tile is checked by beat count and flags only. The
+runs are listed below.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - workload
+     - Sustained full 4-slot tiles with both streams never held. Prints the
+       tile spacing (``FIGURE tile_cycles``, at most 3,200), then an idle
+       stretch, and the times of both windows for the power measurement.
+   * - order (two runs)
+     - Time-ordered, antenna-fastest, and alternating a and a + 8 of the pair
+       being read. Each prints its tile spacing against 3,200.
+   * - sizes
+     - 1-slot and 4-slot tiles, a short and a long tile, a subcarrier error.
+   * - backpressure
+     - One-slot windows with ``m_axis_tready`` dropped at every cycle offset
+       and for long stretches, including a stall of more than 1,800 cycles
+       across a tile boundary.
+   * - idle
+     - A tile and a register access after a long idle gap.
+   * - core reset
+     - The core reset alone in mid-traffic, then a beat and an access in the
+       first cycle after it ends.
+   * - configuration reset
+     - The configuration reset alone in mid-traffic and during an access,
+       then an access in the first cycle after it ends.
+   * - minimum resets
+     - Both resets at their minimum lengths, alone and together, from a
+       random start state, and a core reset at each ``cfg_clk`` offset of a
+       write and of a read.
+   * - windows
+     - Windows closing at every slot, thresholds 0 and 0xFFFF.
+   * - registers
+     - Staged writes during a tile, commit timing, readback, W1C, unmapped
+       addresses.
+
+14.2 Other checks
+-----------------
+
+Short scripts of the project cover what the sign-off command does not
+measure: a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, the idle to
+full-load power ratio and the share of gated flops from the workload run's
+activity, and a check of the placed design against the floorplan and scan
+targets (utilization, keep-outs, pin sides, macro orientation, chains and
+routing layers). Each of them is shown to fail once on a bad input.
+
+14.3 Sign-off
+-------------
+
+Sign-off runs the testbench on the RTL and the netlists, with coverage and
+mutants, and checks equivalence, clock-domain crossings, setup and hold in
+both modes at the slow and fast corners with extracted parasitics and 5% OCV,
+port budgets, slew, capacitance and fanout, placement, routing, antennas, the
+power grid and static IR drop, DRC and LVS. CI runs the design and testbench
+checks and the flow through detailed routing on every change. The design is
+signed off when one full run from a clean checkout passes at every level
+together with the scripts of Section 14.2. Until then each miss stands in the
+sign-off pending list with its figure.
