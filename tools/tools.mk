@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------------------
+# tools.mk  Command lines of the four design tools
+# ---------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+THREADS       ?= 8
+SYNTH_THREADS ?= 8
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# Slow-corner libraries in the order that synthesis reads them: the LVT
+# sequential file first, since it sets the units (ps, fF) and gives every
+# flop and clock gate, then LVT and SLVT logic, and the macro's view last
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS   = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+               $(foreach vt,LVT SLVT, \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+               $(LIB_DIR)/fakeram_256x128.lib
+export SYNTH_LIBS
+
+# tools/synth.tcl takes the source list, the constraints and the output folder
+GATESYN   = gatesyn
+SYNTH     = $(GATESYN) tools/synth.tcl
+SYNTH_REF = $(GATESYN) ref
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# A stage runs as '$(PNR) flow/STAGE.tcl' from the project root
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# The layout tool draws no picture, so the open timer's GUI renders the DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+POPPY     = poppy
+SIMULATE  = $(POPPY) sim --threads 1
+SIM_SEED ?= 1
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real build folder with its inputs in in/; the macro is
+# compared at its pins, and scan is held off
+EQCHECK         = eqcheck
+EQCHECK_THREADS = 8
+EQCHECK_WALL_S  = 1800
+EQCHECK_LIBS    = $(SYNTH_LIBS)
+
+define EQCHECK_JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQCHECK_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'cfg_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/hints']
+threads: $(EQCHECK_THREADS)
+budget_wall_s: $(EQCHECK_WALL_S)
+endef
+comma := ,
+export EQCHECK_JOB
