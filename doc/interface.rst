@@ -72,7 +72,7 @@ reset is asserted and for the reset lengths of Section 3.4 after it.
    ===========  ===========  ===========  ==========================================
    Clock        Mode         Period       Use
    ===========  ===========  ===========  ==========================================
-   ``clk``      ``func``     740.7 ps     Core: streams, datapath, register file
+   ``clk``      ``func``     740.7 ps     Streams, datapath and register file
    ``clk``      ``shift``    10 ns        Scan shift
    ``cfg_clk``  both         10 ns        Register port
    ===========  ===========  ===========  ==========================================

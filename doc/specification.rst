@@ -487,9 +487,9 @@ The ingest skid buffer, the synchronizers and the register request logic stay
 on the ungated clock, because they must capture a transfer that arrives
 without notice. At least 90% of the flops must sit behind a gate, and the
 standard-cell power at idle (clocks running, no tiles) must be at most 15% of
-the power at full load. The ungated flops are few: the skid buffer holds two
+the power at full load. Few flops are ungated. The skid buffer holds two
 beats of 142 bits, and the synchronizers and request logic add under a
-hundred, against tens of thousands of datapath flops.
+hundred, against thousands of datapath flops.
 
 10 Floorplan
 ============
