@@ -10,6 +10,18 @@ module jce_multiplier (
 );
 
   // -------------------------------------------------------------------------
+  // Operands
+  // -------------------------------------------------------------------------
+
+  logic signed [32:0] multiplicand_held;
+  logic        [15:0] factor_held;
+
+  always_ff @(posedge clk) begin
+    multiplicand_held <= multiplicand;
+    factor_held       <= factor;
+  end
+
+  // -------------------------------------------------------------------------
   // Partial products
   // -------------------------------------------------------------------------
 
@@ -18,9 +30,9 @@ module jce_multiplier (
   logic               negative;
 
   always_ff @(posedge clk) begin
-    high_product <= $signed(multiplicand[32:16]) * $signed({1'b0, factor});
-    low_product  <= multiplicand[15:0] * factor;
-    negative     <= multiplicand[32];
+    high_product <= $signed(multiplicand_held[32:16]) * $signed({1'b0, factor_held});
+    low_product  <= multiplicand_held[15:0] * factor_held;
+    negative     <= multiplicand_held[32];
   end
 
   // -------------------------------------------------------------------------

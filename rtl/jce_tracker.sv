@@ -191,6 +191,25 @@ module jce_tracker (
   logic signed [31:0] innovation;
   logic        [15:0] phase_gain;
   logic        [15:0] step_gain;
+  logic        [15:0] update_phase_gain;
+  logic        [15:0] update_step_gain;
+
+  always_comb begin
+    case (update)
+      2'd0: begin
+        update_phase_gain = gain_phase[0];
+        update_step_gain  = gain_step[0];
+      end
+      2'd1: begin
+        update_phase_gain = gain_phase[1];
+        update_step_gain  = gain_step[1];
+      end
+      default: begin
+        update_phase_gain = gain_phase[2];
+        update_step_gain  = gain_step[2];
+      end
+    endcase
+  end
 
   always_comb begin
     multiplicand = 33'sd0;
@@ -198,7 +217,7 @@ module jce_tracker (
     case (state)
       GAIN_SCALE: begin
         multiplicand = {1'b0, cycle == 3'd0 ? predicted_a : predicted_b};
-        factor       = cycle == 3'd2 ? gain_step[update] : gain_phase[update];
+        factor       = cycle == 3'd2 ? update_step_gain : update_phase_gain;
       end
       MAGNITUDE: begin
         case (cycle)
@@ -253,7 +272,7 @@ module jce_tracker (
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      divider_start[j] = state == MAGNITUDE && cycle == 3'(3 + j);
+      divider_start[j] = state == MAGNITUDE && cycle == 3'(4 + j);
       divider_high[j]  = {8'd0, product[30:7]};
       divider_low[j]   = {product[6:0], 10'd0};
       divider_base[j]  = {7'd0, denominator[j]};
@@ -305,8 +324,8 @@ module jce_tracker (
 
   always_comb begin
     case (cycle)
-      3'd3:    scaled_base = predicted_a;
-      3'd4:    scaled_base = predicted_b;
+      3'd4:    scaled_base = predicted_a;
+      3'd5:    scaled_base = predicted_b;
       default: scaled_base = predicted_c;
     endcase
   end
@@ -323,6 +342,8 @@ module jce_tracker (
   logic               opening;
   logic               slot_used;
   logic [1:0]         position;
+  logic [15:0]        position_phase_gain;
+  logic [15:0]        position_step_gain;
   logic signed [31:0] measured;
   logic signed [31:0] predicted;
   logic signed [31:0] angle;
@@ -361,6 +382,23 @@ module jce_tracker (
       default: begin
         previous_phase = 32'sd0;
         previous_step  = 32'sd0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (position)
+      2'd0: begin
+        position_phase_gain = gain_phase[0];
+        position_step_gain  = gain_step[0];
+      end
+      2'd1: begin
+        position_phase_gain = gain_phase[1];
+        position_step_gain  = gain_step[1];
+      end
+      default: begin
+        position_phase_gain = gain_phase[2];
+        position_step_gain  = gain_step[2];
       end
     endcase
   end
@@ -474,13 +512,13 @@ module jce_tracker (
 
         GAIN_SCALE: begin
           case (cycle)
-            3'd3: covariance_a <= reduced_clamped;
-            3'd4: covariance_b <= reduced_clamped;
-            3'd5: covariance_c <= reduced_clamped;
+            3'd4: covariance_a <= reduced_clamped;
+            3'd5: covariance_b <= reduced_clamped;
+            3'd6: covariance_c <= reduced_clamped;
             default: begin
             end
           endcase
-          if (cycle == 3'd5) begin
+          if (cycle == 3'd6) begin
             update <= update + 2'd1;
             state  <= update == 2'd2 ? WAIT_CORR : GAIN_PREDICT;
           end
@@ -502,7 +540,7 @@ module jce_tracker (
         end
 
         MAGNITUDE: begin
-          if (cycle == 3'd5) begin
+          if (cycle == 3'd6) begin
             state <= DIVIDE;
           end
         end
@@ -526,17 +564,17 @@ module jce_tracker (
               opening          <= opens;
               measured         <= opens ? 32'sd0 : measured + angle;
               predicted        <= opens ? 32'sd0 : previous_phase + previous_step;
-              phase_gain       <= opens ? 16'd0 : gain_phase[position];
-              step_gain        <= opens ? 16'd0 : gain_step[position];
+              phase_gain       <= opens ? 16'd0 : position_phase_gain;
+              step_gain        <= opens ? 16'd0 : position_step_gain;
               position         <= opens ? 2'd0 : position + 2'd1;
             end
             3'd1: begin
               innovation <= measured - predicted;
             end
-            3'd5: begin
+            3'd6: begin
               phase_reg[slot] <= slot_used ? predicted + product_saturated : 32'sd0;
             end
-            3'd6: begin
+            3'd7: begin
               step_reg[slot] <= slot_used && !opening ? previous_step + product_saturated : 32'sd0;
               cycle          <= 3'd0;
               slot           <= slot + 2'd1;
