@@ -4,8 +4,8 @@
 
 module tb_tracker;
 
-  localparam int LATENCY   = 88;
-  localparam int GAINS     = 148;
+  localparam int LATENCY   = 92;
+  localparam int GAINS     = 151;
   localparam int GAP       = 384;
   localparam int EARLY_GAP = 20;
   localparam int TIMEOUT   = 300;
