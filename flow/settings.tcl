@@ -1,0 +1,195 @@
+# -----------------------------------------------------------------------------
+# settings.tcl  Platform, libraries, layers and corners of the layout
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Platform
+# =============================================================================
+
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+
+set design_name   dmrs_jce
+set site_name     asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_L
+set macro_master  fakeram_256x128
+
+set tech_lef  [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs [list \
+  [file join $lef_dir asap7sc7p5t_28_L_1x_220121a.lef] \
+  [file join $lef_dir asap7sc7p5t_28_SL_1x_220121a.lef] \
+  [file join $lef_dir $macro_master.lef]]
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+# Flops and clock buffers are LVT, logic may take SLVT where timing needs it
+set cell_vts {LVT SLVT}
+set corner_names {slow fast}
+set corner_process(slow) SS
+set corner_process(fast) FF
+
+proc corner_libraries {corner} {
+  global lib_dir cell_vts corner_process macro_master
+  set process $corner_process($corner)
+  set files {}
+  foreach vt $cell_vts {
+    lappend files \
+      [file join $lib_dir asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz] \
+      [file join $lib_dir asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz] \
+      [file join $lib_dir asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz] \
+      [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz] \
+      [file join $lib_dir asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
+  }
+  # The macro has a typical view only, so it serves both corners
+  lappend files [file join $lib_dir $macro_master.lib]
+  return $files
+}
+
+# On-chip variation and the macro's typical-only view
+set ocv_late            1.05
+set ocv_early           0.95
+set macro_late_derate   1.10
+
+# Cells left to synthesis, or without a layout or a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* SDFL*}
+
+# =============================================================================
+# Layers
+# =============================================================================
+
+# M1 carries the cell pins and the rails, so signal routing starts on M2
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set power_top_layer M9
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# Resistance of the power layers, which the platform leaves at zero
+set power_layer_resistance(M8) 8.4e-3
+set power_layer_resistance(M9) 8.9e-3
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set target_utilization   0.62
+set die_aspect           2.0
+set core_margin          2.16
+set core_height_step     2.16
+
+# Placed over synthesized cell area, scan swap excluded (counted apart)
+set placement_growth     1.05
+
+# Macro row: least channel between facing macros, widened to fill the core
+set channel_width        7.5
+set macro_halo_x         0.54
+set macro_halo_y         0.54
+
+# Taps
+set tap_distance         25.0
+
+# Pins: fraction of the south edge around its centre for the clock pins
+set clock_pin_span       0.04
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set placement_density    0.60
+set scan_chain_count     16
+
+# =============================================================================
+# Common steps
+# =============================================================================
+
+proc stage_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $default
+}
+
+# Scan twin of a flop master and whether its output must be inverted
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+    return [list SDFH${drive}_$suffix 0]
+  }
+  if {[regexp {^DFFHQ(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+    return [list SDFH${drive}_$suffix 1]
+  }
+  return ""
+}
+
+proc is_flop_master {master_name} {
+  return [regexp {^(DFF|SDF)} $master_name]
+}
+
+proc read_libraries {} {
+  global corner_names
+  define_corners {*}$corner_names
+  foreach corner $corner_names {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_physical_libraries {} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+}
+
+proc apply_timing_settings {} {
+  global dont_use_cells ocv_late ocv_early macro_late_derate macro_master
+  set_dont_use $dont_use_cells
+  set_timing_derate -late  $ocv_late
+  set_timing_derate -early $ocv_early
+  set_timing_derate -late -cell_delay [expr {$ocv_late * $macro_late_derate}] \
+    [get_lib_cells */$macro_master]
+}
+
+# Needs the routing tracks
+proc apply_layer_settings {} {
+  global platform_dir signal_layers clock_layers power_layer_resistance
+  source [file join $platform_dir setRC.tcl]
+  foreach layer [array names power_layer_resistance] {
+    set_layer_rc -layer $layer -resistance $power_layer_resistance($layer)
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc load_stage_database {} {
+  read_libraries
+  read_db [stage_env IN_DB]
+  read_sdc [stage_env SDC]
+  apply_timing_settings
+  apply_layer_settings
+}
+
+proc save_stage_database {} {
+  write_db [stage_env OUT_DB]
+  if {[info exists ::env(OUT_DEF)] && $::env(OUT_DEF) ne ""} {
+    write_def $::env(OUT_DEF)
+  }
+}
+
+proc report_file {name} {
+  set folder [stage_env REPORTS]
+  file mkdir $folder
+  return [file join $folder $name]
+}
+
+set_thread_count [stage_env THREADS 4]
