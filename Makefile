@@ -1,0 +1,241 @@
+# ---------------------------------------------------------------------------
+# Makefile  Tests, synthesis, layout stages and sign-off of dmrs_jce
+# ---------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP     = dmrs_jce
+PYTHON ?= python3
+DESIGN  = design.json
+CONFIG  = signoff/$(TOP).toml
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Sources named by design.json
+# ---------------------------------------------------------------------------
+
+design_field = $(if $(wildcard $(DESIGN)),$(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))'))
+
+RTL_FILES   := $(call design_field,d["files"])
+RTL_INCLUDE := $(call design_field,d["inc"] or [])
+BENCH_TOP   := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,d["bench"]["files"])
+PERIOD_NS   := $(call design_field,[str(d["clocks"][0]["period_ns"])])
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp is rewritten only when the contents of its inputs or the command
+# change, so targets behind it are remade on content and not on dates
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Help
+# ---------------------------------------------------------------------------
+
+.PHONY: help
+help:
+	@echo 'make test             model self-test, unit tests and the bench'
+	@echo 'make synth            netlist and cell counts in build/synth'
+	@echo 'make floorplan        first layout stage (also scan_swap, place)'
+	@echo 'make flow             every layout stage'
+	@echo 'make picture          picture of the placed layout'
+	@echo 'make early            early sign-off of the placed DEF'
+	@echo 'make check-floorplan  floorplan and scan targets of the placed design'
+	@echo 'make eqcheck          last netlist against the RTL'
+	@echo 'make signoff-design   sign-off of the design description alone'
+	@echo 'make signoff-bench    sign-off of design and bench'
+	@echo 'make mutants          mutant runs of the bench'
+	@echo 'make signoff          every sign-off check'
+	@echo 'make clean            remove build/'
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+
+BENCH_DIR = build/bench
+
+.PHONY: test model-test unit-test bench
+test: model-test unit-test bench
+
+model-test:
+	$(PYTHON) -m model.selftest
+
+unit-test:
+	$(PYTHON) tests/unit/datapath/run_units.py --build build/unit/datapath
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(DESIGN) $(RTL_FILES) $(BENCH_FILES),$(SIMULATE))
+
+$(BENCH_DIR)/files.f: $(BENCH_DIR)/inputs.sha256
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(BENCH_DIR)/runs.txt: $(BENCH_DIR)/inputs.sha256
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $@
+
+bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while IFS= read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    if $(SIMULATE) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	           $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	       && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] \
+	       && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$name"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$name ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR     = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC      = constraints/$(TOP)_func.sdc
+SHIFT_SDC     = constraints/$(TOP)_shift.sdc
+SDC_FILES     = $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH) $(SYNTH_THREADS))
+
+$(SYNTH_DIR)/sources.txt: $(SYNTH_DIR)/inputs.sha256
+	{ echo 'top $(TOP)'; \
+	  for path in $(RTL_INCLUDE); do echo "include $$path"; done; \
+	  for path in $(RTL_FILES); do echo "file $$path"; done; } > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/sources.txt
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_DIR)/sources.txt $(FUNC_SDC) $(SYNTH_DIR) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/units.txt
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# Each stage is one script run from the project root; it reads the stage
+# before it and writes its own database, and the place stage also a DEF
+FLOW_DIR     = build/flow
+REPORTS      = $(FLOW_DIR)/reports
+FLOW_STAGES  = floorplan scan_swap place
+FLOW_SHARED  = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*))
+PLACED_DEF   = $(FLOW_DIR)/3_place.def
+
+floorplan_out = 1_floorplan
+scan_swap_out = 2_scan
+place_out     = 3_place
+floorplan_in  =
+scan_swap_in  = $(FLOW_DIR)/1_floorplan.odb
+place_in      = $(FLOW_DIR)/2_scan.odb
+
+define flow_stage
+$(FLOW_DIR)/$($(1)_out).sha256: $($(1)_in) $(SYNTH_NETLIST) FORCE
+	$$(call refresh_stamp,flow/$(1).tcl $(FLOW_SHARED) $(SYNTH_NETLIST) $(SDC_FILES) $($(1)_in),$(PNR))
+
+$(FLOW_DIR)/$($(1)_out).odb $(FLOW_DIR)/$($(1)_out).def &: $(FLOW_DIR)/$($(1)_out).sha256
+	@mkdir -p $(REPORTS) $(FLOW_DIR)/logs
+	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) IN_DB=$($(1)_in) \
+	OUT_DB=$(FLOW_DIR)/$($(1)_out).odb OUT_DEF=$(FLOW_DIR)/$($(1)_out).def \
+	REPORTS=$(REPORTS) THREADS=$(THREADS) \
+	    $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@test -s $(FLOW_DIR)/$($(1)_out).odb || { echo "$(1) wrote no database"; exit 1; }
+	@touch $(FLOW_DIR)/$($(1)_out).def
+
+.PHONY: $(1)
+$(1): $(FLOW_DIR)/$($(1)_out).odb
+endef
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+.PHONY: flow picture
+flow: $(FLOW_DIR)/$($(lastword $(FLOW_STAGES))_out).odb
+
+picture: $(PLACED_DEF)
+	@mkdir -p $(FLOW_DIR)/logs
+	DEF=$(PLACED_DEF) PICTURE=$(FLOW_DIR)/layout.png \
+	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    || { tail -n 30 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Checks of the layout
+# ---------------------------------------------------------------------------
+
+.PHONY: early early-synth check-floorplan
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The last netlist of the flow, else the synthesized one
+EQCHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/$(TOP)_final.v) $(SYNTH_NETLIST))
+EQCHECK_DIR      = build/eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	    -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 \
+	    || { tail -n 20 $(EQCHECK_DIR)/reference.log; exit 1; }
+	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	printf '%s\n' "$$EQCHECK_JOB" > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 5 $(EQCHECK_DIR)/eqcheck.log
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff-design signoff-bench mutants signoff
+signoff-design:
+	signoff run $(CONFIG) --only lock,design --out build/signoff_design
+
+signoff-bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+
+signoff: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --out build/signoff
+
+# ---------------------------------------------------------------------------
+# Cleaning
+# ---------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf build/*

@@ -1,0 +1,19 @@
+// ---------------------------------------------------------------------------
+// jce_clock_gate.sv  Coarse integrated clock gate
+// ---------------------------------------------------------------------------
+
+module jce_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

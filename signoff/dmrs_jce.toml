@@ -1,0 +1,137 @@
+# ---------------------------------------------------------------------------
+# dmrs_jce.toml  Sign-off configuration of the estimator block
+# ---------------------------------------------------------------------------
+
+include = "signoff/dmrs_jce.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/dmrs_jce.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmrs_jce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmrs_jce_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ---------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ---------------------------------------------------------------------------
+
+# In shift the stream and register ports keep their functional budgets
+[[timing.port]]
+name      = "s_axis_tready"
+modes     = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name     = "s_axis_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name     = "m_axis_tready"
+modes    = ["shift"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# In func the scan ports carry no data and take the output stream's budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Scan shift passes every flop through its scan input, so the functional
+# schemes are judged in func alone
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "cfg_rst_n", "u_cfg_port.core_req", "u_cfg_port.core_we", "u_cfg_port.core_addr", "u_cfg_port.core_wdata", "u_cfg_port.blocked", "u_registers.core_ack", "u_registers.core_rdata", "u_reset.reset_notice"]
+reason = "shift mode moves data along the chains, which stay inside one clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous reset inputs, each read only by a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_cfg_port.core_req", "u_cfg_port.core_we", "u_cfg_port.core_addr", "u_cfg_port.core_wdata"]
+reason = "register request level with its write flag, address and data, held stable under the request"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_registers.core_ack", "u_registers.core_rdata"]
+reason = "acknowledge level with its read data, held stable while the acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_reset.reset_notice", "u_cfg_port.blocked"]
+reason = "core reset request into cfg_clk and the blocked answer back into clk"
+
+# ---------------------------------------------------------------------------
+# Inserted logic
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Outline of the specification: a 2:1 rectangle at 62% utilization
+[[goal]]
+figure = "core_aspect"
+value  = "core_width_um / core_height_um"
+min    = 1.98
+max    = 2.02
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 61.0
+max    = 63.0

@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x128.v  Simulation model of the 256x128 SRAM macro
+// ---------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // Write replaces the word; a read in the same cycle returns the old word
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 128'bx;
+    end
+
+endmodule
