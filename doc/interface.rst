@@ -386,7 +386,7 @@ The four Kalman registers set the noise terms of the two-state filter (phase,
 and phase step per slot) that runs within each window. Each is an unsigned
 32-bit value in UQ16.16. The four share one unit, because apart from rounding
 only their ratios set the filter gains. The filter and its gains are defined
-in the tracker numerics document of the block.
+in Tracker numerics, Sections 5 and 6.
 
 .. table:: Kalman noise terms
 
@@ -517,7 +517,7 @@ points below.
   correlation pass at once if that tile is complete.
 * Between the last correlation read and the first combining read lie at most
   128 cycles. They cover the memory latency of 11 cycles, the lane pipeline
-  and accumulator, and at most 96 cycles of tracker latency.
+  and accumulator, and the tracker latency of 92 cycles.
 * The next tile fills the other memory half while the current tile is
   processed, which takes at least 3,072 cycles. The reads alternate the two
   antennas of a pair on every word, so a macro is never read two cycles

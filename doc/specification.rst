@@ -331,9 +331,9 @@ about 50 cycles.
 6 Tracker
 =========
 
-The tracker is defined bit-exactly by its model and described in the
-tracker numerics document of the block, which gives its formats, iteration
-counts, rounding points and exact latency. Its main points are these.
+The tracker is defined bit-exactly by its model and described in Tracker
+numerics, which gives its formats, angle table, rounding points, gain
+recursion and schedule. Its main points are these.
 
 * C(s) is narrowed by saturation to 24 bits signed and P(s) to 24 bits
   unsigned before the CORDIC.
@@ -351,9 +351,14 @@ counts, rounding points and exact latency. Its main points are these.
 * A 20-iteration CORDIC in rotation mode gives the cos/sin pair of each
   slot's filtered phase in Q1.11.
 
-The latency from ``corr_done`` to ``track_done`` is at most 96 cycles for
-every slot count. The tracker samples the settings at ``tile_start`` with
-the rest of the active set.
+The latency from ``corr_done`` to ``track_done`` is exactly 92 cycles for
+every slot count and window pattern, within the 96 cycles allowed. The gains
+are ready 151 cycles after ``tile_start``, well before the 384 cycles of the
+shortest correlation pass end. The tracker samples the settings at
+``tile_start`` with the rest of the active set. The tracker is built from
+three iterative CORDICs, three restoring dividers and one shared four-stage
+multiplier, and no register-to-register path holds more than one add of up
+to 34 bits or one 16 by 17 bit partial product.
 
 7 Throughput
 ============
@@ -371,7 +376,7 @@ passes are budgeted as listed below.
    ===============================================  ================
    Memory latency of the last correlation read      11
    Lane pipeline, cross-lane sum and accumulator    set by the RTL
-   Tracker, ``corr_done`` to ``track_done``         at most 96
+   Tracker, ``corr_done`` to ``track_done``         92
    Sequencer restart of the combining pass          set by the RTL
    Total                                            at most 128
    ===============================================  ================
