@@ -45,8 +45,8 @@ The block stores each tile and then makes two passes over it.
    antenna and window, and the output stream carries the smoothed estimates
    followed by one information beat per slot.
 
-No state passes from one tile to the next except the settings and the
-counters of the register file.
+No state passes from one tile to the next except the settings, the counters
+of the register file and the memory words that a tile does not write.
 
 3 Units and data flow
 =====================
