@@ -60,6 +60,9 @@ set_keep_hierarchy [lmap unit $units { expr {$unit in $modules ? $unit : [contin
 
 set_thread_count $threads
 
+# The output FIFO of 32 words is built from flops and passes the stock limit
+set_memory_limit 8192
+
 # Registers keep their names and polarity so that the register checks pair
 # them with the RTL
 set_register_policy keep

@@ -56,18 +56,18 @@ SIM_SEED ?= 1
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real build folder with its inputs in in/; the macro is
 # compared at its pins, and scan is held off
-EQCHECK         = eqcheck
-EQCHECK_THREADS = 8
-EQCHECK_WALL_S  = 1800
-EQCHECK_LIBS    = $(SYNTH_LIBS)
+EQUIVALENCE         = eqcheck
+EQUIVALENCE_THREADS = 8
+EQUIVALENCE_WALL_S  = 1800
+EQUIVALENCE_LIBS    = $(SYNTH_LIBS)
 
-define EQCHECK_JOB
+define EQUIVALENCE_JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQCHECK_LIBS)))]
+liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]
 mode: replace
 golden_x: free
 coarse_cells: true
@@ -75,8 +75,8 @@ clock: ['clk', 'cfg_clk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/hints']
-threads: $(EQCHECK_THREADS)
-budget_wall_s: $(EQCHECK_WALL_S)
+threads: $(EQUIVALENCE_THREADS)
+budget_wall_s: $(EQUIVALENCE_WALL_S)
 endef
 comma := ,
-export EQCHECK_JOB
+export EQUIVALENCE_JOB
