@@ -55,7 +55,7 @@ help:
 	@echo 'make picture          picture of the placed layout'
 	@echo 'make early            early sign-off of the placed DEF'
 	@echo 'make check-floorplan  floorplan and scan targets of the placed design'
-	@echo 'make eqcheck          last netlist against the RTL'
+	@echo 'make equivalence      last netlist against the RTL'
 	@echo 'make signoff-design   sign-off of the design description alone'
 	@echo 'make signoff-bench    sign-off of design and bench'
 	@echo 'make mutants          mutant runs of the bench'
@@ -78,10 +78,15 @@ unit-test:
 	$(PYTHON) tests/unit/datapath/run_units.py --build build/unit/datapath
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call refresh_stamp,$(DESIGN) $(RTL_FILES) $(BENCH_FILES),$(SIMULATE))
+	$(call refresh_stamp,$(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS),$(SIMULATE))
+
+# The simulator has no kit cells, so the macro and the clock gate come from
+# the project's own models
+BENCH_MODELS = $(wildcard tests/models/*.v)
 
 $(BENCH_DIR)/files.f: $(BENCH_DIR)/inputs.sha256
-	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(addprefix -v ,$(BENCH_MODELS)) \
+	    $(RTL_FILES) $(BENCH_FILES) > $@
 
 $(BENCH_DIR)/runs.txt: $(BENCH_DIR)/inputs.sha256
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $@
@@ -191,29 +196,43 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
 
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 
-# The last netlist of the flow, else the synthesized one
-EQCHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/$(TOP)_final.v) $(SYNTH_NETLIST))
-EQCHECK_DIR      = build/eqcheck
+# The placed netlist, written from the last database of the flow
+PLACED_NETLIST = $(FLOW_DIR)/3_place.v
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
-	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
-	    -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 \
-	    || { tail -n 20 $(EQCHECK_DIR)/reference.log; exit 1; }
-	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	printf '%s\n' "$$EQCHECK_JOB" > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	    || { tail -n 30 eqcheck.log; exit 1; }
-	tail -n 5 $(EQCHECK_DIR)/eqcheck.log
+$(PLACED_NETLIST): $(FLOW_DIR)/3_place.odb
+	printf '%s\n' 'read_db $$::env(IN_DB)' 'write_verilog $$::env(OUT_NETLIST)' > $(FLOW_DIR)/write_netlist.tcl
+	IN_DB=$< OUT_NETLIST=$@ $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/write_netlist.log; exit 1; }
+
+# The last netlist of the flow, else the synthesized one; the scan outputs,
+# which the chains rewire, leave both sides
+EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(PLACED_NETLIST)) $(SYNTH_NETLIST))
+EQUIVALENCE_DIR      = build/equivalence
+
+drop_scan_outputs = import re, sys; text = open(sys.argv[1]).read(); \
+    text = re.sub(r"\s*,\s*scan_out(?=\s*[,)])", "", text, count=1); \
+    text = re.sub(r"output\s*(\[15:0\])\s*scan_out\s*;", r"wire \1 scan_out;", text); \
+    open(sys.argv[2], "w").write(text)
+
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	$(PYTHON) -c '$(drop_scan_outputs)' $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	    || { tail -n 30 check.log; exit 1; }
+	tail -n 5 $(EQUIVALENCE_DIR)/check.log
 
 # ---------------------------------------------------------------------------
 # Sign-off
