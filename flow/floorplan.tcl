@@ -74,6 +74,11 @@ set least_pitch  [snap_up [expr {$least_offset + $macro_w}] $site_width]
 set row_width    [expr {($macro_count / 2 - 1) * $least_pitch + $least_offset + $macro_w}]
 
 # Core height from the area at the target utilization, taps included
+proc aligned_core_height {height} {
+  global row_height
+  return [expr {ceil($height / $row_height - 1e-9) * $row_height}]
+}
+
 set core_h 0.0
 set tap_total 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -82,7 +87,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set linear      [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
   set core_h      [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $core_area)) \
                          / (2.0 * $die_aspect)}]
-  set core_h      [snap_up $core_h $core_height_step]
+  set core_h      [aligned_core_height $core_h]
   set core_w      [expr {$die_aspect * ($core_h + 2.0 * $core_margin) - 2.0 * $core_margin}]
   set rows        [expr {int(round($core_h / $row_height))}]
   set tap_total   [expr {$rows * (ceil($core_w / $tap_distance) + 2) * $tap_area}]
@@ -92,7 +97,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set row_limited 0
 while {$core_w < $row_width + 2.0 * $site_width} {
   set row_limited 1
-  set core_h [expr {$core_h + $core_height_step}]
+  set core_h [aligned_core_height [expr {$core_h + $row_height}]]
   set core_w [expr {$die_aspect * ($core_h + 2.0 * $core_margin) - 2.0 * $core_margin}]
 }
 
@@ -107,6 +112,23 @@ initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_w $die_h] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source [file join $platform_dir openRoad make_tracks.tcl]
+
+# The macros' pins lie on M4 tracks, with the top of the macro row on the core's edge
+set pin_layer  [[[ord::get_db] getTech] findLayer M4]
+set pin_pitch  [$pin_layer getPitch]
+set pin_offset 0
+foreach mterm [$macro getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    break
+  }
+}
+set macro_y_dbu [expr {round($core_ury * $dbu) - [$macro getHeight]}]
+set track_offset [expr {($macro_y_dbu + $pin_offset) % $pin_pitch}]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $pin_layer]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 \
+  -y_offset [expr {$track_offset / double($dbu)}] -y_pitch [expr {$pin_pitch / double($dbu)}]
 apply_layer_settings
 
 set report [open [report_file floorplan.txt] w]
@@ -121,6 +143,7 @@ puts $report [format "  %-28s %10.2f um" "macro row width" $row_width]
 puts $report [format "  %-28s %10d" "limited by macro row" $row_limited]
 puts $report [format "  %-28s %7.2f x %7.2f um" "die" $die_w $die_h]
 puts $report [format "  %-28s %7.2f x %7.2f um" "core" $core_w $core_h]
+puts $report [format "  %-28s %10.4f" "core aspect" [expr {$core_w / $core_h}]]
 close $report
 
 # =============================================================================

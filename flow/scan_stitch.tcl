@@ -100,9 +100,9 @@ foreach inst [$block getInsts] {
   set domain [clock_port [[$inst findITerm CLK] getNet]]
   lassign [inst_centre $inst] x y
   set entry [list $inst $x $y]
-  if {$domain eq "cfg_clk"} {
+  if {$domain eq $config_clock_port} {
     lappend config_flops $entry
-  } elseif {$domain eq "clk"} {
+  } elseif {$domain eq $core_clock_port} {
     lappend core_flops $entry
   } else {
     error "scan flop [$inst getName] has no clock port behind its clock pin"

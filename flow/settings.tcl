@@ -6,7 +6,9 @@
 # Platform
 # =============================================================================
 
-if {[info exists ::env(FLOW_HOME)]} {
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} elseif {[info exists ::env(FLOW_HOME)]} {
   set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 } else {
   set platform_dir /opt/orfs/flow/platforms/asap7
@@ -52,11 +54,6 @@ proc corner_libraries {corner} {
   return $files
 }
 
-# On-chip variation and the macro's typical-only view
-set ocv_late            1.05
-set ocv_early           0.95
-set macro_late_derate   1.10
-
 # Cells left to synthesis, or without a layout or a scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* SDFL*}
 
@@ -80,12 +77,13 @@ set power_layer_resistance(M9) 8.9e-3
 # =============================================================================
 
 set target_utilization   0.62
+set utilization_band     {0.61 0.63}
 set die_aspect           2.0
-set core_margin          2.16
-set core_height_step     2.16
+set core_aspect_band     {1.98 2.02}
+set core_margin          1.08
 
-# Placed over synthesized cell area, scan swap excluded (counted apart)
-set placement_growth     1.05
+# Placed over synthesized cell area, scan swap counted apart (measured at placement)
+set placement_growth     1.032
 
 # Macro row: least channel between facing macros, widened to fill the core
 set channel_width        7.5
@@ -103,7 +101,12 @@ set clock_pin_span       0.04
 # =============================================================================
 
 set placement_density    0.60
+
+# Scan: the last chain holds the configuration clock's flops
 set scan_chain_count     16
+set core_clock_port      clk
+set config_clock_port    cfg_clk
+set scan_enable_fanout   64
 
 # =============================================================================
 # Common steps
@@ -152,13 +155,10 @@ proc read_physical_libraries {} {
   }
 }
 
+# Derates and uncertainty come with the constraints
 proc apply_timing_settings {} {
-  global dont_use_cells ocv_late ocv_early macro_late_derate macro_master
+  global dont_use_cells
   set_dont_use $dont_use_cells
-  set_timing_derate -late  $ocv_late
-  set_timing_derate -early $ocv_early
-  set_timing_derate -late -cell_delay [expr {$ocv_late * $macro_late_derate}] \
-    [get_lib_cells */$macro_master]
 }
 
 # Needs the routing tracks
