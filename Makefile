@@ -74,8 +74,22 @@ test: model-test unit-test bench
 model-test:
 	$(PYTHON) -m model.selftest
 
+# Each unit folder brings its own runner: a Python script or a makefile
+UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/*))))
+
 unit-test:
-	$(PYTHON) tests/unit/datapath/run_units.py --build build/unit/datapath
+	@failed=0; \
+	for folder in $(UNIT_DIRS); do \
+	    echo "--- $$folder"; \
+	    if [ -f $$folder/run_units.py ]; then \
+	        $(PYTHON) $$folder/run_units.py || failed=$$((failed + 1)); \
+	    elif [ -f $$folder/Makefile ]; then \
+	        $(MAKE) --no-print-directory -C $$folder test || failed=$$((failed + 1)); \
+	    else \
+	        echo "$$folder has no runner"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 $(BENCH_DIR)/inputs.sha256: FORCE
 	$(call refresh_stamp,$(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS),$(SIMULATE))

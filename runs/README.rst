@@ -1,0 +1,37 @@
+..
+   ---------------------------------------------------------------------------
+   README.rst  Table of the implementation runs of dmrs_jce
+   ---------------------------------------------------------------------------
+
+=====================
+dmrs_jce runs
+=====================
+
+1 Runs
+======
+
+Each run that decided something is listed below with the stage it reached.
+Synthesis slack is the estimate of the synthesis tool at the slow corner,
+before placement, with uncertainty and derates of the functional
+constraints. Area counts standard cells and the sixteen macros (22,015 um2)
+together. Columns that a stage does not reach are left empty.
+
+===================== =========== ======= ======= ====== ======== ===== ========= ==============================
+Run                   Stage       WNS ps  TNS ps  Hold   Overflow DRC   Area um2  Record
+===================== =========== ======= ======= ====== ======== ===== ========= ==============================
+synth-1               synthesis   +13                                   36,234    First synthesis at full size
+synth-2               synthesis   +11                                   36,036    First synthesis at full size
+===================== =========== ======= ======= ====== ======== ===== ========= ==============================
+
+2 Synthesized cells
+===================
+
+The cell counts of each synthesis run are listed below, with the share of
+SLVT cells against the limit of 28%.
+
+===================== ======== =========== ======== =====================
+Run                   Cells    Registers   SLVT %   LANES
+===================== ======== =========== ======== =====================
+synth-1               93,621   20,485      15.2     4
+synth-2               91,807   20,255      10.9     4
+===================== ======== =========== ======== =====================
