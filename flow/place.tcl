@@ -31,6 +31,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose -report_file_name [report_file check_placement.txt]
 
 save_stage_database
@@ -87,6 +88,18 @@ set enable_net [[$block findBTerm scan_en] getNet]
 set report [open [report_file scan_enable.txt] w]
 puts $report "scan_en port loads: [llength [$enable_net getITerms]]"
 close $report
+
+# Static IR drop at the slow corner, fed over the M9 pins, default activity
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner slow
+  }
+}
+sta::redirect_file_begin [report_file ir_drop.txt]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type FULL
+}
+sta::redirect_file_end
 
 # Congestion from a global route, not kept
 global_route -allow_congestion -congestion_report_file [report_file congestion.rpt] -verbose

@@ -72,6 +72,9 @@ foreach swap $swaps {
   odb::dbInst_destroy $old
 }
 
+# New instances join the supply nets by the floorplan's connection rules
+global_connect
+
 set report [open [report_file scan_swap.txt] w]
 puts $report [format "%-28s %8d" "flops swapped" [llength $swaps]]
 puts $report [format "%-28s %8d" "inverters behind Q flops" $inverted]

@@ -93,6 +93,9 @@ set macro_halo_y         0.54
 # Taps
 set tap_distance         25.0
 
+# Power of each macro in the static IR drop estimate (W)
+set macro_power          1.5e-3
+
 # Pins: fraction of the south edge around its centre for the clock pins
 set clock_pin_span       0.04
 
