@@ -21,6 +21,10 @@ Run                   Stage       WNS ps  TNS ps  Hold   Overflow DRC   Area um2
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 synth-1               synthesis   +13                                   36,234    First synthesis at full size
 synth-2               synthesis   +11                                   36,036    First synthesis at full size
+place-dev             placement   -39.5   -2,491         0              33,463    Layout outline and macro row
+place-1               placement   -13.5   -46            0              38,659    First placement
+place-2               placement   -57.9   -955           0              38,662    First placement
+place-3               placement   -3.0    -4             0              38,670    First placement
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
