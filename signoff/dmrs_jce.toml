@@ -117,8 +117,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # Power
 # ---------------------------------------------------------------------------
 
+# Full load, from the second tile completion to the last
 [power]
 workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
 
 # ---------------------------------------------------------------------------
 # Goals
