@@ -55,11 +55,13 @@ SIM_SEED ?= 1
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real build folder with its inputs in in/; the macro is
-# compared at its pins, and scan is held off
+# compared at its pins, scan is held off, and the taps, which have no
+# function, are dropped; layout may resize flops into SLVT, so that file is
+# read as well
 EQUIVALENCE         = eqcheck
 EQUIVALENCE_THREADS = 8
 EQUIVALENCE_WALL_S  = 1800
-EQUIVALENCE_LIBS    = $(SYNTH_LIBS)
+EQUIVALENCE_LIBS    = $(SYNTH_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 define EQUIVALENCE_JOB
 input_paths:
@@ -74,6 +76,7 @@ coarse_cells: true
 clock: ['clk', 'cfg_clk']
 control_rule: off
 constants: {scan_en: 0}
+ignored_cells: ['TAPCELL*']
 hints: ['in/hints']
 threads: $(EQUIVALENCE_THREADS)
 budget_wall_s: $(EQUIVALENCE_WALL_S)
