@@ -4,7 +4,7 @@
 
 from model.fixed import (
     ACCUMULATOR_WIDTH, CROSS_LANE_WIDTH, LAG_SHIFT, LAG_SUM_WIDTH, LAG_WIDTH,
-    add_saturate, check_width, narrow,
+    LANES, add_saturate, check_width, narrow, sum_width,
 )
 
 SLOT_PAIRS = 3
@@ -30,8 +30,8 @@ def lane_power(current):
     return narrow(total, LAG_SHIFT, LAG_WIDTH)
 
 
-def cross_lane_sum(values):
-    return check_width(sum(values), CROSS_LANE_WIDTH)
+def cross_lane_sum(values, width=CROSS_LANE_WIDTH):
+    return check_width(sum(values), width)
 
 # ---------------------------------------------------------------------------
 # Correlator
@@ -39,9 +39,15 @@ def cross_lane_sum(values):
 
 
 class Correlator:
-    """Words of the correlation pass in read order, one per call"""
+    """Words of the correlation pass in read order, one per call
 
-    def __init__(self):
+    A word of four estimates passes the lanes in 4 / lanes steps, estimates
+    0 and 1 first at two lanes, and each step adds its own cross-lane sums.
+    """
+
+    def __init__(self, lanes=LANES):
+        self.lanes = lanes
+        self.sum_width = sum_width(lanes, LAG_WIDTH)
         self.start()
 
     def start(self):
@@ -49,20 +55,25 @@ class Correlator:
         self.power = [0] * SLOTS
         self.previous = [None, None]
 
-    def word(self, lanes, slot, pair_select):
-        """lanes: four (I, Q) of one word; pair_select 0 = antenna a, 1 = a + 8"""
-        power_sum = cross_lane_sum(lane_power(lane) for lane in lanes)
+    def word(self, estimates, slot, pair_select):
+        """estimates: four (I, Q) of one word; pair_select 0 = antenna a, 1 = a + 8"""
+        for first in range(0, len(estimates), self.lanes):
+            step = slice(first, first + self.lanes)
+            self.step(estimates[step], slot, pair_select, step)
+        self.previous[pair_select] = list(estimates)
+
+    def step(self, estimates, slot, pair_select, step):
+        power_sum = cross_lane_sum((lane_power(lane) for lane in estimates), self.sum_width)
         self.power[slot] = add_saturate(self.power[slot], power_sum, ACCUMULATOR_WIDTH)
 
-        if slot > 0:
-            previous = self.previous[pair_select]
-            products = [lag_product(lanes[i], previous[i]) for i in range(len(lanes))]
-            real_sum = cross_lane_sum(real for real, _ in products)
-            imag_sum = cross_lane_sum(imag for _, imag in products)
-            real, imag = self.corr[slot - 1]
-            self.corr[slot - 1] = (
-                add_saturate(real, real_sum, ACCUMULATOR_WIDTH),
-                add_saturate(imag, imag_sum, ACCUMULATOR_WIDTH),
-            )
-
-        self.previous[pair_select] = list(lanes)
+        if slot == 0:
+            return
+        previous = self.previous[pair_select][step]
+        products = [lag_product(current, last) for current, last in zip(estimates, previous)]
+        real_sum = cross_lane_sum((real for real, _ in products), self.sum_width)
+        imag_sum = cross_lane_sum((imag for _, imag in products), self.sum_width)
+        real, imag = self.corr[slot - 1]
+        self.corr[slot - 1] = (
+            add_saturate(real, real_sum, ACCUMULATOR_WIDTH),
+            add_saturate(imag, imag_sum, ACCUMULATOR_WIDTH),
+        )

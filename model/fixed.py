@@ -39,8 +39,8 @@ def sum_width(operands, width):
 # Guard bits of the cross-lane and window sums: the carry of an N-operand sum
 # takes exactly the columns that its extreme value needs ("Design and
 # Implementation of Accelerators for Application Specific Neural Processing",
-# Chapter 6, Sections 6.1.1 to 6.1.3), so 4 x 12 bits take 14 and 8 x 16
-# bits take 19, with no saturation.
+# Chapter 6, Sections 6.1.1 to 6.1.3), so 2 x 12 bits take 13, 4 x 12 bits
+# take 14 and 8 x 16 bits take 19, with no saturation.
 CROSS_LANE_WIDTH = sum_width(LANES, LAG_WIDTH)
 WINDOW_WIDTH     = sum_width(2 * 4, ESTIMATE_WIDTH)
 
