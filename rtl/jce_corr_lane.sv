@@ -2,44 +2,49 @@
 // jce_corr_lane.sv  Lag product and power of one lane
 // ---------------------------------------------------------------------------
 
-module jce_corr_lane (
+module jce_corr_lane #(
+  parameter int HISTORY = 2
+) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        word_valid,
-  input  logic [31:0] word_data,
+  input  logic        estimate_valid,
+  input  logic [31:0] estimate_data,
   output logic [11:0] lag_re,
   output logic [11:0] lag_im,
   output logic [11:0] power
 );
 
   // -------------------------------------------------------------------------
-  // Input register and previous word per antenna
+  // Input register and history of the same subcarrier
   // -------------------------------------------------------------------------
 
-  // The two antennas of a pair alternate on every word, so the word of the
-  // previous slot of the same antenna is always two words back. The history
-  // shifts on correlation words only, and no select sits before the products.
+  // The two antennas of a pair alternate on every word, and a word brings
+  // HISTORY / 2 estimates to each lane, so the previous-slot estimate of the
+  // same antenna and subcarrier is always HISTORY estimates back. The history
+  // shifts on correlation estimates only, so no select sits before the
+  // products.
   logic        input_valid;
-  logic [31:0] input_word;
-  logic [31:0] history_near;
-  logic [31:0] history_far;
+  logic [31:0] input_estimate;
+  logic [31:0] history [HISTORY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= word_valid;
+      input_valid <= estimate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    input_word <= word_data;
+    input_estimate <= estimate_data;
   end
 
   always_ff @(posedge clk) begin
     if (input_valid) begin
-      history_near <= input_word;
-      history_far  <= history_near;
+      history[0] <= input_estimate;
+      for (int k = 1; k < HISTORY; k++) begin
+        history[k] <= history[k-1];
+      end
     end
   end
 
@@ -52,10 +57,10 @@ module jce_corr_lane (
   logic signed [15:0] previous_re;
   logic signed [15:0] previous_im;
 
-  assign current_re  = input_word[15:0];
-  assign current_im  = input_word[31:16];
-  assign previous_re = history_far[15:0];
-  assign previous_im = history_far[31:16];
+  assign current_re  = input_estimate[15:0];
+  assign current_im  = input_estimate[31:16];
+  assign previous_re = history[HISTORY-1][15:0];
+  assign previous_im = history[HISTORY-1][31:16];
 
   logic signed [31:0] product_rr;
   logic signed [31:0] product_ii;

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module jce_correlator #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -21,27 +21,82 @@ module jce_correlator #(
 );
 
   localparam int LANE_LATENCY = 4;
+  localparam int STEPS        = 4 / LANES;
+  localparam int SUM_WIDTH    = 12 + $clog2(LANES);
+
+  // -------------------------------------------------------------------------
+  // Estimates of each lane
+  // -------------------------------------------------------------------------
+
+  logic                corr_word;
+  logic                step_valid;
+  logic [1:0]          step_slot;
+  logic                step_first;
+  logic                step_last;
+  logic [32*LANES-1:0] step_data;
+  logic                split_busy;
+
+  assign corr_word = word_valid & ~word_pass;
+
+  if (STEPS == 1) begin : g_whole
+    assign step_valid = corr_word;
+    assign step_slot  = word_slot;
+    assign step_first = word_corr_first;
+    assign step_last  = word_corr_last;
+    assign step_data  = rd_word;
+    assign split_busy = 1'b0;
+  end else begin : g_split
+    // Estimates 2 and 3 follow one cycle later from a copy of the word. The
+    // sequencer never issues two reads running at two lanes, so the copy
+    // is free again when the next word arrives.
+    logic        upper_valid;
+    logic [1:0]  upper_slot;
+    logic        upper_last;
+    logic [63:0] upper_data;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        upper_valid <= 1'b0;
+      end else begin
+        upper_valid <= corr_word;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (corr_word) begin
+        upper_slot <= word_slot;
+        upper_last <= word_corr_last;
+        upper_data <= rd_word[127:64];
+      end
+    end
+
+    assign step_valid = corr_word | upper_valid;
+    assign step_slot  = upper_valid ? upper_slot : word_slot;
+    assign step_first = corr_word & word_corr_first;
+    assign step_last  = upper_valid & upper_last;
+    assign step_data  = upper_valid ? upper_data : rd_word[63:0];
+    assign split_busy = upper_valid;
+  end
 
   // -------------------------------------------------------------------------
   // Lanes
   // -------------------------------------------------------------------------
 
-  logic             corr_word;
-  logic [11:0]      lane_re    [LANES];
-  logic [11:0]      lane_im    [LANES];
-  logic [11:0]      lane_power [LANES];
-
-  assign corr_word = word_valid & ~word_pass;
+  logic [11:0] lane_re    [LANES];
+  logic [11:0] lane_im    [LANES];
+  logic [11:0] lane_power [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    jce_corr_lane u_lane (
-      .clk           (clk),
-      .rst           (rst),
-      .word_valid    (corr_word),
-      .word_data     (rd_word[32*i +: 32]),
-      .lag_re        (lane_re[i]),
-      .lag_im        (lane_im[i]),
-      .power         (lane_power[i])
+    jce_corr_lane #(
+      .HISTORY (2 * STEPS)
+    ) u_lane (
+      .clk            (clk),
+      .rst            (rst),
+      .estimate_valid (step_valid),
+      .estimate_data  (step_data[32*i +: 32]),
+      .lag_re         (lane_re[i]),
+      .lag_im         (lane_im[i]),
+      .power          (lane_power[i])
     );
   end
 
@@ -60,7 +115,7 @@ module jce_correlator #(
         tag_valid[k] <= 1'b0;
       end
     end else begin
-      tag_valid[0] <= corr_word;
+      tag_valid[0] <= step_valid;
       for (int k = 1; k < LANE_LATENCY; k++) begin
         tag_valid[k] <= tag_valid[k-1];
       end
@@ -68,9 +123,9 @@ module jce_correlator #(
   end
 
   always_ff @(posedge clk) begin
-    tag_slot[0]  <= word_slot;
-    tag_first[0] <= word_corr_first;
-    tag_last[0]  <= word_corr_last;
+    tag_slot[0]  <= step_slot;
+    tag_first[0] <= step_first;
+    tag_last[0]  <= step_last;
     for (int k = 1; k < LANE_LATENCY; k++) begin
       tag_slot[k]  <= tag_slot[k-1];
       tag_first[k] <= tag_first[k-1];
@@ -82,19 +137,19 @@ module jce_correlator #(
   // Cross-lane sums
   // -------------------------------------------------------------------------
 
-  // Four 12-bit terms need exactly two guard bits.
-  logic signed [13:0] lane_sum_re;
-  logic signed [13:0] lane_sum_im;
-  logic signed [13:0] lane_sum_power;
+  // Two or four 12-bit terms need exactly one or two guard bits.
+  logic signed [SUM_WIDTH-1:0] lane_sum_re;
+  logic signed [SUM_WIDTH-1:0] lane_sum_im;
+  logic signed [SUM_WIDTH-1:0] lane_sum_power;
 
   always_comb begin
     lane_sum_re    = '0;
     lane_sum_im    = '0;
     lane_sum_power = '0;
     for (int i = 0; i < LANES; i++) begin
-      lane_sum_re    = lane_sum_re + 14'($signed(lane_re[i]));
-      lane_sum_im    = lane_sum_im + 14'($signed(lane_im[i]));
-      lane_sum_power = lane_sum_power + 14'($signed(lane_power[i]));
+      lane_sum_re    = lane_sum_re + SUM_WIDTH'($signed(lane_re[i]));
+      lane_sum_im    = lane_sum_im + SUM_WIDTH'($signed(lane_im[i]));
+      lane_sum_power = lane_sum_power + SUM_WIDTH'($signed(lane_power[i]));
     end
   end
 
@@ -102,14 +157,14 @@ module jce_correlator #(
 
   assign slot_decode = 4'b0001 << tag_slot[LANE_LATENCY-1];
 
-  logic               sum_valid;
-  logic               sum_first;
-  logic               sum_last;
-  logic [3:0]         sum_power_enable;
-  logic [3:1]         sum_corr_enable;
-  logic signed [13:0] sum_re;
-  logic signed [13:0] sum_im;
-  logic signed [13:0] sum_power;
+  logic                        sum_valid;
+  logic                        sum_first;
+  logic                        sum_last;
+  logic [3:0]                  sum_power_enable;
+  logic [3:1]                  sum_corr_enable;
+  logic signed [SUM_WIDTH-1:0] sum_re;
+  logic signed [SUM_WIDTH-1:0] sum_im;
+  logic signed [SUM_WIDTH-1:0] sum_power;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,7 +188,7 @@ module jce_correlator #(
   // Accumulators
   // -------------------------------------------------------------------------
 
-  // The first word of a pass clears every accumulator before it adds.
+  // The first estimates of a pass clear every accumulator before they add.
   logic signed [39:0] accumulator_re    [1:3];
   logic signed [39:0] accumulator_im    [1:3];
   logic signed [39:0] accumulator_power [4];
@@ -151,10 +206,10 @@ module jce_correlator #(
   end
 
   function automatic logic signed [39:0] accumulate(
-    input logic signed [39:0] total,
-    input logic signed [13:0] term,
-    input logic               clear,
-    input logic               enable
+    input logic signed [39:0]          total,
+    input logic signed [SUM_WIDTH-1:0] term,
+    input logic                        clear,
+    input logic                        enable
   );
     logic signed [40:0] base;
     logic signed [40:0] next;
@@ -191,7 +246,7 @@ module jce_correlator #(
   end
 
   always_comb begin
-    busy = corr_word | sum_valid | corr_done;
+    busy = corr_word | split_busy | sum_valid | corr_done;
     for (int k = 0; k < LANE_LATENCY; k++) begin
       busy = busy | tag_valid[k];
     end
