@@ -2,49 +2,62 @@
 // jce_comb_lane.sv  Derotation and window average of one lane
 // ---------------------------------------------------------------------------
 
-module jce_comb_lane (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        word_valid,
-  input  logic        word_pair_sel,
-  input  logic        word_first,
-  input  logic        word_last,
-  input  logic [1:0]  word_window_len,
-  input  logic [31:0] word_data,
-  input  logic [11:0] rotation_cos,
-  input  logic [11:0] rotation_sin,
-  output logic [31:0] out_data
+module jce_comb_lane #(
+  parameter int STEPS = 1
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     estimate_valid,
+  input  logic [$clog2(2*STEPS)-1:0] estimate_index,
+  input  logic                     word_first,
+  input  logic                     word_last,
+  input  logic [1:0]               word_window_len,
+  input  logic [31:0]              estimate_data,
+  input  logic                     rotation_load,
+  input  logic [11:0]              rotation_cos,
+  input  logic [11:0]              rotation_sin,
+  output logic [31:0]              out_data
 );
+
+  localparam int TOTALS      = 2 * STEPS;
+  localparam int INDEX_WIDTH = $clog2(TOTALS);
 
   // -------------------------------------------------------------------------
   // Input register
   // -------------------------------------------------------------------------
 
-  logic        input_valid;
-  logic        input_sel;
-  logic        input_first;
-  logic        input_last;
-  logic [1:0]  input_length;
-  logic [31:0] input_word;
-  logic [11:0] input_cos;
-  logic [11:0] input_sin;
+  // The cos/sin pair loads with the first estimate of a word and holds for the
+  // estimates that follow from the same word.
+  logic                   input_valid;
+  logic [INDEX_WIDTH-1:0] input_index;
+  logic                   input_first;
+  logic                   input_last;
+  logic [1:0]             input_length;
+  logic [31:0]            input_estimate;
+  logic [11:0]            input_cos;
+  logic [11:0]            input_sin;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= word_valid;
+      input_valid <= estimate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    input_sel    <= word_pair_sel;
-    input_first  <= word_first;
-    input_last   <= word_last;
-    input_length <= word_window_len;
-    input_word   <= word_data;
-    input_cos    <= rotation_cos;
-    input_sin    <= rotation_sin;
+    input_index    <= estimate_index;
+    input_first    <= word_first;
+    input_last     <= word_last;
+    input_length   <= word_window_len;
+    input_estimate <= estimate_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rotation_load) begin
+      input_cos <= rotation_cos;
+      input_sin <= rotation_sin;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -56,20 +69,20 @@ module jce_comb_lane (
   logic signed [11:0] cos_value;
   logic signed [11:0] sin_value;
 
-  assign sample_re = input_word[15:0];
-  assign sample_im = input_word[31:16];
+  assign sample_re = input_estimate[15:0];
+  assign sample_im = input_estimate[31:16];
   assign cos_value = input_cos;
   assign sin_value = input_sin;
 
-  logic               product_valid;
-  logic               product_sel;
-  logic               product_first;
-  logic               product_last;
-  logic [1:0]         product_length;
-  logic signed [27:0] product_rc;
-  logic signed [27:0] product_is;
-  logic signed [27:0] product_ic;
-  logic signed [27:0] product_rs;
+  logic                   product_valid;
+  logic [INDEX_WIDTH-1:0] product_index;
+  logic                   product_first;
+  logic                   product_last;
+  logic [1:0]             product_length;
+  logic signed [27:0]     product_rc;
+  logic signed [27:0]     product_is;
+  logic signed [27:0]     product_ic;
+  logic signed [27:0]     product_rs;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -80,7 +93,7 @@ module jce_comb_lane (
   end
 
   always_ff @(posedge clk) begin
-    product_sel    <= input_sel;
+    product_index  <= input_index;
     product_first  <= input_first;
     product_last   <= input_last;
     product_length <= input_length;
@@ -100,15 +113,15 @@ module jce_comb_lane (
   assign rotated_re = 29'(product_rc) + 29'(product_is);
   assign rotated_im = 29'(product_ic) - 29'(product_rs);
 
-  logic               quotient_valid;
-  logic               quotient_sel;
-  logic               quotient_first;
-  logic               quotient_last;
-  logic [1:0]         quotient_length;
-  logic signed [17:0] quotient_re;
-  logic signed [17:0] quotient_im;
-  logic               round_re;
-  logic               round_im;
+  logic                   quotient_valid;
+  logic [INDEX_WIDTH-1:0] quotient_index;
+  logic                   quotient_first;
+  logic                   quotient_last;
+  logic [1:0]             quotient_length;
+  logic signed [17:0]     quotient_re;
+  logic signed [17:0]     quotient_im;
+  logic                   round_re;
+  logic                   round_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,7 +132,7 @@ module jce_comb_lane (
   end
 
   always_ff @(posedge clk) begin
-    quotient_sel    <= product_sel;
+    quotient_index  <= product_index;
     quotient_first  <= product_first;
     quotient_last   <= product_last;
     quotient_length <= product_length;
@@ -139,13 +152,13 @@ module jce_comb_lane (
   assign rounded_re = quotient_re + 18'(round_re);
   assign rounded_im = quotient_im + 18'(round_im);
 
-  logic               term_valid;
-  logic               term_sel;
-  logic               term_first;
-  logic               term_last;
-  logic [1:0]         term_length;
-  logic signed [15:0] term_re;
-  logic signed [15:0] term_im;
+  logic                   term_valid;
+  logic [INDEX_WIDTH-1:0] term_index;
+  logic                   term_first;
+  logic                   term_last;
+  logic [1:0]             term_length;
+  logic signed [15:0]     term_re;
+  logic signed [15:0]     term_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,7 +169,7 @@ module jce_comb_lane (
   end
 
   always_ff @(posedge clk) begin
-    term_sel    <= quotient_sel;
+    term_index  <= quotient_index;
     term_first  <= quotient_first;
     term_last   <= quotient_last;
     term_length <= quotient_length;
@@ -170,18 +183,18 @@ module jce_comb_lane (
 
   // Eight terms of 16 bits never reach the saturation arm of 19 bits, which
   // is built all the same.
-  logic signed [18:0] window_re [2];
-  logic signed [18:0] window_im [2];
+  logic signed [18:0] window_re [TOTALS];
+  logic signed [18:0] window_im [TOTALS];
   logic signed [18:0] next_re;
   logic signed [18:0] next_im;
 
-  assign next_re = term_first ? 19'(term_re) : accumulate(window_re[term_sel], term_re);
-  assign next_im = term_first ? 19'(term_im) : accumulate(window_im[term_sel], term_im);
+  assign next_re = term_first ? 19'(term_re) : accumulate(window_re[term_index], term_re);
+  assign next_im = term_first ? 19'(term_im) : accumulate(window_im[term_index], term_im);
 
   always_ff @(posedge clk) begin
     if (term_valid) begin
-      window_re[term_sel] <= next_re;
-      window_im[term_sel] <= next_im;
+      window_re[term_index] <= next_re;
+      window_im[term_index] <= next_im;
     end
   end
 
