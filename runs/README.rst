@@ -13,8 +13,11 @@ dmrs_jce runs
 Each run that decided something is listed below with the stage it reached.
 Synthesis slack is the estimate of the synthesis tool at the slow corner,
 before placement, with uncertainty and derates of the functional
-constraints. Area counts standard cells and the sixteen macros (22,015 um2)
-together. Columns that a stage does not reach are left empty.
+constraints. Placement slack is the layout tool's at the slow corner after
+placement and repair, before the clock tree. Area counts standard cells and
+the sixteen macros together, as the synthesis library gives them (22,015
+um2) for synthesis and as the layout gives them (22,472 um2, with taps)
+for placement. Columns that a stage does not reach are left empty.
 
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 Run                   Stage       WNS ps  TNS ps  Hold   Overflow DRC   Area um2  Record
@@ -38,4 +41,5 @@ Run                   Cells    Registers   SLVT %   LANES
 ===================== ======== =========== ======== =====================
 synth-1               93,621   20,485      15.2     4
 synth-2               91,807   20,255      10.9     4
+synth-3               92,522   20,255      12.0     4
 ===================== ======== =========== ======== =====================

@@ -76,10 +76,32 @@ synthesized count. The lane count that comes nearest the 85,000 placed cells
 of the specification therefore depends on that growth, which the first
 placement will measure.
 
-5 Not checked
-=============
+5 Placement of synth-3
+======================
 
-The early sign-off of synth-1's netlist passed the constraint checks (lock,
-sdc, constrained, exceptions) in both modes. The equivalence checker proved
-synth-2's netlist equal to the RTL, with the macros compared at their pins
-and scan held off. No placement had been run on either netlist.
+A third synthesis (92,522 cells, 12.0% SLVT, +12 ps by the estimate) went
+through the floorplan, scan swap and placement stages. The layout reports
+below were read after placement and repair, before the clock tree.
+
+.. code-block:: text
+
+   placed cells                      97626
+   utilization                       61.71 %
+   SLVT share of cells               11.38 %
+   worst slack max 11.9
+   tns max 0.0
+
+Placement added 5,104 cells (5.5%) to the synthesized count, before the clock
+tree and hold repair. The placed netlist, with its scan chains stitched, was
+proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs left
+out. Timing repair had resized some scan flops into SLVT, which the job then
+had to read.
+
+6 Checks run
+============
+
+The early sign-off of synth-1's netlist, and of the first placed DEF, passed
+the constraint checks (lock, sdc, constrained, exceptions) in both modes,
+and the tap rule on the DEF. The equivalence checker proved synth-2's
+netlist equal to the RTL, with the macros compared at their pins and scan
+held off. Clock tree, routing and sign-off timing were not run.
