@@ -22,24 +22,34 @@ SOURCES = {
     "smoother":   ["jce_smoother.sv"],
 }
 
+# Lane counts each unit is built for; the smoother has no lanes
+LANE_COUNTS = {
+    "correlator": (2, 4),
+    "combiner":   (2, 4),
+    "smoother":   (None,),
+}
 
-def run_unit(unit, build, rtl, seed, plant):
-    folder = os.path.join(build, unit)
+
+def run_unit(unit, lanes, build, rtl, seed, plant):
+    name = unit if lanes is None else f"{unit}_lanes{lanes}"
+    folder = os.path.join(build, name)
     os.makedirs(folder, exist_ok=True)
-    cycles, results = vectors.generate(unit, folder, seed, plant)
-    print(f"{unit}: {cycles} cycles, {results} results, seed {seed}", flush=True)
+    cycles, results = vectors.generate(unit, folder, seed, lanes, plant)
+    print(f"{name}: {cycles} cycles, {results} results, seed {seed}", flush=True)
 
-    sources = [os.path.join(rtl, name) for name in SOURCES[unit]]
+    sources = [os.path.join(rtl, source) for source in SOURCES[unit]]
     bench = os.path.join(HERE, f"tb_{unit}.sv")
     command = ["verilator", "--binary", "-j", THREADS,
                "--top-module", f"tb_{unit}", "--Mdir", os.path.join(folder, "obj"),
                "-o", f"tb_{unit}"] + sources + [bench]
+    if lanes is not None:
+        command.append(f"-GLANES={lanes}")
     build_log = os.path.join(folder, "build.log")
     with open(build_log, "w") as log:
         status = subprocess.run(command, cwd=folder, stdout=log,
                                 stderr=subprocess.STDOUT).returncode
     if status != 0:
-        print(f"{unit}: build failed, see {build_log}")
+        print(f"{name}: build failed, see {build_log}")
         return False
 
     binary = os.path.join(folder, "obj", f"tb_{unit}")
@@ -47,7 +57,7 @@ def run_unit(unit, build, rtl, seed, plant):
         result = subprocess.run([binary], cwd=folder, capture_output=True,
                                 text=True, timeout=600)
     except subprocess.TimeoutExpired:
-        print(f"{unit}: timeout")
+        print(f"{name}: timeout")
         return False
     sys.stdout.write(result.stdout)
     sys.stdout.write(result.stderr)
@@ -60,6 +70,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "datapath"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
                         help="folder of the unit sources, such as a planted copy")
+    parser.add_argument("--lanes", type=int, nargs="*", choices=(2, 4), default=[2, 4],
+                        help="lane counts of the correlator and combiner")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plant", action="store_true",
                         help="flip one expected bit, so every unit must fail")
@@ -68,11 +80,14 @@ def main():
     passed = 0
     failed = 0
     for unit in args.units:
-        if run_unit(unit, os.path.abspath(args.build), os.path.abspath(args.rtl),
-                    args.seed, args.plant):
-            passed += 1
-        else:
-            failed += 1
+        for lanes in LANE_COUNTS[unit]:
+            if lanes is not None and lanes not in args.lanes:
+                continue
+            if run_unit(unit, lanes, os.path.abspath(args.build),
+                        os.path.abspath(args.rtl), args.seed, args.plant):
+                passed += 1
+            else:
+                failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

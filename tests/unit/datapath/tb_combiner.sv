@@ -2,7 +2,9 @@
 // tb_combiner.sv  Combiner against model vectors
 // ---------------------------------------------------------------------------
 
-module tb_combiner;
+module tb_combiner #(
+  parameter int LANES = 2
+);
 
   localparam int MAX_CYCLES  = 1 << 16;
   localparam int MAX_RESULTS = 1 << 14;
@@ -51,7 +53,9 @@ module tb_combiner;
   logic         out_tile_last;
   logic         busy;
 
-  jce_combiner dut (.*);
+  jce_combiner #(
+    .LANES (LANES)
+  ) dut (.*);
 
   always #5 clk = ~clk;
 
@@ -128,9 +132,9 @@ module tb_combiner;
       $display("FAIL %0d results, %0d expected", results, counts[1]);
     end
     if (errors != 0 || results != counts[1]) begin
-      $fatal(1, "combiner: %0d mismatches", errors);
+      $fatal(1, "combiner at %0d lanes: %0d mismatches", LANES, errors);
     end
-    $display("combiner: %0d groups bit-exact", results);
+    $display("combiner at %0d lanes: %0d groups bit-exact", LANES, results);
     $finish;
   end
 

@@ -2,7 +2,9 @@
 // tb_correlator.sv  Correlator against model vectors
 // ---------------------------------------------------------------------------
 
-module tb_correlator;
+module tb_correlator #(
+  parameter int LANES = 2
+);
 
   localparam int MAX_CYCLES  = 1 << 16;
   localparam int MAX_RESULTS = 256;
@@ -41,7 +43,9 @@ module tb_correlator;
   logic [159:0] power;
   logic         busy;
 
-  jce_correlator dut (.*);
+  jce_correlator #(
+    .LANES (LANES)
+  ) dut (.*);
 
   always #5 clk = ~clk;
 
@@ -112,9 +116,9 @@ module tb_correlator;
       $display("FAIL %0d results, %0d expected", results, counts[1]);
     end
     if (errors != 0 || results != counts[1]) begin
-      $fatal(1, "correlator: %0d mismatches", errors);
+      $fatal(1, "correlator at %0d lanes: %0d mismatches", LANES, errors);
     end
-    $display("correlator: %0d tiles bit-exact", results);
+    $display("correlator at %0d lanes: %0d tiles bit-exact", LANES, results);
     $finish;
   end
 

@@ -10,9 +10,9 @@ from model.jce import combining_reads, correlation_reads
 from model.smoother import emission_order, smooth_band
 from model.stream import ANTENNAS, GROUPS, SYMBOLS, pack_estimates
 
-LANES    = 4
-PAIRS    = ANTENNAS // 2
-EXTREMES = (-32768, -32767, -1, 0, 1, 32767)
+ESTIMATES = 4
+PAIRS     = ANTENNAS // 2
+EXTREMES  = (-32768, -32767, -1, 0, 1, 32767)
 
 # ---------------------------------------------------------------------------
 # Packing
@@ -70,22 +70,22 @@ def random_tile(rng, slots, style):
     in every slot and symbol, so window sums reach their extremes.
     """
     if style == "rails":
-        rails = [[rng.choice((32767, -32768)) for _ in range(GROUPS * LANES)]
+        rails = [[rng.choice((32767, -32768)) for _ in range(GROUPS * ESTIMATES)]
                  for _ in range(ANTENNAS)]
         return [[[[(rails[antenna][k], rails[antenna][k])
-                   for k in range(GROUPS * LANES)]
+                   for k in range(GROUPS * ESTIMATES)]
                   for _ in range(SYMBOLS)]
                  for _ in range(slots)]
                 for antenna in range(ANTENNAS)]
     return [[[[(random_value(rng, style), random_value(rng, style))
-               for _ in range(GROUPS * LANES)]
+               for _ in range(GROUPS * ESTIMATES)]
               for _ in range(SYMBOLS)]
              for _ in range(slots)]
             for _ in range(ANTENNAS)]
 
 
 def group_samples(tile, antenna, slot, symbol, group):
-    return tile[antenna][slot][symbol][LANES * group:LANES * group + LANES]
+    return tile[antenna][slot][symbol][ESTIMATES * group:ESTIMATES * group + ESTIMATES]
 
 
 def random_windows(rng, slots):
@@ -128,16 +128,16 @@ def corr_noise(rng):
                      rng.getrandbits(1), rng.getrandbits(1))
 
 
-def corr_tile(rng, tile, slots, bubble):
+def corr_tile(rng, tile, slots, bubble, lanes):
     reads = list(correlation_reads(slots))
-    correlator = Correlator()
+    correlator = Correlator(lanes)
     words = []
     for index, (antenna, select, slot, symbol, group) in enumerate(reads):
         while rng.random() < bubble:
             words.append(corr_noise(rng))
-        lanes = group_samples(tile, antenna, slot, symbol, group)
-        correlator.word(lanes, slot, select)
-        words.append(corr_word(pack_estimates(lanes), 1, 0, slot, select,
+        samples = group_samples(tile, antenna, slot, symbol, group)
+        correlator.word(samples, slot, select)
+        words.append(corr_word(pack_estimates(samples), 1, 0, slot, select,
                                index == 0, index == len(reads) - 1))
     fields = [(real, 40) for real, _ in correlator.corr]
     fields += [(imag, 40) for _, imag in correlator.corr]
@@ -145,7 +145,7 @@ def corr_tile(rng, tile, slots, bubble):
     return words, pack(fields)
 
 
-def correlator_vectors(rng):
+def correlator_vectors(rng, lanes):
     plan = [(1, "uniform", 0.0, 12), (4, "edge", 0.1, 0), (2, "full", 0.0, 20),
             (3, "uniform", 0.3, 5), (4, "small", 0.0, 16), (4, "full", 0.05, 8),
             (4, "ties", 0.0, 10), (2, "ties", 0.1, 4)]
@@ -153,7 +153,7 @@ def correlator_vectors(rng):
     expected = []
     for slots, style, bubble, gap in plan:
         tile = random_tile(rng, slots, style)
-        words, result = corr_tile(rng, tile, slots, bubble)
+        words, result = corr_tile(rng, tile, slots, bubble, lanes)
         stimulus += words
         stimulus += [corr_noise(rng) for _ in range(gap)]
         expected.append(result)
@@ -204,18 +204,18 @@ def comb_tile(rng, tile, windows, rotations, bubble):
             words.append(comb_noise(rng, rotations))
         final = window == len(windows) - 1 and antenna % PAIRS == PAIRS - 1 \
             and group == GROUPS - 1
-        lanes = group_samples(tile, antenna, slot, symbol, group)
-        words.append(comb_word(pack_estimates(lanes), rotations, 1, 1, slot,
+        samples = group_samples(tile, antenna, slot, symbol, group)
+        words.append(comb_word(pack_estimates(samples), rotations, 1, 1, slot,
                                select, antenna, group, window, length, first,
                                last, final))
-        joint = combiner.word(lanes, slot, select, first, last, length)
+        joint = combiner.word(samples, slot, select, first, last, length)
         if joint is not None:
             records.append(group_record(joint, antenna, group, window,
                                         final and select == 1))
     return words, records
 
 
-def combiner_vectors(rng):
+def combiner_vectors(rng, lanes):
     """Every window length, full-scale and tied values, with and without gaps"""
     plan = [
         ("uniform", "uniform", 0.0, [(0, 1)]),
@@ -271,14 +271,14 @@ def smooth_antenna(band, coefs):
     return [(int(real), int(imag)) for real, imag in zip(*parts)]
 
 
-def smoother_vectors(rng):
+def smoother_vectors(rng, lanes):
     plan = [(1, "uniform", "uniform", 0.0), (2, "edge", "uniform", 0.2),
             (4, "full", "uniform", 0.0), (3, "uniform", "uniform", 0.5),
             (1, "small", "ties", 0.0), (2, "uniform", "ties", 0.1)]
     tiles = []
     for windows, style, coefficient_style, spread in plan:
         bands = [[[(random_value(rng, style), random_value(rng, style))
-                   for _ in range(GROUPS * LANES)]
+                   for _ in range(GROUPS * ESTIMATES)]
                   for _ in range(ANTENNAS)]
                  for _ in range(windows)]
         tiles.append((bands, random_coefficients(rng, coefficient_style), spread))
@@ -295,7 +295,7 @@ def smoother_vectors(rng):
                         antenna = pair + 8 * sel
                         final = window == len(bands) - 1 and antenna == ANTENNAS - 1 \
                             and group == GROUPS - 1
-                        samples = band[antenna][LANES * group:LANES * group + LANES]
+                        samples = band[antenna][ESTIMATES * group:ESTIMATES * group + ESTIMATES]
                         entries.append((pack_estimates(samples), antenna, group,
                                         window, final))
         for position in range(0, len(entries), 2):
@@ -358,10 +358,32 @@ def smoother_vectors(rng):
                 for antenna, group in emission_order(pair):
                     final = window == len(bands) - 1 \
                         and antenna == ANTENNAS - 1 and group == GROUPS - 1
-                    samples = smoothed[antenna][LANES * group:LANES * group + LANES]
+                    samples = smoothed[antenna][ESTIMATES * group:ESTIMATES * group + ESTIMATES]
                     expected.append(group_record(samples, antenna, group,
                                                  window, final))
     return stimulus, expected
+
+
+# ---------------------------------------------------------------------------
+# Read pacing
+# ---------------------------------------------------------------------------
+
+CORR_VALID_BIT = 128
+COMB_VALID_BIT = 224
+
+
+def pace(rng, stimulus, bits, valid_bit, lanes):
+    """At two lanes a read is never followed by another in the next cycle,
+    so each valid cycle gets an idle one behind it, with random data, tags
+    and rotation pairs that the unit must ignore"""
+    if lanes == ESTIMATES:
+        return stimulus
+    paced = []
+    for line in stimulus:
+        paced.append(line)
+        if line >> valid_bit & 1:
+            paced.append(rng.getrandbits(bits) & ~(1 << valid_bit))
+    return paced
 
 
 # ---------------------------------------------------------------------------
@@ -369,16 +391,18 @@ def smoother_vectors(rng):
 # ---------------------------------------------------------------------------
 
 UNITS = {
-    "correlator": (correlator_vectors, CORR_STIMULUS_BITS, CORR_RESULT_BITS),
-    "combiner":   (combiner_vectors, COMB_STIMULUS_BITS, COMB_RESULT_BITS),
-    "smoother":   (smoother_vectors, SMOOTH_STIMULUS_BITS, SMOOTH_RESULT_BITS),
+    "correlator": (correlator_vectors, CORR_STIMULUS_BITS, CORR_RESULT_BITS, CORR_VALID_BIT),
+    "combiner":   (combiner_vectors, COMB_STIMULUS_BITS, COMB_RESULT_BITS, COMB_VALID_BIT),
+    "smoother":   (smoother_vectors, SMOOTH_STIMULUS_BITS, SMOOTH_RESULT_BITS, None),
 }
 
 
-def generate(unit, folder, seed, plant=False):
-    builder, stimulus_bits, result_bits = UNITS[unit]
+def generate(unit, folder, seed, lanes, plant=False):
+    builder, stimulus_bits, result_bits, valid_bit = UNITS[unit]
     rng = random.Random(f"{unit}-{seed}")
-    stimulus, expected = builder(rng)
+    stimulus, expected = builder(rng, lanes)
+    if valid_bit is not None:
+        stimulus = pace(rng, stimulus, stimulus_bits, valid_bit, lanes)
     if plant:
         expected[len(expected) // 2] ^= 1
     write_unit(folder, unit, stimulus, stimulus_bits, expected, result_bits)
