@@ -8,7 +8,8 @@ import numpy as np
 # Widths
 # ---------------------------------------------------------------------------
 
-LANES              = 4
+LANES              = 2
+WORD_ESTIMATES     = 4       # estimates in one memory word
 ESTIMATE_WIDTH     = 16      # I and Q, signed Q1.15
 LAG_SUM_WIDTH      = 33      # ar br + ai bi
 LAG_SHIFT          = 20

@@ -8,7 +8,7 @@ import numpy as np
 
 from model.combiner import Combiner
 from model.correlator import Correlator
-from model.fixed import LANES
+from model.fixed import WORD_ESTIMATES
 from model.registers import ERROR_BEAT_COUNT, ERROR_SUBCARRIER
 from model.smoother import band_known, emission_order, smooth_band
 from model.stream import (
@@ -94,9 +94,9 @@ class Block:
 
         for beat in beats:
             tag = decode_input_tuser(beat[1])
-            if tag.subcarrier % LANES or tag.subcarrier >= SUBCARRIERS:
+            if tag.subcarrier % WORD_ESTIMATES or tag.subcarrier >= SUBCARRIERS:
                 error |= ERROR_SUBCARRIER
-            address = word_address(self.half, tag.slot, tag.symbol, tag.subcarrier // LANES)
+            address = word_address(self.half, tag.slot, tag.symbol, tag.subcarrier // WORD_ESTIMATES)
             self.memory[tag.antenna][address] = beat[0]
             highest = max(highest, tag.slot)
 
@@ -134,9 +134,9 @@ class Block:
             combining_reads(windows)
         ):
             lanes = self.read(half, antenna, slot, symbol, group)
-            span = slice(LANES * group, LANES * (group + 1))
+            span = slice(WORD_ESTIMATES * group, WORD_ESTIMATES * (group + 1))
             if lanes is None:
-                lanes = [(0, 0)] * LANES
+                lanes = [(0, 0)] * WORD_ESTIMATES
                 known[window, antenna, span] = False
             joint = combiner.word(lanes, slot, select, first, last, length)
             if joint is not None:
@@ -155,9 +155,9 @@ class Block:
 
                 for antenna, group in emission_order(pair):
                     values, valid = smoothed[antenna]
-                    span = slice(LANES * group, LANES * (group + 1))
+                    span = slice(WORD_ESTIMATES * group, WORD_ESTIMATES * (group + 1))
                     tdata = pack_estimates(values[span]) if valid[span].all() else None
-                    tuser = output_tuser(KIND_ESTIMATE, window, antenna, LANES * group, 0, flag)
+                    tuser = output_tuser(KIND_ESTIMATE, window, antenna, WORD_ESTIMATES * group, 0, flag)
                     output.append(Beat(tdata, tuser, False))
 
         for slot in range(slots):

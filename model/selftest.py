@@ -98,12 +98,12 @@ def test_saturation():
     check("lag product saturates", correlator.lag_product((-32768, -32768), (-32768, -32768)) == (2047, 0))
     check("lane power saturates", correlator.lane_power((-32768, -32768)) == 2047)
 
-    check("cross-lane sum holds 14 bits", correlator.cross_lane_sum([-2048] * 4) == -8192)
+    check("cross-lane sum holds 13 bits", correlator.cross_lane_sum([-2048] * 2) == -4096)
     try:
-        correlator.cross_lane_sum([-2048] * 5)
-        check("cross-lane sum rejects a 15-bit result", False)
+        correlator.cross_lane_sum([-2048] * 3)
+        check("cross-lane sum rejects a 14-bit result", False)
     except OverflowError:
-        check("cross-lane sum rejects a 15-bit result", True)
+        check("cross-lane sum rejects a 14-bit result", True)
 
     top = (1 << 39) - 1
     unit = correlator.Correlator()

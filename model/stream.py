@@ -4,10 +4,10 @@
 
 from typing import NamedTuple, Optional
 
-from model.fixed import LANES, to_signed, to_unsigned
+from model.fixed import WORD_ESTIMATES, to_signed, to_unsigned
 
 SUBCARRIERS = 48
-GROUPS      = SUBCARRIERS // LANES
+GROUPS      = SUBCARRIERS // WORD_ESTIMATES
 ANTENNAS    = 16
 SYMBOLS     = 2
 
@@ -60,7 +60,7 @@ def pack_estimates(estimates):
 def unpack_estimates(word):
     return [
         (to_signed(word >> (32 * lane), 16), to_signed(word >> (32 * lane + 16), 16))
-        for lane in range(LANES)
+        for lane in range(WORD_ESTIMATES)
     ]
 
 # ---------------------------------------------------------------------------
@@ -161,8 +161,8 @@ def tile_beats(estimates, order="time"):
         antenna = position["antenna"]
         slot = position["slot"]
         symbol = position["symbol"]
-        first = LANES * position["group"]
-        values = estimates[antenna][slot][symbol][first:first + LANES]
+        first = WORD_ESTIMATES * position["group"]
+        values = estimates[antenna][slot][symbol][first:first + WORD_ESTIMATES]
         beats.append(Beat(
             tdata=pack_estimates(values),
             tuser=input_tuser(first, symbol, slot, antenna),
