@@ -394,8 +394,26 @@ module dmrs_jce_tb;
     expect_next++;
   endtask
 
+  longint out_stall_cycles = 0;
+  longint in_wait_cycles = 0;
+  int     stall_run = 0;
+  int     longest_stall = 0;
+  int     core_resets = 0;
+  int     cfg_resets = 0;
+  int     cfg_accesses = 0;
+
   always @(negedge clk) begin : sink
     m_axis_tready = monitor_on ? sink_next_ready() : 1'b0;
+
+    if (m_axis_tvalid && !m_axis_tready && rst_n) begin
+      out_stall_cycles++;
+      stall_run++;
+      longest_stall = stall_run > longest_stall ? stall_run : longest_stall;
+    end else begin
+      stall_run = 0;
+    end
+    if (s_axis_tvalid && !s_axis_tready && rst_n)
+      in_wait_cycles++;
 
     if (monitor_on && held_valid && quiet_cycles > RESET_QUIET) begin
       if (!m_axis_tvalid)
@@ -493,6 +511,7 @@ module dmrs_jce_tb;
       end
     end while (!cfg_ack);
     cfg_ack_ns = $realtime;
+    cfg_accesses++;
     read_value = cfg_rdata;
     last_progress = cycle;
 
@@ -558,6 +577,7 @@ module dmrs_jce_tb;
   // -------------------------------------------------------------------------
 
   task automatic core_reset_fall();
+    core_resets++;
     rst_n = 1'b0;
     core_reset_fall_ns = $realtime;
   endtask
@@ -576,6 +596,7 @@ module dmrs_jce_tb;
 
   // The register master shares the configuration reset and drops its request at once
   task automatic cfg_reset_pulse(input real length_ns);
+    cfg_resets++;
     cfg_rst_n = 1'b0;
     cfg_req = 1'b0;
     #(length_ns);
@@ -701,6 +722,10 @@ module dmrs_jce_tb;
 
     // Stall across the boundary of tiles 1 and 2, with tile 2 stored
     sink_mode = SINK_HOLD;
+    if (expect_next >= out_start[2])
+      fail($sformatf("the long stall starts after tile 1 has left (beat %0d)", expect_next));
+    $display("long stall from output beat %0d of tile 1, %0d before its end, tile 2 stored",
+             expect_next - out_start[1], out_start[2] - expect_next);
     wait_cycles(900);
     cfg_access(1'b0, ADDR_STATUS, '0, '0, 1'b0, 1'b0);
     if (!read_value[0])
@@ -794,6 +819,9 @@ module dmrs_jce_tb;
 
   // A core reset meets a write or a read at each cfg_clk offset; the shadow
   // places the access before or after the reset by its cfg_ack.
+  int accesses_before_reset = 0;
+  int accesses_after_reset = 0;
+
   task automatic reset_during_access(input bit write, input int offset);
     fork
       if (write)
@@ -806,6 +834,10 @@ module dmrs_jce_tb;
         core_reset_pulse(CORE_RESET_MIN_NS);
       end
     join
+    if (cfg_ack_ns < core_reset_rise_ns)
+      accesses_before_reset++;
+    else
+      accesses_after_reset++;
     wait_cycles(40);
     check_read(ADDR_THRESHOLD);
   endtask
@@ -841,11 +873,13 @@ module dmrs_jce_tb;
     wait_output_through(3);
 
     // core reset in each cfg_clk cycle of a write and of a read
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 16; offset++) begin
       reset_during_access(1'b1, offset);
       cfg_write(ADDR_THRESHOLD, 32'h0000_7000 + offset);
       reset_during_access(1'b0, offset);
     end
+    $display("core reset at 16 offsets of a write and a read: %0d accesses performed before it, %0d after it",
+             accesses_before_reset, accesses_after_reset);
 
     // tile 4 after the last reset takes the reset settings, not the staged ones
     check_all_registers();
@@ -893,8 +927,10 @@ module dmrs_jce_tb;
     if (expect_next != expect_end)
       $display("BENCH FAIL output stopped at beat %0d of %0d", expect_next, expect_end);
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s: %0d cycles, %0d tiles out, %0d input beats taken, %0.0f ns",
-             test_name, cycle, tiles_done, source_taken, $realtime);
+    $display("run %s: %0d cycles, %0.0f ns, %0d tiles out, %0d input beats taken",
+             test_name, cycle, $realtime, tiles_done, source_taken);
+    $display("run %s: %0d cycles of input wait, %0d of output stall (longest %0d), %0d register accesses, %0d core and %0d configuration resets",
+             test_name, in_wait_cycles, out_stall_cycles, longest_stall, cfg_accesses, core_resets, cfg_resets);
     if (errors == 0 && expect_next == expect_end) begin
       $display("BENCH PASS");
     end else begin
