@@ -138,6 +138,7 @@ class Tile:
     settings: Settings = dataclasses.field(default_factory=Settings)
     reset:    bool = False         # a core reset comes before this tile
     windows:  object = None        # expected window count, checked here
+    distinct: bool = False         # the output differs under the sets before and after
 
 
 def build_case(seed, tiles):
@@ -152,18 +153,20 @@ def build_case(seed, tiles):
 
     for number, tile in enumerate(tiles):
         previous = active
+        following = tiles[number + 1].settings if number + 1 < len(tiles) else tile.settings
         if tile.reset:
             block.reset()
             active = DEFAULTS
         estimates = channel_tile(rng, tile.slots, tile.doppler, tile.closes)
         beats = apply_fault(rng, arrange(estimates, tile.order), tile.fault)
 
-        # A change of settings must show in the tile's output, so that a
-        # commit taking effect one tile early or late is seen
-        if tile.settings != previous and not tile.fault:
+        # The settings of the tiles before and after must show in the output,
+        # so that a commit taking effect one tile early or late is seen
+        if tile.distinct:
             own = copy.deepcopy(block).process(beats, tile.settings).beats
-            if copy.deepcopy(block).process(beats, previous).beats == own:
-                raise SystemExit(f"tile {number}: its settings do not change its output")
+            for other in (previous, following):
+                if other != tile.settings and copy.deepcopy(block).process(beats, other).beats == own:
+                    raise SystemExit(f"tile {number}: another tile's settings give the same output")
 
         result = block.process(beats, tile.settings)
 
@@ -281,7 +284,7 @@ def cases():
         Tile(order="time", settings=tuned, doppler=0.01),
         Tile(order="antenna", settings=tuned, doppler=0.02),
         Tile(order="antenna_fastest", settings=tuned, doppler=0.03),
-        Tile(order="time", doppler=0.04, reset=True, windows=1),
+        Tile(order="time", doppler=0.04, reset=True, windows=1, distinct=True),
         Tile(order="adversarial", doppler=-0.02, windows=1),
     ]
 
@@ -302,14 +305,15 @@ def cases():
         Tile(order="antenna_fastest", closes=(3,), windows=2),
         Tile(order="time", closes=(1, 3), windows=3),
         Tile(order="adversarial", closes=(1, 2, 3), windows=4),
-        Tile(order="time", closes=(1, 2, 3), settings=quiet, windows=1),
-        Tile(order="antenna", closes=(), settings=single, windows=4),
+        Tile(order="time", closes=(1, 2, 3), settings=quiet, windows=1, distinct=True),
+        Tile(order="antenna", closes=(), settings=single, windows=4, distinct=True),
     ]
 
     yield "registers", 11, [
-        Tile(slots=3, order="time", doppler=0.05, settings=first),
-        Tile(slots=3, order="antenna", doppler=0.06, settings=second),
-        Tile(slots=3, order="antenna_fastest", doppler=0.07, settings=second),
+        Tile(slots=3, order="time", doppler=0.05, settings=first, distinct=True),
+        Tile(slots=3, order="antenna", doppler=0.06, settings=second, distinct=True),
+        Tile(slots=3, order="antenna_fastest", doppler=0.07, settings=second, distinct=True),
+        Tile(slots=3, order="adversarial", doppler=0.04, settings=third, distinct=True),
         Tile(slots=3, order="time", doppler=0.05, fault="short", settings=third),
     ]
 
