@@ -16,7 +16,7 @@ BENCH_RTL     = $(call bench_field,d["files"])
 BENCH_SOURCES = $(call bench_field,d["bench"]["files"])
 BENCH_TB      = $(call bench_field,[d["bench"]["top"]])
 BENCH_PERIOD  = $(call bench_field,[str(d["clocks"][0]["period_ns"])])
-BENCH_CASES   = $(wildcard tests/cases/*.hex)
+BENCH_MODELS  = $(wildcard tests/models/*.v)
 
 # ---------------------------------------------------------------------------
 # Vectors
@@ -63,11 +63,11 @@ endef
 
 BENCH_VERILATOR = $(BENCH_BUILD)/verilator/V$(BENCH_TB)
 
-$(BENCH_VERILATOR): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_JSON)
+$(BENCH_VERILATOR): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_JSON)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --threads 1 -j $(BENCH_THREADS) --top-module $(BENCH_TB) \
 	    -Mdir $(BENCH_BUILD)/verilator/obj -o ../$(@F) \
-	    $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator/build.log 2>&1
+	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator/build.log 2>&1
 
 .PHONY: bench-verilator
 bench-verilator: $(BENCH_VERILATOR)
@@ -80,5 +80,5 @@ bench-verilator: $(BENCH_VERILATOR)
 .PHONY: bench-simulator
 bench-simulator:
 	@mkdir -p $(BENCH_BUILD)/simulator
-	printf '%s\n' $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/simulator/files.f
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/simulator/files.f
 	$(call bench_runs,$(SIMULATE) -f $(BENCH_BUILD)/simulator/files.f --top $(BENCH_TB) --seed $(SIM_SEED),$(BENCH_BUILD)/simulator/runs)
