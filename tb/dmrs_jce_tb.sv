@@ -730,7 +730,16 @@ module dmrs_jce_tb;
     cfg_access(1'b0, ADDR_STATUS, '0, '0, 1'b0, 1'b0);
     if (!read_value[0])
       fail($sformatf("STATUS reads %h during a stall with tiles held", read_value));
-    wait_cycles(1000);
+    wait_cycles(800);
+
+    // Tile 2 cannot start combining behind tile 1's slot information, so
+    // tile 3 fills the free half and waits
+    while (source_next < in_start[4] || source_fire)
+      @(negedge clk);
+    wait_cycles(20);
+    check_read(ADDR_STATUS, 32'h3);
+    $display("stall of %0d cycles, STATUS %h with tile 2 held and tile 3 waiting", stall_run,
+             read_value);
     sink_mode = SINK_RANDOM;
     sink_percent = 40;
     wait_output_through(tile_count - 1);
