@@ -12,7 +12,8 @@ design's own hazards. Only faults that could be shown with a failing case were
 kept. The first review covered the plan (findings R1 to R10), and the second
 covered the detailed design that followed (findings D1 to D6). D7 and D8 were
 found while the interface specification was written, and Section 3 works them
-through.
+through. D9 records the lane count set after the first synthesis and
+placement, the case that R10 foresaw.
 
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
@@ -103,14 +104,15 @@ The findings are listed below.
      - None to the architecture. With two halves and one port per macro the
        next tile may still be in ingest during the turnaround (its ingest can
        take 3,072 cycles), so its reads cannot be relied on to fill it. The
-       lanes take 3,072 cycles and the spacing is bound at 3,200.
-     - workload (``FIGURE tile_cycles``, held to 3,200 by the locked goal)
+       turnaround is bound at 128 cycles, which gave 3,072 + 128 = 3,200 at
+       4 lanes and gives 6,144 + 128 = 6,272 at 2 lanes (D9).
+     - workload (``FIGURE tile_cycles``)
    * - R10
      - If 4 lanes place above about 105,000 cells, the sizing rule picks 2
        lanes, and a tile then takes 6,272 cycles against a 3,200-cycle bound.
      - moderate
      - The throughput bound follows the lane count, and the locked limits
-       are restated if it changes.
+       are restated if it changes. The case came true (D9).
      - first synthesis
    * - D1
      - The combiner accumulated each symbol separately and gave two channels
@@ -185,6 +187,19 @@ The findings are listed below.
      - moderate
      - The beat counter saturates, so any count above 1,536 is an error.
      - sizes (a long tile above 2,048 beats)
+   * - D9
+     - R10 came true. The first placement at 4 lanes gave 97,170 placed
+       cells before the clock tree, against the 85,000 of the requirements,
+       while a 2-lane synthesis gave 75,651 cells. At 2 lanes a full tile
+       takes 6,144 lane cycles, so the spacing bound of 3,200 cycles in the
+       locked throughput goal, written for 4 lanes, cannot be met.
+     - moderate
+     - LANES = 2, the legal count nearest 85,000 placed cells (2 to 4 are
+       accepted). The spacing bound becomes 6,144 + 128 = 6,272 cycles, and
+       the throughput goal is listed as pending until the limit is restated
+       for 2 lanes.
+     - first synthesis, first placement, workload (``FIGURE tile_cycles``
+       against 6,272)
 
 3 Worked cases
 ==============

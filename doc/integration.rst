@@ -51,7 +51,7 @@ top does not route signals over the block.
 
 The top must supply the two clocks listed below. They are asynchronous to
 each other, and both must run during and after either reset for the minimum
-lengths of the dmrs_jce Block Specification, Section 8.3.
+lengths of the dmrs_jce Interface Specification, Section 3.4.
 
 .. table:: Clocks to supply
 
@@ -91,9 +91,10 @@ the block, and the two clocks are declared asynchronous.
 at any time, in any order and with any overlap. Each is synchronized inside
 the block. A core reset alone clears the core and holds register accesses
 until it ends, and a configuration reset alone clears only the register port.
-Neither needs the other, and no reset sequencing is required at the top. The
-master of the register port must keep ``cfg_req`` low while ``cfg_rst_n`` is
-asserted.
+Neither needs the other, and no reset sequencing is required at the top.
+Each must be held for at least its minimum length (dmrs_jce Interface
+Specification, Section 3.4). The master of the register port must
+keep ``cfg_req`` low while ``cfg_rst_n`` is asserted.
 
 6 Register port
 ===============
@@ -126,4 +127,5 @@ it, so the chip budget must share the limit between the two levels.
 
 The standard-cell power at idle (clocks running, no tiles) is at most 15% of
 the power at full load, with at least 90% of the flops behind clock gates.
-The full load is one full 4-slot tile every 3,200 ``clk`` cycles.
+The full load is one full 4-slot tile every 6,272 ``clk`` cycles, the
+spacing bound at 2 lanes.

@@ -64,8 +64,9 @@ sampled at the rising edge of their clock, and outputs change after it.
 3.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other. Both must run whenever either
-reset is asserted and for the reset lengths of Section 3.4 after it.
+The two clocks are asynchronous to each other. Both must run while either
+reset is asserted and after its release until the reset has reached every
+register (Section 3.4).
 
 .. table:: Clocks
 
@@ -109,9 +110,12 @@ The configuration side itself is not reset by ``rst_n``.
 ``cfg_rst_n`` may be asserted and released at any time. It clears the
 configuration side of the register port and nothing else.
 
-* ``cfg_ack`` is low while ``cfg_rst_n`` is asserted and until the reset ends.
-* An access in progress is dropped. A write that was in progress may or may
-  not have been applied, and a read returns nothing.
+* Because ``cfg_rst_n`` is synchronized, an access can still be acknowledged
+  at any of the first 5 ``cfg_clk`` edges after ``cfg_rst_n`` falls, and it
+  was then performed. After those edges ``cfg_ack`` is low until the reset
+  ends, even while ``cfg_req`` is high.
+* Any other access in progress is dropped. A write that was in progress may
+  or may not have been applied, and a read returns nothing.
 * The core is not affected. Tiles in flight continue, and the registers keep
   their values.
 * A core reset requested while ``cfg_rst_n`` is asserted does not wait for
@@ -128,17 +132,26 @@ performed exactly once.
 Each reset must be held for at least the length given below. The lengths count
 every synchronizer, the round trip between the two domains, the reset
 distribution tree and the clock-gate enable register, so that every register
-sees a clock edge with its reset asserted.
+sees a clock edge with its reset asserted. T is the period of ``clk`` and C
+that of ``cfg_clk``.
 
 .. table:: Minimum reset lengths
 
-   ==============================  ==============================================
-   Reset                           Minimum length
-   ==============================  ==============================================
-   ``rst_n`` alone                 set by the RTL
-   ``cfg_rst_n`` alone             set by the RTL
-   ``rst_n`` and ``cfg_rst_n``     set by the RTL
-   ==============================  ==============================================
+   ==============================  =========  ======================================
+   Reset                           Mode       Minimum length
+   ==============================  =========  ======================================
+   ``rst_n`` alone                 ``func``   8 T + 4 C = 45.9 ns
+   ``rst_n`` alone                 ``shift``  8 T + 4 C = 120 ns
+   ``cfg_rst_n`` alone             both       2 C = 20 ns
+   ``rst_n`` and ``cfg_rst_n``     both       each as alone, ``rst_n`` 45.9 ns
+                                              (120 ns in ``shift``), ``cfg_rst_n``
+                                              20 ns
+   ==============================  =========  ======================================
+
+A shorter pulse on ``rst_n`` may have no effect, because the core reset starts
+only when the configuration side has answered. After ``rst_n`` rises the units
+leave reset 6 ``clk`` cycles later, and the register port then completes a
+held access.
 
 3.5 Modes
 ---------
@@ -435,10 +448,11 @@ in progress at a time.
 4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` for the
    next access once it has seen ``cfg_ack`` low.
 
-Request, address and data cross into ``clk`` as levels behind a two-flop
-synchronizer of the request, and the acknowledge and read data cross back the
-same way. The latency is therefore a few cycles of each clock and is not
-fixed. The master must not assume a latency.
+The request, write flag, address and write data cross into ``clk`` through
+two-flop synchronizers, with the data held stable under the request level,
+and the acknowledge and read data cross back the same way. The latency is
+therefore a few cycles of each clock and is not fixed. The master must not
+assume a latency.
 
 8 Requests that meet
 ====================
@@ -453,9 +467,10 @@ below, with the outcome. Where the order is free, any order listed is correct.
    * - Requests
      - Outcome
    * - A memory write meets a read of the same macro in the same issue cycle
-     - The read wins. The write waits exactly one cycle, because a macro is
-       never read two cycles running. Data is not affected, and
-       ``s_axis_tready`` may drop for one cycle.
+     - The read wins. The write waits exactly one cycle, because reads are
+       issued every other cycle and a macro is read at most every fourth
+       cycle. Data is not affected, and ``s_axis_tready`` may drop for one
+       cycle.
    * - A commit meets a correlation start
      - The commit applies from the next tile (Section 6.3).
    * - An error is set in the cycle in which a W1C write clears the same bit
@@ -475,8 +490,10 @@ below, with the outcome. Where the order is free, any order listed is correct.
      - ``cfg_ack`` falls after ``cfg_req`` falls. Its fall may be delayed
        until the core reset ends.
    * - A configuration reset meets an access
-     - The access is dropped and ``cfg_ack`` stays low. A write may or may
-       not have been applied. The core is not affected.
+     - An access acknowledged within the first 5 ``cfg_clk`` edges after
+       ``cfg_rst_n`` falls was performed. Any other access in progress is
+       dropped and ``cfg_ack`` stays low, and a write may or may not have
+       been applied. The core is not affected.
    * - An access starts in the first cycle after ``rst_n`` is released
      - The access is accepted and completed after the core reset ends,
        against the register values after the reset.
@@ -503,30 +520,32 @@ configuration side in reset.
 ============
 
 A full tile (16 antennas, 4 slots, 2 symbols, 12 groups) holds 1,536 memory
-words of four estimates. Each of the two passes, correlation and combining,
-reads one word per cycle with 4 lanes, so a full tile takes 3,072 lane cycles,
-and a tile of n slots takes 768 n.
+words of four estimates. The block has 2 lanes, so each of the two passes,
+correlation and combining, reads one word every other cycle. A full tile
+takes 6,144 lane cycles, and a tile of n slots takes 1,536 n.
 
 With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, full tiles
-complete at a spacing of at most 3,200 ``clk`` cycles in steady state,
+complete at a spacing of at most 6,272 ``clk`` cycles in steady state,
 whatever the order of the beats within a tile. The bound follows from the
 points below.
 
 * The sequencer issues the 1,536 correlation reads and, after the tracker,
-  the 1,536 combining reads back to back, then starts the next tile's
-  correlation pass at once if that tile is complete.
+  the 1,536 combining reads, one every other cycle, then starts the next
+  tile's correlation pass at once if that tile is complete.
 * Between the last correlation read and the first combining read lie at most
-  128 cycles. They cover the memory latency of 11 cycles, the lane pipeline
-  and accumulator, and the tracker latency of 92 cycles.
+  128 cycles. They cover the memory latency of 11 cycles, the correlator's 7
+  cycles and the tracker latency of 92 cycles.
 * The next tile fills the other memory half while the current tile is
-  processed, which takes at least 3,072 cycles. The reads alternate the two
-  antennas of a pair on every word, so a macro is never read two cycles
-  running, and a write waits at most one cycle. The 1,536 beats of a full
-  tile are therefore written within 3,072 cycles for any arrival order, and
-  the next tile is complete before the current one finishes.
+  processed, which takes at least 6,144 cycles. The reads alternate the two
+  antennas of a pair on every word, so a macro is read at most every fourth
+  cycle, and a write waits at most one cycle. The 1,536 beats of a full tile
+  are therefore written within 2 x 1,536 = 3,072 cycles for any arrival
+  order, and the next tile is complete before the current one finishes.
 * Output beats never hold the reads while ``m_axis_tready`` is high. A full
-  tile gives at most 772 output beats, well within its 3,200 cycles.
+  tile gives at most 772 output beats, well within its 6,272 cycles.
 
-The spacing is therefore at most 3,072 + 128 = 3,200 cycles. Output
+The spacing is therefore at most 6,144 + 128 = 6,272 cycles. Output
 backpressure, gaps in the input stream and shorter tiles change the spacing
-but never the content of the output.
+but never the content of the output. A block built with 4 lanes reads one
+word per cycle, takes 3,072 lane cycles per full tile and keeps a spacing of
+at most 3,072 + 128 = 3,200 cycles.

@@ -14,8 +14,11 @@ A cell-edge UE bundles DMRS over a window of up to four slots, and the block
 estimates one channel per receive antenna over that window. Work arrives in
 tiles of 4 PRBs (48 subcarriers), two DMRS symbols per slot, 16 antennas and 1
 to 4 slots, so a full tile holds 6,144 least-squares estimates. The datapath
-has LANES = 4 lanes, and each lane takes one estimate per cycle in each of two
-passes over the stored tile, correlation and then combining.
+has LANES = 2 lanes, and each lane takes one estimate per cycle in each of two
+passes over the stored tile, correlation and then combining. A memory word
+holds four estimates, so a word is read every other cycle and passes through
+the lanes over two cycles. The lane count is a parameter whose legal values
+are 2 and 4, and Section 13 gives the reasons for 2.
 
 The ports, stream formats, registers and the outcome wherever requests meet
 are given in the dmrs_jce Interface Specification. This document gives the
@@ -123,11 +126,13 @@ it issues the half's last combining read.
 4.1 Rounding and saturation
 ---------------------------
 
-Every narrowing rounds half away from zero and saturates. A division by 2^k
-is rounded as sign(x) floor((abs(x) + 2^(k-1)) / 2^k). Every saturating sum
-adds its terms in the read order of Section 5.2, one registered term per
-cycle. The RTL is bit-exact with the project's reference model in the model
-folder, which fixes every width, rounding point and order of addition.
+Every narrowing rounds half away from zero and saturates. A division by 2^k is
+rounded as sign(x) floor((abs(x) + 2^(k-1)) / 2^k). Every saturating sum adds
+its terms in the read order of Section 5.2, one registered term per cycle. At
+2 lanes a word gives two cross-lane sums, estimates 0 and 1 in the first cycle
+and estimates 2 and 3 in the second. The RTL is bit-exact with the project's
+reference model in the model folder, which fixes every width, rounding point
+and order of addition.
 
 4.2 Formats
 -----------
@@ -154,8 +159,8 @@ The formats of the datapath are listed below in data-flow order.
      - sat12(round((ar^2 + ai^2) / 2^20))
      - signed 12 bits, 0 to 2047
    * - Cross-lane sum
-     - sum of 4 lanes, registered
-     - signed 14 bits (Section 4.3)
+     - sum of 2 lanes, registered
+     - signed 13 bits (Section 4.3)
    * - Correlation C(s), s = 1 to 3
      - saturating sum of cross-lane sums
      - complex, signed 40 bits
@@ -205,26 +210,27 @@ N - 1 takes. The widths that follow are listed below.
    ==================  ========  =================  =============  ==============
    Sum                 Operands  Operand width      Carry bits     Sum width
    ==================  ========  =================  =============  ==============
-   Cross-lane sum      4         12                 2              14
+   Cross-lane sum      2         12                 1              13
    Window sum          8         16                 3              19
    Smoother sum        3         27                 2              29
    Derotation sum      2         28                 1              29
    ==================  ========  =================  =============  ==============
 
-The extreme values confirm the signed widths. Four lanes at -2048 give -8192,
-the most negative 14-bit value, and eight terms at -32768 give -2^18, the most
+The extreme values confirm the signed widths. Two lanes at -2048 give -4096,
+the most negative 13-bit value, and eight terms at -32768 give -2^18, the most
 negative 19-bit value. The window accumulator therefore cannot saturate, and
-its saturation arm is built but unreachable.
+its saturation arm is built but unreachable. At 4 lanes the cross-lane sum
+takes four operands and 14 bits.
 
 4.4 Accumulator bounds
 ----------------------
 
 One slot pair of a full tile sums 16 antennas, 2 symbols and 12 groups, which
-is 384 cross-lane sums or 1,536 lane products. Each product is at most 2,048
-in magnitude, so the sum stays below 1,536 x 2,048 = 3,145,728, under 2^22.
-The 40-bit accumulators keep 17 bits of headroom, so saturation cannot occur
-within one tile. The saturation arms are built because the requirements ask
-for saturation at every narrowing.
+is 1,536 lane products, added as 768 cross-lane sums at 2 lanes. Each product
+is at most 2,048 in magnitude, so the sum stays below 1,536 x 2,048 =
+3,145,728, under 2^22. The 40-bit accumulators keep 17 bits of headroom, so
+saturation cannot occur within one tile. The saturation arms are built because
+the requirements ask for saturation at every narrowing.
 
 5 Memory and passes
 ===================
@@ -243,8 +249,10 @@ power model are estimates, because ``fakeram_256x128`` is an abstract model.
 5.2 Read order
 --------------
 
-Both passes read one word per cycle and alternate the two antennas of a pair
-(a and a + 8) on every word. The loops are listed below from outer to inner.
+Both passes read one word every other cycle and alternate the two antennas of
+a pair (a and a + 8) on every word. Estimates 0 and 1 of a word enter the two
+lanes in the cycle after it arrives and estimates 2 and 3 in the next, from a
+copy of the word. The loops are listed below from outer to inner.
 
 .. table:: Read order
 
@@ -255,16 +263,25 @@ Both passes read one word per cycle and alternate the two antennas of a pair
    Combining    window w, pair p, group, symbol, slot in window, antenna (p, p + 8)
    ===========  ===================================================================
 
-Each lane keeps the previous word of each antenna of the pair, so the lag
-product of slot s is formed when the word of slot s arrives. A slot 0 word
-gives power only. In the combining pass each lane keeps one window
-accumulator per antenna of the pair, and the word that completes a group
-(last symbol, last slot of the window) releases it to the scale stage.
+Each correlator lane keeps a history of the estimates it has taken in the
+correlation pass. Because the reads alternate a and a + 8 on every word, the
+estimate of the previous slot at the same antenna, symbol and subcarrier is
+always a fixed number of estimates back, four at 2 lanes (two at 4 lanes).
+The lane therefore takes it from the end of the history without a select,
+and the lag product of slot s is formed when the estimate of slot s arrives.
+A slot 0 word gives power only.
 
-A macro is never read in two cycles running, because consecutive reads always
-belong to the two different antennas of a pair, and the last read of a pair
-and the first of the next belong to different antennas. The same holds
-across the boundary between the passes and between tiles.
+In the combining pass each lane keeps one window sum for each antenna of the
+pair and each of the two estimates that it takes from a word. The word that
+completes a group (last symbol, last slot of the window) releases the sums to
+the scale stage, and a register holds estimates 0 and 1 of the group until
+estimates 2 and 3 follow a cycle later.
+
+Reads come every other cycle, and consecutive reads always belong to the two
+different antennas of a pair. The last read of a pair and the first of the
+next also belong to different antennas. A macro is therefore read at most
+every fourth cycle, and the same holds across the boundary between the passes
+and between tiles.
 
 5.3 Write and read conflicts
 ----------------------------
@@ -273,8 +290,8 @@ Ingest writes the fill half while the sequencer reads the other half of the
 same macros. Reads and writes are issued from one issue register, and a write
 to the macro that is read in the same issue cycle waits. The read wins,
 because stopping the read path would need a hold at every stage behind it.
-Since a macro is never read two cycles running, the write goes out in the
-next cycle, and the wait is exactly one cycle. The tile memory signals this
+No read is issued in the next cycle, so the write goes out then, and the
+wait is exactly one cycle. The tile memory signals this
 with ``wr_ready = !(rd_valid && rd_antenna == wr_antenna)``.
 
 5.4 Read path and memory latency
@@ -321,12 +338,14 @@ information beats of the previous tile are pending, so a later tracker run
 cannot replace them.
 
 With windows of one slot, the densest case, a group completes every second
-read, and the output drains one beat per cycle while ``m_axis_tready`` is
-high. A read-to-FIFO pipeline of D cycles then holds about D / 2 groups, and
-the smoother holds one more group for each of its two antenna streams. The
-credit rule therefore never holds the reads at full rate while D / 2 + 2 + 4
-stays below the FIFO depth of 32, which leaves room for a pipeline of up to
-about 50 cycles.
+read, which is every fourth cycle at 2 lanes, and the output drains one beat
+per cycle while ``m_axis_tready`` is high. A read-to-FIFO pipeline of D cycles
+then holds about D / 4 groups, and the smoother holds one more group for each
+of its two antenna streams. D counts the memory latency of 11 cycles, the
+combiner's 8 cycles, the smoother and the output. The credit rule therefore
+never holds the reads at full rate while D / 4 + 2 + 4 stays below the FIFO
+depth of 32, which leaves room for a pipeline of up to about 100 cycles
+(about 50 at 4 lanes).
 
 6 Tracker
 =========
@@ -353,21 +372,22 @@ recursion and schedule. Its main points are these.
 
 The latency from ``corr_done`` to ``track_done`` is exactly 92 cycles for
 every slot count and window pattern, within the 96 cycles allowed. The gains
-are ready 151 cycles after ``tile_start``, well before the 384 cycles of the
-shortest correlation pass end. The tracker samples the settings at
-``tile_start`` with the rest of the active set. The tracker is built from
-three iterative CORDICs, three restoring dividers and one shared four-stage
-multiplier, and no register-to-register path holds more than one add of up
-to 34 bits or one 16 by 17 bit partial product.
+are ready 151 cycles after ``tile_start``, well before the shortest
+correlation pass ends (384 reads of a one-slot tile, 768 cycles at 2 lanes).
+The tracker samples the settings at ``tile_start`` with the rest of the active
+set. The tracker is built from three iterative CORDICs, three restoring
+dividers and one shared four-stage multiplier, and no register-to-register
+path holds more than one add of up to 34 bits or one 16 by 17 bit partial
+product.
 
 7 Throughput
 ============
 
-A full tile takes 1,536 reads in each pass, so the lanes take 3,072 cycles
-per full tile, as the requirements ask for 4 lanes. The sustained tile
-spacing is at most 3,200 cycles for any arrival order, for the reasons given
-in the dmrs_jce Interface Specification, Section 9. The 128 cycles between the
-passes are budgeted as listed below.
+A full tile takes 1,536 reads in each pass, one every other cycle, so the
+lanes take 6,144 cycles per full tile, as the requirements give for 2 lanes.
+The sustained tile spacing is at most 6,144 + 128 = 6,272 cycles for any
+arrival order, for the reasons given in the dmrs_jce Interface Specification,
+Section 9. The 128 cycles between the passes are budgeted as listed below.
 
 .. table:: Turnaround budget between the passes
 
@@ -375,14 +395,16 @@ passes are budgeted as listed below.
    Step                                             Cycles
    ===============================================  ================
    Memory latency of the last correlation read      11
-   Lane pipeline, cross-lane sum and accumulator    set by the RTL
+   Correlator lanes, cross-lane sum, accumulator    7
    Tracker, ``corr_done`` to ``track_done``         92
-   Sequencer restart of the combining pass          set by the RTL
-   Total                                            at most 128
+   Sequencer restart after ``track_done``           2
+   Total                                            112 (128 allowed)
    ===============================================  ================
 
-With 2 lanes the lane cycles double to 6,144 and the bound becomes 6,272.
-Only 4 lanes are built and tested.
+The combiner (8 cycles at 2 lanes), the smoother and the output add the same
+delay to the completion of every tile, so they do not add to the spacing. At
+4 lanes the reads come every cycle, the lanes take 3,072 cycles per full tile
+and the bound is 3,072 + 128 = 3,200 cycles.
 
 8 Clocks, resets and modes
 ==========================
@@ -402,25 +424,31 @@ The two clocks are asynchronous. Their figures are listed below.
    ``cfg_clk``  both         10 ns        0.3 ns / 0.3 ns
    ===========  ===========  ===========  ===========================
 
-Every crossing goes through a ``jce_sync`` two-flop synchronizer of a level.
-The crossings are listed below. Data that crosses beside a request is held
-stable from before the request rises until after the acknowledge falls, so
-only the request and acknowledge levels are synchronized.
+Every signal that crosses between the clocks goes through a ``jce_sync``
+two-flop synchronizer. The register port passes the request, the write flag,
+the address and the write data into ``clk`` through synchronizers, and the
+acknowledge and the read data back into ``cfg_clk`` the same way. The data
+bits are held stable under the request level. The configuration side sets
+them one ``cfg_clk`` cycle before it raises the request and changes them
+only while the request is low, so every synchronized data bit has settled
+before the synchronized request is seen. In the other direction the core
+sets the read data two cycles before it raises the acknowledge and holds it
+until the next access. The crossings are listed below.
 
 .. table:: Clock domain crossings
 
-   ====================================  ============  ==========================================
-   Signal                                Direction     Form
-   ====================================  ============  ==========================================
-   ``rst_n``                             in to clk     two-flop synchronizer, then distribution
-   ``cfg_rst_n``                         in to cfg     two-flop synchronizer, then distribution
-   Register request level                cfg to clk    synchronized level, with we, addr, wdata
-                                                       held under it
-   Register acknowledge level            clk to cfg    synchronized level, with read data held
-                                                       under it
-   Core reset request                    clk to cfg    synchronized level
-   Blocked answer                        cfg to clk    synchronized level
-   ====================================  ============  ==========================================
+   ======================================  ============  ========================================
+   Signals                                 Direction     Form
+   ======================================  ============  ========================================
+   ``rst_n``                               in to clk     two-flop synchronizer, then distribution
+   ``cfg_rst_n``                           in to cfg     two-flop synchronizer, then distribution
+   Request, write flag, address, data      cfg to clk    two-flop synchronizers, 42 bits, data
+                                                         held stable under the request level
+   Acknowledge and read data               clk to cfg    two-flop synchronizers, 33 bits, data
+                                                         held stable under the acknowledge level
+   Core reset request                      clk to cfg    two-flop synchronizer of a level
+   Blocked answer                          cfg to clk    two-flop synchronizer of a level
+   ======================================  ============  ========================================
 
 8.2 Reset sequence
 ------------------
@@ -439,7 +467,8 @@ register file is in reset.
    coarse gate enable registers, which are forced on while the reset is
    asserted so that every gated flop sees clock edges.
 4. After ``rst_n`` rises, the core reset ends and the core reset request is
-   released. The configuration side then unblocks and replays a held request.
+   released. The units leave reset 6 ``clk`` cycles after ``rst_n`` rises.
+   The configuration side then unblocks and replays a held request.
 
 While ``cfg_rst_n`` is asserted the blocked level reads as blocked, so a core
 reset never waits for a configuration side in reset. The block register of
@@ -452,21 +481,33 @@ ports are given in the dmrs_jce Interface Specification, Sections 3 and 8.
 8.3 Reset lengths
 -----------------
 
-The minimum length of each reset counts every synchronizer, the round trip
-between the domains, the distribution tree and the gate enable register. The
-lengths are listed below, and the testbench applies exactly these lengths.
+The core reset root is formed from the synchronized ``rst_n`` and the blocked
+answer, so ``rst_n`` must stay low until the answer has come back and the
+root has been set. That is the longest path from the fall of ``rst_n`` to the
+root, counted with T = 740.7 ps for ``clk`` and C = 10 ns for ``cfg_clk``.
+Each synchronizer counts one period more than its two flops, for the wait
+until the first edge that samples the level. The distribution tree and the
+gate enable registers need no extra length, because the release passes
+through the same registers as the assertion, so every copy of the reset is
+held as long as the root. The lengths are listed below, and the testbench
+applies exactly these lengths.
 
 .. table:: Minimum reset lengths
 
-   ==============================  =================  ==========================================
-   Reset                           Minimum length     Made up of
-   ==============================  =================  ==========================================
-   ``rst_n`` alone                 set by the RTL     clk synchronizer, crossing to cfg_clk and
-                                                      back, distribution tree, enable register
-   ``cfg_rst_n`` alone             set by the RTL     cfg_clk synchronizer, distribution tree
-   ``rst_n`` and ``cfg_rst_n``     set by the RTL     as ``rst_n`` alone, without the wait for
-                                                      the configuration side
-   ==============================  =================  ==========================================
+   ==============================  ====================  ==========================================
+   Reset                           Minimum length        Made up of
+   ==============================  ====================  ==========================================
+   ``rst_n`` alone                 8 T + 4 C = 45.9 ns   3 T synchronizer into clk, 1 T notice
+                                                         register, 4 C crossing and blocked
+                                                         register, 3 T synchronizer back,
+                                                         1 T reset root
+   ``cfg_rst_n`` alone             2 C = 20 ns           cfg_clk synchronizer, which must sample
+                                                         the low level cleanly at least once
+   ``rst_n`` and ``cfg_rst_n``     45.9 ns and 20 ns     each as alone
+   ==============================  ====================  ==========================================
+
+In ``shift`` T is 10 ns, so ``rst_n`` must be held for at least 120 ns. The
+length of ``cfg_rst_n`` is the same in both modes.
 
 8.4 Modes and scan
 ------------------
@@ -637,29 +678,30 @@ needs it, and SLVT stays at or below 28% of the cells.
 13 Sizing
 =========
 
-The estimate for 4 lanes is listed below. The first synthesis counts the cells
-and confirms the lane count.
+The lane count is set to the legal value whose placed cell count comes
+nearest the 85,000 placed cells of the requirements, which accept 2 to 4
+lanes. The figures behind the choice are listed below. The placed count at
+2 lanes is an estimate, taken from the growth of 5.8% that placement added at
+4 lanes.
 
-.. table:: Cell estimate
+.. table:: Cell counts by lane count
 
-   ========================================  ==============================
-   Unit                                      Synthesized cells, estimate
-   ========================================  ==============================
-   Correlator (4 lanes)                      20,000
-   Combiner (4 lanes)                        16,000
-   Smoother                                  12,000
-   Tracker                                   10,000
-   Tile memory interface and read chains     8,000
-   Output, ingest, registers, clocking       9,000
-   Total                                     75,000
-   ========================================  ==============================
+   ========================================  ==============  ====================
+   Figure                                    4 lanes         2 lanes
+   ========================================  ==============  ====================
+   Synthesized cells                         91,807          75,651
+   Placed cells, before the clock tree       97,170          about 80,000
+   Lane cycles per full tile                 3,072           6,144
+   Tile spacing bound                        3,200           6,272
+   ========================================  ==============  ====================
 
-Scan, the clock tree, hold buffers and repair bring the 75,000 synthesized
-cells to about 85,000 placed. The block stays flat, because sign-off fits
-about 110,000 synthesized cells in one ASAP7 level and a flat block keeps the
-lanes' one-cycle paths out of partition budgets. If 4 lanes placed above
-about 105,000 cells, the lane count would go to 2, and the throughput bound
-and the locked limits would be restated with it.
+At 4 lanes the placed block is already about 12,000 cells above 85,000
+before the clock tree and hold buffers are added, while 2 lanes leave about
+5,000 cells for them, so the block is built with LANES = 2. The correlator
+and combiner lanes are the only units whose size follows the lane count. The
+block stays flat, because sign-off fits about 110,000 synthesized cells in one
+ASAP7 level and a flat block keeps the lanes' one-cycle paths out of
+partition budgets.
 
 14 Verification plan
 ====================
@@ -682,11 +724,11 @@ runs are listed below.
      - Content
    * - workload
      - Sustained full 4-slot tiles with both streams never held. Prints the
-       tile spacing (``FIGURE tile_cycles``, at most 3,200), then an idle
+       tile spacing (``FIGURE tile_cycles``, at most 6,272), then an idle
        stretch, and the times of both windows for the power measurement.
    * - order (two runs)
      - Time-ordered, antenna-fastest, and alternating a and a + 8 of the pair
-       being read. Each prints its tile spacing against 3,200.
+       being read. Each prints its tile spacing against 6,272.
    * - sizes
      - 1-slot and 4-slot tiles, a short and a long tile, a subcarrier error.
    * - backpressure
