@@ -17,6 +17,7 @@ set dbu   [$block getDefUnits]
 
 global_placement -density $placement_density
 source [file join $flow_dir scan_stitch.tcl]
+source [file join $flow_dir scan_enable.tcl]
 
 # =============================================================================
 # Timing-driven placement and repair
@@ -55,6 +56,7 @@ set tap_area 0.0
 set macro_area 0.0
 set cell_count 0
 set slvt_count 0
+set slvt_sequential 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -67,7 +69,38 @@ foreach inst [$block getInsts] {
     incr cell_count
     if {[string match *_SL [$master getName]]} {
       incr slvt_count
+      if {[$master isSequential]} {
+        incr slvt_sequential
+      }
     }
+  }
+}
+
+# Flops behind a clock gate, through any buffers of the clock net
+proc behind_gate {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate_master [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+set flop_count  0
+set gated_count 0
+foreach inst [$block getInsts] {
+  if {[is_flop_master [[$inst getMaster] getName]]} {
+    incr flop_count
+    incr gated_count [behind_gate [[$inst findITerm CLK] getNet]]
   }
 }
 set core [$block getCoreArea]
@@ -81,12 +114,30 @@ puts $report [format "%-28s %10.2f %%" "utilization" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $report [format "%-28s %10d" "placed cells" $cell_count]
 puts $report [format "%-28s %10.2f %%" "SLVT share of cells" [expr {100.0 * $slvt_count / $cell_count}]]
+puts $report [format "%-28s %10.2f %%" "SLVT share limit" [expr {100.0 * $slvt_share_limit}]]
+puts $report [format "%-28s %10d" "SLVT sequential cells" $slvt_sequential]
+puts $report [format "%-28s %10d" "flops" $flop_count]
+puts $report [format "%-28s %10.2f %%" "flops behind a clock gate" [expr {100.0 * $gated_count / $flop_count}]]
 close $report
 
 # Shift enable tree
 set enable_net [[$block findBTerm scan_en] getNet]
-set report [open [report_file scan_enable.txt] w]
-puts $report "scan_en port loads: [llength [$enable_net getITerms]]"
+set report [open [report_file scan_enable.txt] a]
+puts $report [format "%-28s %d" "port loads after repair" [llength [$enable_net getITerms]]]
+
+# Slew of the tree in shift, with the functional constant lifted for the report
+unset_case_analysis [get_ports scan_en]
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [get_nets {scan_en scan_enable_*}]] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts $report [format "%-28s %.1f ps at %s" "worst slew" $worst_slew $worst_pin]
 close $report
 
 # Static IR drop at the slow corner, fed over the M9 pins, default activity

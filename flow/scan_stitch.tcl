@@ -225,4 +225,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 puts $report "first synchronizer stages: [dict size $first_stages], chain ends moved: $moved_ends"
+
+# The tie that held the scan outputs low drives nothing now
+puts $report "dead tie cells removed: [remove_dead_ties $block]"
 close $report

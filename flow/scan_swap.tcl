@@ -72,12 +72,33 @@ foreach swap $swaps {
   odb::dbInst_destroy $old
 }
 
+# Clock gate test enables
+set gates_moved 0
+set gates_on_enable 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate_master [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_pin [$inst findITerm SE]
+  if {[$enable_pin getNet] eq $enable_net} {
+    incr gates_on_enable
+    continue
+  }
+  $enable_pin disconnect
+  $enable_pin connect $enable_net
+  incr gates_moved
+}
+set ties_removed [remove_dead_ties $block]
+
 # New instances join the supply nets by the floorplan's connection rules
 global_connect
 
 set report [open [report_file scan_swap.txt] w]
 puts $report [format "%-28s %8d" "flops swapped" [llength $swaps]]
 puts $report [format "%-28s %8d" "inverters behind Q flops" $inverted]
+puts $report [format "%-28s %8d" "clock gates moved to scan_en" $gates_moved]
+puts $report [format "%-28s %8d" "clock gates on scan_en" $gates_on_enable]
+puts $report [format "%-28s %8d" "dead tie cells removed" $ties_removed]
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

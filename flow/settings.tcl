@@ -57,6 +57,11 @@ proc corner_libraries {corner} {
 # Cells left to synthesis, or without a layout or a scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* SDFL*}
 
+# Setup repair resized scan flops into SLVT, so sequential cells stay LVT
+lappend dont_use_cells DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL \
+  DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+set slvt_share_limit 0.28
+
 # =============================================================================
 # Layers
 # =============================================================================
@@ -106,10 +111,14 @@ set clock_pin_span       0.04
 set placement_density    0.60
 
 # Scan: the last chain holds the configuration clock's flops
-set scan_chain_count     16
-set core_clock_port      clk
-set config_clock_port    cfg_clk
-set scan_enable_fanout   64
+set scan_chain_count      16
+set core_clock_port       clk
+set config_clock_port     cfg_clk
+
+# Shift enable tree: loads of a leaf buffer, and of each buffer above the leaves
+set scan_enable_fanout    64
+set scan_enable_branching 8
+set scan_enable_buffer    BUFx12f_ASAP7_75t_L
 
 # =============================================================================
 # Common steps
@@ -138,6 +147,38 @@ proc scan_twin {master_name} {
 
 proc is_flop_master {master_name} {
   return [regexp {^(DFF|SDF)} $master_name]
+}
+
+proc is_clock_gate_master {master_name} {
+  return [regexp {^ICG} $master_name]
+}
+
+# Tie cells whose nets lost every load, and those nets; returns the count
+proc remove_dead_ties {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact {CORE_TIEHIGH CORE_TIELOW} [[$inst getMaster] getType]] < 0} {
+      continue
+    }
+    set nets {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lappend nets $net
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
 }
 
 proc read_libraries {} {

@@ -211,6 +211,32 @@ class Netlist:
             net = self.pin_net[(inst, inputs[0])]
         return False
 
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.design["nets"].get(net, [])
+                if inst != "PIN" and self.direction(inst, pin) == "INPUT"]
+
+    def enable_tree(self, net):
+        """Nets that carry a net's value through buffers and inverter pairs, and the levels."""
+        tree = set()
+        inverted = set()
+        level = [(net, False)] if net is not None else []
+        depth = 0
+        while level:
+            following = []
+            for current, parity in level:
+                (inverted if parity else tree).add(current)
+                for inst, pin in self.loads(current):
+                    master = self.master(inst)
+                    if not master.startswith(("BUF", "HB", "INV", "CKINV")) or len(self.outputs(inst)) != 1:
+                        continue
+                    output = self.pin_net[(inst, self.outputs(inst)[0])]
+                    flips = master.startswith(("INV", "CKINV"))
+                    if output not in tree and output not in inverted:
+                        following.append((output, parity != flips))
+            level = following
+            depth += 1 if following else 0
+        return tree, depth
+
     def next_in_chain(self, net):
         """Scan input or scan output port fed by a net, searched through repeaters."""
         frontier = [net]
@@ -239,6 +265,10 @@ class Netlist:
 
 def is_flop(master):
     return master.startswith("DFF") or master.startswith("SDF")
+
+
+def is_clock_gate(master):
+    return master.startswith("ICG")
 
 
 # =============================================================================
@@ -468,10 +498,36 @@ def main():
 
     # Shift enable on a buffer tree
     enable_net = netlist.pin_net.get(("PIN", "scan_en"))
-    fanout = len(design["nets"].get(enable_net, [])) - 1 if enable_net else 0
     limit = int(settings["scan_enable_fanout"])
-    report.check("scan enable tree", enable_net is not None and 0 < fanout <= limit,
-                 f"scan_en drives {fanout} loads directly, limit {limit}")
+    tree, depth = netlist.enable_tree(enable_net)
+    fanouts = {net: len(netlist.loads(net)) for net in tree}
+    port_fanout = fanouts.get(enable_net, 0)
+    wide = [net for net, fanout in fanouts.items() if fanout > limit]
+    off_tree = [name for name in flops if netlist.pin_net.get((name, "SE")) not in tree]
+    report.check("scan enable tree", enable_net is not None and 0 < port_fanout and not wide and not off_tree,
+                 f"port fanout {port_fanout}, {len(tree)} nets in {depth} levels, "
+                 f"largest fanout {max(fanouts.values(), default=0)}, limit {limit}, "
+                 f"{len(off_tree)} scan flops off the tree" + (f" such as {off_tree[0]}" if off_tree else ""))
+
+    # Test enable of every clock gate on scan_en
+    gates = [name for name, component in design["components"].items() if is_clock_gate(component["master"])]
+    stray = [name for name in gates if netlist.pin_net.get((name, "SE")) not in tree]
+    report.check("clock gate enables", gates and not stray,
+                 f"{len(gates) - len(stray)} of {len(gates)} clock gates take SE from scan_en"
+                 + (f", not {stray[0]} (SE on {netlist.pin_net.get((stray[0], 'SE'))})" if stray else ""))
+
+    # Threshold voltage: sequential cells LVT, SLVT share of cells
+    cells = [component["master"] for component in design["components"].values()
+             if masters.get(component["master"], {}).get("class", "").startswith("CORE")
+             and masters[component["master"]]["class"] != "CORE WELLTAP"]
+    slvt = [master for master in cells if master.endswith("_SL")]
+    slvt_sequential = sorted({master for master in slvt if is_flop(master) or is_clock_gate(master)
+                              or master.startswith(("DHL", "DLL"))})
+    share = len(slvt) / max(len(cells), 1)
+    share_limit = float(settings["slvt_share_limit"])
+    report.check("threshold voltage", cells and share <= share_limit and not slvt_sequential,
+                 f"SLVT {100 * share:.2f}% of {len(cells)} cells, limit {100 * share_limit:.0f}%"
+                 + (f", SLVT sequential cells {slvt_sequential[:3]}" if slvt_sequential else ""))
 
     print(f"check_floorplan: {report.failures} failed")
     return 1 if report.failures else 0
