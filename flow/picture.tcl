@@ -9,7 +9,7 @@ read_physical_libraries
 read_def [file normalize [stage_env DEF]]
 
 set die_height [expr {[[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_block] getDefUnits])}]
-set resolution [expr {$die_height / [stage_env PICTURE_HEIGHT 600]}]
+set resolution [expr {$die_height / [stage_env PICTURE_HEIGHT 360]}]
 set picture    [file normalize [stage_env PICTURE]]
 
 # Cells and macros over the signal layers, without the supply straps
