@@ -28,6 +28,7 @@ place-dev             placement   -39.5   -2,491         0              33,463  
 place-1               placement   -13.5   -46            0              38,659    First placement
 place-2               placement   -57.9   -955           0              38,662    First placement
 place-3               placement   -3.0    -4             0              38,670    First placement
+place-4               placement   +13.9   0              0              38,683    Clock gate test enables and flop Vt
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
