@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module dmrs_jce #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -336,6 +336,7 @@ module dmrs_jce #(
   logic       info_pending;
 
   jce_sequencer #(
+    .LANES       (LANES),
     .MEM_LATENCY (MEM_LATENCY)
   ) u_sequencer (
     .clk               (gated_clk[R_SEQUENCER]),

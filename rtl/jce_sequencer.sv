@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module jce_sequencer #(
+  parameter int LANES       = 2,
   parameter int MEM_LATENCY = 11
 ) (
   input  logic       clk,
@@ -96,6 +97,7 @@ module jce_sequencer #(
   logic comb_group_end;
   logic comb_final;
   logic room;
+  logic paced;
   logic issue;
   logic start_combine;
 
@@ -107,9 +109,14 @@ module jce_sequencer #(
                           pair_sel && window_last_slot == tile_slots_m1;
 
   // Four FIFO entries stay reserved for the slot information beats
-  assign room  = {1'b0, fifo_free} > {1'b0, groups_in_flight} + 7'd4;
-  assign issue = phase == CORRELATE ||
-                 (phase == COMBINE && (!comb_group_end || room));
+  assign room = {1'b0, fifo_free} > {1'b0, groups_in_flight} + 7'd4;
+
+  // Two lanes take a word over two cycles, so a read follows an idle cycle
+  assign paced = LANES == 4 || !rd_valid;
+
+  assign issue = paced &&
+                 (phase == CORRELATE ||
+                  (phase == COMBINE && (!comb_group_end || room)));
 
   assign start_combine = phase == TRACK_WAIT && track_seen && !info_pending;
 
@@ -154,20 +161,22 @@ module jce_sequencer #(
 
         // Order: pair, symbol, group, slot, antenna of the pair
         CORRELATE: begin
-          pair_sel <= !pair_sel;
-          if (pair_sel) begin
-            slot <= slot_wrap ? 2'd0 : slot + 2'd1;
-            if (slot_wrap) begin
-              group <= group_wrap ? 4'd0 : group + 4'd1;
-              if (group_wrap) begin
-                symbol <= !symbol;
-                if (symbol)
-                  pair <= pair + 3'd1;
+          if (issue) begin
+            pair_sel <= !pair_sel;
+            if (pair_sel) begin
+              slot <= slot_wrap ? 2'd0 : slot + 2'd1;
+              if (slot_wrap) begin
+                group <= group_wrap ? 4'd0 : group + 4'd1;
+                if (group_wrap) begin
+                  symbol <= !symbol;
+                  if (symbol)
+                    pair <= pair + 3'd1;
+                end
               end
             end
+            if (corr_final)
+              phase <= TRACK_WAIT;
           end
-          if (corr_final)
-            phase <= TRACK_WAIT;
         end
 
         TRACK_WAIT: begin

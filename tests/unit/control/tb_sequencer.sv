@@ -2,7 +2,9 @@
 // tb_sequencer.sv  Read order, tags, room rule and tile spacing
 // ---------------------------------------------------------------------------
 
-module tb_sequencer;
+module tb_sequencer #(
+  parameter int LANES = 2
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -10,6 +12,8 @@ module tb_sequencer;
   localparam int MEM_LATENCY   = 11;
   localparam int GROUP_LATENCY = 24;
   localparam int TRACK_LATENCY = 96;
+  localparam int READ_SPACING  = 4 / LANES;
+  localparam int TILE_BOUND    = LANES == 2 ? 6272 : 3200;
 
   logic       clk = 1'b0;
   logic       rst = 1'b1;
@@ -48,7 +52,7 @@ module tb_sequencer;
   logic       info_pending;
   logic       busy;
 
-  jce_sequencer #(.MEM_LATENCY(MEM_LATENCY)) dut (.*);
+  jce_sequencer #(.LANES(LANES), .MEM_LATENCY(MEM_LATENCY)) dut (.*);
 
   always #0.5 clk = ~clk;
 
@@ -130,6 +134,7 @@ module tb_sequencer;
   int    reads_checked = 0;
   int    tags_checked = 0;
   int    last_antenna = -1;
+  int    last_read_cycle = -100;
 
   always @(posedge clk) begin
     if (!rst && rd_valid) begin
@@ -142,10 +147,13 @@ module tb_sequencer;
           fail($sformatf("read %0d/%h, expected %0d/%h", rd_antenna, rd_addr, r.antenna, r.addr));
         if (int'(rd_antenna) == last_antenna)
           fail("macro read two cycles running");
+        if (cycle - last_read_cycle < READ_SPACING)
+          fail($sformatf("reads %0d cycles apart", cycle - last_read_cycle));
         issued.push_back(r);
         reads_checked++;
       end
       last_antenna = int'(rd_antenna);
+      last_read_cycle = cycle;
     end else begin
       last_antenna = -1;
     end
@@ -297,10 +305,11 @@ module tb_sequencer;
     repeat (3) step();
 
     for (int k = 1; k < 3; k++)
-      if (first_read_cycle[k] - first_read_cycle[k-1] > 3200)
-        fail($sformatf("tile spacing %0d cycles", first_read_cycle[k] - first_read_cycle[k-1]));
-    $display("sequencer: full tile spacing %0d cycles",
-             first_read_cycle[2] - first_read_cycle[1]);
+      if (first_read_cycle[k] - first_read_cycle[k-1] > TILE_BOUND)
+        fail($sformatf("tile spacing %0d cycles, bound %0d",
+                       first_read_cycle[k] - first_read_cycle[k-1], TILE_BOUND));
+    $display("sequencer: %0d lanes, full tile spacing %0d cycles, bound %0d", LANES,
+             first_read_cycle[2] - first_read_cycle[1], TILE_BOUND);
 
     // One-slot windows under heavy backpressure
     ready_percent = 10;
@@ -330,7 +339,7 @@ module tb_sequencer;
   end
 
   initial begin : watchdog
-    #200us;
+    #400us;
     $display("TEST FAIL sequencer watchdog");
     $finish;
   end
