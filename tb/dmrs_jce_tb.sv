@@ -37,16 +37,21 @@ module dmrs_jce_tb;
   localparam logic [7:0] KIND_STAGED   = 8'd5;
   localparam logic [7:0] KIND_COMMIT   = 8'd6;
 
-  // Minimum reset lengths
-  localparam real CORE_RESET_MIN_NS = 60.0;
-  localparam real CFG_RESET_MIN_NS  = 40.0;
-  localparam real BOTH_RESET_MIN_NS = 60.0;
+  // Reset lengths in cycles of clk (T) and cfg_clk (C): rst_n 8 T + 4 C,
+  // cfg_rst_n 2 C, each the same when both are asserted together
+  localparam int CORE_RESET_T     = 8;
+  localparam int CORE_RESET_C     = 4;
+  localparam int CFG_RESET_C      = 2;
+  localparam int CORE_RESET_TAIL  = 6;
+  localparam int CFG_ACK_EDGES    = 5;
 
   // -------------------------------------------------------------------------
   // Clocks
   // -------------------------------------------------------------------------
 
   real    period_ns = 0.7407;
+  real    core_reset_min_ns;
+  real    cfg_reset_min_ns;
   real    cfg_phase_ns = 0.0;
   int     seed = 1;
   string  test_name = "workload";
@@ -222,11 +227,15 @@ module dmrs_jce_tb;
   bit     core_held = 1'b0;
   int     quiet_cycles = 0;
 
-  // The core reset has surely started once rst_n has been low for its minimum length
+  // The core reset has reached every register once rst_n has been low for
+  // its minimum length, and the units leave it 6 cycles after rst_n rises
   always @(negedge clk) begin : cycle_count
     cycle++;
-    core_held = !rst_n && ($realtime - core_reset_fall_ns >= CORE_RESET_MIN_NS + 3.0 * period_ns);
     quiet_cycles = rst_n ? quiet_cycles + 1 : 0;
+    if (!rst_n)
+      core_held = $realtime - core_reset_fall_ns >= core_reset_min_ns + period_ns;
+    else if (quiet_cycles >= CORE_RESET_TAIL)
+      core_held = 1'b0;
     if (clocks_on && !finishing && cycle - last_progress > PROGRESS_LIMIT) begin
       last_progress = cycle;
       fail($sformatf("watchdog: no beat or register access for %0d cycles", PROGRESS_LIMIT));
@@ -455,6 +464,7 @@ module dmrs_jce_tb;
   bit  cfg_ack_seen = 1'b0;
   int  cfg_reset_cycles = 0;
   real cfg_ack_ns = 0.0;
+  real cfg_done_ns = -1.0;
   logic [31:0] read_value = '0;
 
   function automatic logic [7:0] register_kind(input logic [7:0] address);
@@ -485,8 +495,9 @@ module dmrs_jce_tb;
                             input logic [31:0] status, input bit check, input bit at_once);
     int waited;
     logic [31:0] expected;
+    // Back to back, the next request rises in the cycle that saw cfg_ack low
     cfg_aborted = 1'b0;
-    if (!at_once)
+    if (!at_once && $realtime != cfg_done_ns)
       @(negedge cfg_clk);
     cfg_we = write;
     cfg_addr = address;
@@ -541,6 +552,7 @@ module dmrs_jce_tb;
         return;
       end
     end while (cfg_ack);
+    cfg_done_ns = $realtime;
     last_progress = cycle;
   endtask
 
@@ -561,11 +573,13 @@ module dmrs_jce_tb;
     check_read(8'hFF);
   endtask
 
-  // cfg_rst_n passes its synchronizer and distribution register before it
-  // clears cfg_ack, so cfg_ack is checked from the fifth falling edge
-  always @(negedge cfg_clk) begin : cfg_monitor
+  // An access may still be acknowledged at the first 5 rising edges after
+  // cfg_rst_n falls, and cfg_ack is low from then until the reset ends
+  always @(posedge cfg_clk)
     cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
-    if (clocks_on && cfg_reset_cycles >= 5 && cfg_ack)
+
+  always @(negedge cfg_clk) begin : cfg_monitor
+    if (clocks_on && !cfg_rst_n && cfg_reset_cycles >= CFG_ACK_EDGES && cfg_ack)
       fail("cfg_ack is high during the configuration reset");
     if (cfg_ack && !cfg_ack_seen && core_held)
       fail("cfg_ack rose during the core reset");
@@ -769,7 +783,7 @@ module dmrs_jce_tb;
     @(negedge clk);
     core_reset_fall();
     source_restart(2);
-    #(CORE_RESET_MIN_NS + 6.0 * period_ns);
+    #(core_reset_min_ns + 6.0 * period_ns);
     source_restart(3);
     source_limit = in_start[4];
     @(negedge cfg_clk);
@@ -795,7 +809,7 @@ module dmrs_jce_tb;
     // Reset with no access open, then an access at once
     wait_output_started(1);
     @(negedge cfg_clk);
-    cfg_reset_pulse(3.0 * CFG_RESET_MIN_NS);
+    cfg_reset_pulse(3.0 * cfg_reset_min_ns);
     check_read(ADDR_THRESHOLD, '0, 1'b1);
 
     // Reset in each cycle of a write and of a read, then an access at once
@@ -806,7 +820,7 @@ module dmrs_jce_tb;
         cfg_write(ADDR_SMOOTHER, 32'h0ABC_DE00 + offset);
         begin
           repeat (offset + 1) @(negedge cfg_clk);
-          cfg_reset_pulse(CFG_RESET_MIN_NS);
+          cfg_reset_pulse(cfg_reset_min_ns);
         end
       join
       cfg_write(ADDR_SMOOTHER, kept, 1'b1);
@@ -816,7 +830,7 @@ module dmrs_jce_tb;
         check_read(ADDR_THRESHOLD);
         begin
           repeat (offset + 1) @(negedge cfg_clk);
-          cfg_reset_pulse(CFG_RESET_MIN_NS);
+          cfg_reset_pulse(cfg_reset_min_ns);
         end
       join
       check_read(ADDR_ID, '0, 1'b1);
@@ -840,7 +854,7 @@ module dmrs_jce_tb;
       begin
         repeat (offset) @(negedge cfg_clk);
         @(negedge clk);
-        core_reset_pulse(CORE_RESET_MIN_NS);
+        core_reset_pulse(core_reset_min_ns);
       end
     join
     if (cfg_ack_ns < core_reset_rise_ns)
@@ -858,7 +872,7 @@ module dmrs_jce_tb;
 
     // rst_n alone at its minimum, then tile 1
     @(negedge clk);
-    core_reset_pulse(CORE_RESET_MIN_NS);
+    core_reset_pulse(core_reset_min_ns);
     play_tiles(1, 1);
     wait_output_through(1);
 
@@ -867,15 +881,15 @@ module dmrs_jce_tb;
     play_tiles(2, 2);
     wait_output_started(2);
     @(negedge cfg_clk);
-    cfg_reset_pulse(CFG_RESET_MIN_NS);
+    cfg_reset_pulse(cfg_reset_min_ns);
     check_read(ADDR_THRESHOLD, '0, 1'b1);
     wait_output_through(2);
 
     // both together at their minimum, then tile 3
     @(negedge cfg_clk);
     fork
-      core_reset_pulse(BOTH_RESET_MIN_NS);
-      cfg_reset_pulse(BOTH_RESET_MIN_NS);
+      core_reset_pulse(core_reset_min_ns);
+      cfg_reset_pulse(cfg_reset_min_ns);
     join
     check_all_registers();
     play_tiles(3, 3);
@@ -915,6 +929,17 @@ module dmrs_jce_tb;
         cfg_write(8'(a), 32'h0);
     check_all_registers();
 
+    // Unmapped addresses one bit away from a mapped one
+    for (int a = 0; a < 256; a++)
+      for (int b = 0; b < 8; b++)
+        if (register_kind(8'(a)) != KIND_UNMAPPED && register_kind(8'(a ^ (1 << b))) == KIND_UNMAPPED)
+          cfg_write(8'(a ^ (1 << b)), 32'hA5C3_0000 | 32'(a ^ (1 << b)));
+    check_all_registers();
+    for (int a = 0; a < 256; a++)
+      for (int b = 0; b < 8; b++)
+        if (register_kind(8'(a)) != KIND_UNMAPPED && register_kind(8'(a ^ (1 << b))) == KIND_UNMAPPED)
+          check_read(8'(a ^ (1 << b)));
+
     // Staged values back to their reset values without a commit
     for (int a = 0; a < 16; a++)
       if (register_kind(8'(a)) == KIND_STAGED)
@@ -950,7 +975,7 @@ module dmrs_jce_tb;
   endtask
 
   initial begin : main
-    real first_reset_ns;
+    real stretch;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -958,20 +983,21 @@ module dmrs_jce_tb;
     cfg_phase_ns = real'($urandom_range(9999, 0)) / 1000.0;
     $display("run %s: clk %0.4f ns, cfg_clk %0.1f ns starting at %0.3f ns, seed %0d",
              test_name, period_ns, CFG_PERIOD_NS, cfg_phase_ns, seed);
+    core_reset_min_ns = CORE_RESET_T * period_ns + CORE_RESET_C * CFG_PERIOD_NS;
+    cfg_reset_min_ns = CFG_RESET_C * CFG_PERIOD_NS;
     load_vectors(test_name);
     reset_shadow();
     expect_end = out_start[tile_count];
 
-    // Both resets from time 0, at their minimum in the reset run
-    first_reset_ns = test_name == "reset_min" ? BOTH_RESET_MIN_NS : 4.0 * BOTH_RESET_MIN_NS;
+    // Both resets from time 0, each at its minimum in the reset run
+    stretch = test_name == "reset_min" ? 1.0 : 4.0;
     clocks_on = 1'b1;
     core_reset_fall_ns = $realtime;
-    #(first_reset_ns);
     fork
-      core_reset_rise();
-      cfg_rst_n = 1'b1;
+      #(stretch * cfg_reset_min_ns) cfg_rst_n = 1'b1;
+      #(stretch * core_reset_min_ns) core_reset_rise();
     join
-    @(negedge clk);
+    wait_cycles(CORE_RESET_TAIL);
     monitor_on = 1'b1;
     wait_cycles(20);
 

@@ -92,9 +92,12 @@ def adversarial_key(beat):
     return (tag.antenna % 8, tag.symbol, tag.subcarrier // 4, tag.slot, tag.antenna // 8)
 
 
-def arrange(estimates, order):
+def arrange(rng, estimates, order):
     if order == "adversarial":
         beats = sorted(tile_beats(estimates, "time"), key=adversarial_key)
+    elif order == "random":
+        beats = tile_beats(estimates, "time")
+        beats = [beats[index] for index in rng.permutation(len(beats))]
     else:
         beats = tile_beats(estimates, order)
     return [Beat(beat.tdata, beat.tuser, index == len(beats) - 1) for index, beat in enumerate(beats)]
@@ -133,6 +136,7 @@ class Tile:
     slots:    int = 4
     order:    str = "time"
     doppler:  float = 0.02
+    amplitude: float = 11000.0     # peak of the channel; above 32767 the estimates clip
     closes:   tuple = ()
     fault:    str = ""
     settings: Settings = dataclasses.field(default_factory=Settings)
@@ -157,8 +161,8 @@ def build_case(seed, tiles):
         if tile.reset:
             block.reset()
             active = DEFAULTS
-        estimates = channel_tile(rng, tile.slots, tile.doppler, tile.closes)
-        beats = apply_fault(rng, arrange(estimates, tile.order), tile.fault)
+        estimates = channel_tile(rng, tile.slots, tile.doppler, tile.closes, tile.amplitude)
+        beats = apply_fault(rng, arrange(rng, estimates, tile.order), tile.fault)
 
         # The settings of the tiles before and after must show in the output,
         # so that a commit taking effect one tile early or late is seen
@@ -252,6 +256,11 @@ def cases():
                       kalman_q_phase=0x100, kalman_q_step=0x40, kalman_r=0x80000, kalman_p_step=0x4000000)
     third = settings(threshold=0, c0=511, c1=-30, c2=12,
                      kalman_q_phase=0x40000, kalman_q_step=0x10000, kalman_r=0x1000, kalman_p_step=0x10000)
+    largest = settings(threshold=0x1000, c0=511, c1=511, c2=511,
+                       kalman_q_phase=0xFFFFFFFF, kalman_q_step=0xFFFFFFFF, kalman_r=0xFFFFFFFF,
+                       kalman_p_step=0xFFFFFFFF)
+    smallest = settings(threshold=0x1000, c0=-512, c1=-512, c2=-512,
+                        kalman_q_phase=0, kalman_q_step=0, kalman_r=0, kalman_p_step=0)
 
     yield "workload", 1, [Tile(order="antenna", doppler=0.01 * k, windows=1) for k in range(6)]
 
@@ -271,6 +280,8 @@ def cases():
         Tile(slots=3, order="time", fault="subcarrier_low", settings=quiet),
         Tile(slots=2, order="antenna_fastest", fault="subcarrier_high", settings=quiet),
         Tile(slots=3, order="adversarial", settings=quiet, windows=1),
+        Tile(slots=4, order="random", settings=quiet, windows=1),
+        Tile(slots=2, order="random", settings=quiet, windows=1),
     ]
 
     yield "backpressure", 5, [
@@ -307,13 +318,16 @@ def cases():
         Tile(order="adversarial", closes=(1, 2, 3), windows=4),
         Tile(order="time", closes=(1, 2, 3), settings=quiet, windows=1, distinct=True),
         Tile(order="antenna", closes=(), settings=single, windows=4, distinct=True),
+        Tile(order="random", doppler=0.125, amplitude=70000.0, windows=1, distinct=True),
     ]
 
     yield "registers", 11, [
-        Tile(slots=3, order="time", doppler=0.05, settings=first, distinct=True),
-        Tile(slots=3, order="antenna", doppler=0.06, settings=second, distinct=True),
-        Tile(slots=3, order="antenna_fastest", doppler=0.07, settings=second, distinct=True),
-        Tile(slots=3, order="adversarial", doppler=0.04, settings=third, distinct=True),
+        Tile(order="time", doppler=0.05, settings=first, distinct=True),
+        Tile(order="antenna", doppler=0.06, settings=second, distinct=True),
+        Tile(order="antenna_fastest", doppler=0.07, settings=second, distinct=True),
+        Tile(order="adversarial", doppler=0.04, settings=third, distinct=True),
+        Tile(order="random", doppler=-0.08, settings=largest, distinct=True),
+        Tile(order="time", doppler=0.09, settings=smallest, distinct=True),
         Tile(slots=3, order="time", doppler=0.05, fault="short", settings=third),
     ]
 
