@@ -1,8 +1,10 @@
 // ---------------------------------------------------------------------------
-// tb_control_top.sv  Register port, resets, tile flow and spacing at the top
+// tb_control_top.sv  Register port, resets, model tiles and spacing at the top
 // ---------------------------------------------------------------------------
 
-module tb_control_top;
+module tb_control_top #(
+  parameter int LANES = 2
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,6 +13,7 @@ module tb_control_top;
   localparam real CFG_NS      = 10.0;
   localparam real RST_MIN_NS  = 8.0 * CLK_NS + 4.0 * CFG_NS;
   localparam real CFG_MIN_NS  = 2.0 * CFG_NS;
+  localparam int  TILE_BOUND  = LANES == 2 ? 6272 : 3200;
 
   logic         clk = 1'b0;
   logic         cfg_clk = 1'b0;
@@ -36,7 +39,7 @@ module tb_control_top;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  dmrs_jce dut (.*);
+  dmrs_jce #(.LANES(LANES)) dut (.*);
 
   real cfg_phase;
   int  errors = 0;
@@ -97,52 +100,71 @@ module tb_control_top;
       fail("cfg_ack rose during the core reset");
 
   // -------------------------------------------------------------------------
+  // Model vectors
+  // -------------------------------------------------------------------------
+
+  localparam int SEGMENT_ORDERS       = 0;
+  localparam int SEGMENT_SIZES        = 1;
+  localparam int SEGMENT_BACKPRESSURE = 2;
+  localparam int SEGMENT_AFTER_RESET  = 3;
+
+  // {tlast, tuser, tdata} in; {data open, tlast, tuser, tdata} out;
+  // {segment, threshold, error bits, beats in, beats out} per tile
+  logic [141:0] in_beats  [32768];
+  logic [145:0] out_beats [8192];
+  logic [63:0]  tiles     [64];
+  logic [31:0]  counts    [1];
+  int           tile_count;
+
+  initial begin : vectors
+    string folder;
+    folder = "build/unit/control/vectors";
+    void'($value$plusargs("vectors=%s", folder));
+    $readmemh({folder, "/control_in.hex"}, in_beats);
+    $readmemh({folder, "/control_out.hex"}, out_beats);
+    $readmemh({folder, "/control_tiles.hex"}, tiles);
+    $readmemh({folder, "/control_counts.hex"}, counts);
+    tile_count = int'(counts[0]);
+  end
+
+  function automatic int tile_segment(int tile);
+    return int'(tiles[tile][63:56]);
+  endfunction
+
+  function automatic logic [15:0] tile_threshold(int tile);
+    return tiles[tile][55:40];
+  endfunction
+
+  function automatic logic [1:0] tile_error(int tile);
+    return tiles[tile][33:32];
+  endfunction
+
+  function automatic int tile_beats_in(int tile);
+    return int'(tiles[tile][31:16]);
+  endfunction
+
+  // -------------------------------------------------------------------------
   // Input stream
   // -------------------------------------------------------------------------
 
-  function automatic logic [127:0] beat_data(int antenna, int slot, int symbol, int group);
-    logic [127:0] data;
-    for (int i = 0; i < 4; i++) begin
-      data[32*i +: 16]      = 16'(1000 + 40 * antenna + 300 * i - 50 * group);
-      data[32*i + 16 +: 16] = 16'(-700 + 90 * group + 20 * symbol - 60 * antenna);
-    end
-    return data;
-  endfunction
+  int next_tile = 0;
+  int next_in = 0;
 
-  // order 0: time order; 1: antenna fastest; 2: antenna outermost
-  task automatic send_tile(input int slots, input int order, input int beats_cut,
-                           input logic bad_subcarrier);
-    int beats [$];
+  task automatic send_tile();
     int total;
-    for (int s = 0; s < slots; s++)
-      for (int y = 0; y < 2; y++)
-        for (int a = 0; a < 16; a++)
-          for (int g = 0; g < 12; g++) begin
-            case (order)
-              1:       beats.push_back((((s * 2 + y) * 12 + g) * 16 + a));
-              2:       beats.push_back((((a * 4 + s) * 2 + y) * 12 + g));
-              default: beats.push_back((((s * 2 + y) * 16 + a) * 12 + g));
-            endcase
-          end
-    total = beats.size() - beats_cut;
+    total = tile_beats_in(next_tile);
     for (int k = 0; k < total; k++) begin
-      int code;
-      int a;
-      int s;
-      int y;
-      int g;
-      logic ready;
-      code = beats[k];
-      case (order)
-        1: begin a = code % 16; g = (code / 16) % 12; y = (code / 192) % 2; s = code / 384; end
-        2: begin g = code % 12; y = (code / 12) % 2; s = (code / 24) % 4; a = code / 96; end
-        default: begin g = code % 12; a = (code / 12) % 16; y = (code / 192) % 2; s = code / 384; end
-      endcase
+      logic [141:0] beat;
+      logic         ready;
+      beat = in_beats[next_in];
+      next_in++;
       @(negedge clk);
       s_axis_tvalid = 1'b1;
-      s_axis_tdata  = beat_data(a, s, y, g);
-      s_axis_tuser  = {4'(a), 2'(s), 1'(y), 6'(4 * g + ((bad_subcarrier && k == 5) ? 1 : 0))};
-      s_axis_tlast  = k == total - 1;
+      s_axis_tdata  = beat[127:0];
+      s_axis_tuser  = beat[140:128];
+      s_axis_tlast  = beat[141];
+      if (beat[141] !== (k == total - 1))
+        fail($sformatf("tile %0d: tlast misplaced in the vectors", next_tile));
       // tready settles after the rising edge, so it is sampled on the falling one
       ready = s_axis_tready;
       while (!ready) begin
@@ -153,63 +175,39 @@ module tb_control_top;
     @(negedge clk);
     s_axis_tvalid = 1'b0;
     s_axis_tlast  = 1'b0;
+    next_tile++;
   endtask
 
   // -------------------------------------------------------------------------
-  // Output stream checks (one window per tile)
+  // Output stream against the model
   // -------------------------------------------------------------------------
 
-  int expected_slots [$];
-  int expected_error [$];
-  int beat_index = 0;
+  int next_out = 0;
   int tiles_out = 0;
   int tile_end_cycles [$];
-
-  function automatic logic [15:0] estimate_user(int index, logic error);
-    int p;
-    int k;
-    int g;
-    int a;
-    p = index / 24;
-    k = index % 24;
-    if (k < 20) begin
-      g = k / 2;
-      a = p + 8 * (k % 2);
-    end else begin
-      a = (k < 22) ? p : p + 8;
-      g = 10 + (k % 2);
-    end
-    return {error, 2'd0, 6'(4 * g), 4'(a), 2'd0, 1'b0};
-  endfunction
+  int data_checked = 0;
 
   always @(posedge clk) begin
     if (checking && m_axis_tvalid && m_axis_tready) begin
-      if (expected_slots.size() == 0) begin
-        fail("output beat with no tile expected");
+      logic [145:0] expected;
+      expected = out_beats[next_out];
+      if (tiles_out >= next_tile) begin
+        fail("output beat with no tile sent");
       end else begin
-        logic [15:0] user;
-        logic        last;
-        int          slots;
-        slots = expected_slots[0];
-        if (beat_index < 192) begin
-          user = estimate_user(beat_index, 1'(expected_error[0]));
-          last = 1'b0;
-        end else begin
-          user = {1'(expected_error[0]), 2'(beat_index - 192), 6'd0, 4'd0, 2'd0, 1'b1};
-          last = beat_index == 192 + slots - 1;
-          if (m_axis_tdata[80] !== (beat_index == 192))
-            fail($sformatf("window flag of slot %0d", beat_index - 192));
+        if (m_axis_tuser !== expected[143:128] || m_axis_tlast !== expected[144])
+          fail($sformatf("tile %0d beat %0d: tuser %04h tlast %0d, expected %04h %0d",
+                         tiles_out, next_out, m_axis_tuser, m_axis_tlast,
+                         expected[143:128], expected[144]));
+        if (!expected[145]) begin
+          if (m_axis_tdata !== expected[127:0])
+            fail($sformatf("tile %0d beat %0d: tdata %032h, expected %032h", tiles_out,
+                           next_out, m_axis_tdata, expected[127:0]));
+          data_checked++;
         end
-        if (m_axis_tuser !== user || m_axis_tlast !== last)
-          fail($sformatf("tile %0d beat %0d: tuser %04h tlast %0d, expected %04h %0d", tiles_out,
-                         beat_index, m_axis_tuser, m_axis_tlast, user, last));
-        beat_index++;
-        if (beat_index == 192 + slots) begin
-          beat_index = 0;
+        next_out++;
+        if (m_axis_tlast) begin
           tiles_out++;
           tile_end_cycles.push_back(cycle);
-          void'(expected_slots.pop_front());
-          void'(expected_error.pop_front());
         end
       end
     end
@@ -225,6 +223,129 @@ module tb_control_top;
   endtask
 
   // -------------------------------------------------------------------------
+  // Segments
+  // -------------------------------------------------------------------------
+
+  logic [15:0] active_threshold = 16'h2000;
+  logic [1:0]  errors_raised = 2'b00;
+  int          segment_first;
+
+  // Every tile of the segment back to back, after the output has drained
+  task automatic run_segment(input int segment, input int ready_eighths);
+    int last;
+    wait_tiles(next_tile, 20000);
+    if (tile_segment(next_tile) != segment)
+      fail($sformatf("vectors hold segment %0d where %0d is run", tile_segment(next_tile), segment));
+    if (tile_threshold(next_tile) !== active_threshold) begin
+      cfg_write(8'h04, 32'(tile_threshold(next_tile)));
+      cfg_write(8'h0F, 32'h1);
+      active_threshold = tile_threshold(next_tile);
+    end
+    segment_first = next_tile;
+    last = next_tile;
+    while (last < tile_count && tile_segment(last) == segment)
+      last++;
+    fork
+      begin
+        while (next_tile < last) begin
+          errors_raised = errors_raised | tile_error(next_tile);
+          send_tile();
+        end
+      end
+      begin
+        wait_tiles(last, 40 * TILE_BOUND);
+      end
+      begin
+        if (ready_eighths < 8) begin
+          while (tiles_out < last) begin
+            @(negedge clk);
+            m_axis_tready = $urandom_range(7) < ready_eighths;
+          end
+          m_axis_tready = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Latencies of the first tile
+  // -------------------------------------------------------------------------
+
+  localparam int EVENTS = 10;
+
+  bit    timing = 1'b0;
+  int    event_cycle [EVENTS];
+  logic  [EVENTS-1:0] event_now;
+  string event_name [EVENTS] = '{"tile_start", "last correlation read", "last correlation word",
+                                 "corr_done", "track_done", "first combining read",
+                                 "first combined group", "first output beat", "half_free",
+                                 "last output beat"};
+
+  assign event_now = {
+    m_axis_tvalid & m_axis_tready & m_axis_tlast,
+    dut.half_free,
+    m_axis_tvalid,
+    dut.combined_valid,
+    dut.rd_valid & dut.u_sequencer.tag[0][20],
+    dut.track_done,
+    dut.corr_done,
+    dut.word_corr_last,
+    dut.rd_valid & dut.u_sequencer.tag[0][1],
+    dut.tile_start
+  };
+
+  initial
+    foreach (event_cycle[k])
+      event_cycle[k] = -1;
+
+  always @(posedge clk)
+    if (timing)
+      for (int k = 0; k < EVENTS; k++)
+        if (event_now[k] && event_cycle[k] < 0)
+          event_cycle[k] = cycle;
+
+  task automatic report_latencies();
+    for (int k = 1; k < EVENTS; k++)
+      $display("control_top: %0d lanes, %-22s %5d cycles after tile_start", LANES,
+               event_name[k], event_cycle[k] - event_cycle[0]);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Clock gate cover
+  // -------------------------------------------------------------------------
+
+  // A unit that has work in a cycle needs the edge at its end, so its gate
+  // enable must already be high; the ingest stream input and the register
+  // events land on ungated flops first and are left out.
+  localparam int UNITS = 8;
+
+  logic [UNITS-1:0] needs_edge;
+  int               gate_misses = 0;
+
+  assign needs_edge[0] = dut.u_ingest.head_valid | dut.u_ingest.wr_valid | dut.tile_valid |
+                         (dut.u_ingest.half_held != 2'b00) | dut.count_error_event |
+                         dut.subcarrier_error_event | dut.tile_accept | dut.half_free;
+  assign needs_edge[1] = dut.tile_memory_busy;
+  assign needs_edge[2] = dut.sequencer_busy | dut.track_done | dut.fifo_push;
+  assign needs_edge[3] = dut.correlator_busy | dut.word_valid;
+  assign needs_edge[4] = dut.tracker_busy | dut.tile_start | dut.corr_done;
+  assign needs_edge[5] = dut.combiner_busy | dut.word_valid;
+  assign needs_edge[6] = dut.smoother_busy | dut.tile_start | dut.combined_valid;
+  assign needs_edge[7] = dut.output_busy | dut.comb_start | dut.smoothed_valid;
+
+  always @(negedge clk) begin
+    if (checking && rst_n && !dut.core_reset[0]) begin
+      for (int u = 0; u < UNITS; u++) begin
+        if (needs_edge[u] && !dut.gate_enable[u]) begin
+          gate_misses++;
+          if (gate_misses <= 5)
+            fail($sformatf("unit %0d has work behind a closed clock gate", u));
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Resets
   // -------------------------------------------------------------------------
 
@@ -233,6 +354,14 @@ module tb_control_top;
     #(length);
     rst_n = 1'b1;
   endtask
+
+  // The core reset must hold while rst_n is low, whatever the configuration side does
+  bit holding = 1'b0;
+  int early_ends = 0;
+
+  always @(posedge clk)
+    if (holding && dut.core_reset[0] !== 1'b1)
+      early_ends++;
 
   task automatic settle();
     repeat (200) @(posedge clk);
@@ -245,6 +374,8 @@ module tb_control_top;
   initial begin : main
     logic [31:0] value;
     int          spacing;
+    int          shortest;
+    int          longest;
 
     // Both resets at their minimum lengths from power-up
     #(RST_MIN_NS);
@@ -253,6 +384,8 @@ module tb_control_top;
     cfg_rst_n = 1'b1;
     settle();
     checking = 1'b1;
+    if (tile_count == 0)
+      fail("no tiles in the vectors");
 
     // Reset values and access kinds
     cfg_expect(8'h00, 32'h4A434501);
@@ -283,62 +416,42 @@ module tb_control_top;
     if (dut.threshold !== 16'h0)
       fail("commit did not reach the active threshold");
     cfg_expect(8'h04, 32'h0);
+    active_threshold = 16'h0;
 
-    // Full tiles back to back, three arrival orders
-    fork
-      begin
-        for (int t = 0; t < 5; t++) begin
-          expected_slots.push_back(4);
-          expected_error.push_back(0);
-          send_tile(4, t % 3, 0, 1'b0);
-        end
-      end
-      begin
-        wait_tiles(5, 40000);
-      end
-    join
-    spacing = (tile_end_cycles[4] - tile_end_cycles[1]) / 3;
-    $display("control_top: full tile spacing %0d cycles", spacing);
-    if (spacing > 3200)
-      fail($sformatf("tile spacing %0d cycles, bound 3200", spacing));
-    cfg_expect(8'h03, 32'd5);
+    // Full tiles back to back in three arrival orders, windows of every length
+    timing = 1'b1;
+    run_segment(SEGMENT_ORDERS, 8);
+    timing = 1'b0;
+    report_latencies();
+    shortest = TILE_BOUND * 10;
+    longest = 0;
+    for (int k = segment_first + 2; k < next_tile; k++) begin
+      spacing = tile_end_cycles[k] - tile_end_cycles[k-1];
+      shortest = spacing < shortest ? spacing : shortest;
+      longest = spacing > longest ? spacing : longest;
+    end
+    spacing = (tile_end_cycles[next_tile-1] - tile_end_cycles[segment_first+1]) /
+              (next_tile - segment_first - 2);
+    $display("control_top: %0d lanes, full tile spacing %0d cycles (%0d to %0d), bound %0d",
+             LANES, spacing, shortest, longest, TILE_BOUND);
+    if (longest > TILE_BOUND)
+      fail($sformatf("tile spacing %0d cycles, bound %0d", longest, TILE_BOUND));
+    cfg_expect(8'h03, 32'(next_tile));
     cfg_expect(8'h02, 32'h0);
 
-    // One-slot tile, a short tile and a bad subcarrier
-    expected_slots.push_back(1);
-    expected_error.push_back(0);
-    send_tile(1, 0, 0, 1'b0);
-    expected_slots.push_back(2);
-    expected_error.push_back(1);
-    send_tile(2, 1, 3, 1'b0);
-    wait_tiles(7, 20000);
-    cfg_expect(8'h02, 32'h1);
-    expected_slots.push_back(1);
-    expected_error.push_back(1);
-    send_tile(1, 0, 0, 1'b1);
-    wait_tiles(8, 20000);
-    cfg_expect(8'h02, 32'h3);
+    // One-slot, short, long and wrapping tiles and a bad subcarrier
+    run_segment(SEGMENT_SIZES, 8);
+    wait_tiles(next_tile, 20000);
+    cfg_expect(8'h02, 32'(errors_raised));
     cfg_write(8'h02, 32'h1);
-    cfg_expect(8'h02, 32'h2);
+    cfg_expect(8'h02, 32'(errors_raised & 2'b10));
     cfg_write(8'h02, 32'h2);
     cfg_expect(8'h02, 32'h0);
 
-    // Backpressure
-    fork
-      begin
-        expected_slots.push_back(4);
-        expected_error.push_back(0);
-        send_tile(4, 0, 0, 1'b0);
-      end
-      begin
-        while (tiles_out < 9) begin
-          @(negedge clk);
-          m_axis_tready = $urandom_range(3) == 0;
-        end
-        m_axis_tready = 1'b1;
-      end
-    join
-    cfg_expect(8'h03, 32'd9);
+    // One-slot windows under backpressure
+    run_segment(SEGMENT_BACKPRESSURE, 1);
+    wait_tiles(next_tile, 20000);
+    cfg_expect(8'h03, 32'(next_tile));
 
     // Configuration reset alone at its minimum length, during a read
     for (int k = 0; k < 8; k++) begin
@@ -360,9 +473,29 @@ module tb_control_top;
           fail("a read dropped by the configuration reset was acknowledged");
       end
     end
-    if (dut.threshold !== 16'h0)
+    if (dut.threshold !== active_threshold)
       fail("configuration reset changed the core");
-    cfg_expect(8'h03, 32'd9);
+    cfg_expect(8'h03, 32'(next_tile));
+
+    // Configuration reset inside a long core reset: the core stays in reset
+    for (int k = 0; k < 4; k++) begin
+      rst_n = 1'b0;
+      #(RST_MIN_NS + real'($urandom_range(5000)) / 1000.0);
+      if (dut.core_reset[0] !== 1'b1)
+        fail("core reset not running after its minimum length");
+      holding = 1'b1;
+      cfg_rst_n = 1'b0;
+      #(CFG_MIN_NS + real'($urandom_range(10000)) / 1000.0);
+      cfg_rst_n = 1'b1;
+      repeat (400) @(posedge clk);
+      holding = 1'b0;
+      rst_n = 1'b1;
+      settle();
+      cfg_expect(8'h04, 32'h00002000);
+    end
+    if (early_ends != 0)
+      fail($sformatf("core reset dropped for %0d cycles while rst_n was low", early_ends));
+    active_threshold = 16'h2000;
 
     // Core reset at the minimum length while a write is in flight, at each cfg_clk offset
     for (int offset = 0; offset < 6; offset++) begin
@@ -395,19 +528,20 @@ module tb_control_top;
 
     // A tile right after a core reset
     core_reset(RST_MIN_NS);
-    expected_slots.push_back(1);
-    expected_error.push_back(0);
-    cfg_write(8'h04, 32'h0);
-    cfg_write(8'h0F, 32'h0);
-    send_tile(1, 0, 0, 1'b0);
-    wait_tiles(10, 20000);
+    active_threshold = 16'h2000;
+    run_segment(SEGMENT_AFTER_RESET, 8);
+    wait_tiles(next_tile, 20000);
     cfg_expect(8'h03, 32'd1);
+
+    if (next_out != out_total(tile_count))
+      fail($sformatf("%0d output beats, the model gives %0d", next_out, out_total(tile_count)));
 
     repeat (100) @(posedge clk);
     if (dut.gate_enable != '0)
       fail($sformatf("clock gates open when idle: %b", dut.gate_enable));
 
-    $display("control_top: %0d tiles checked", tiles_out);
+    $display("control_top: %0d lanes, %0d tiles, %0d beats, %0d data words checked, %0d gate misses",
+             LANES, tiles_out, next_out, data_checked, gate_misses);
     if (errors == 0)
       $display("TEST PASS control_top");
     else
@@ -415,8 +549,16 @@ module tb_control_top;
     $finish;
   end
 
+  function automatic int out_total(int tiles_before);
+    int total;
+    total = 0;
+    for (int t = 0; t < tiles_before; t++)
+      total += int'(tiles[t][15:0]);
+    return total;
+  endfunction
+
   initial begin : watchdog
-    #400us;
+    #1ms;
     $display("TEST FAIL control_top watchdog");
     $finish;
   end
