@@ -29,6 +29,9 @@ place-1               placement   -13.5   -46            0              38,659  
 place-2               placement   -57.9   -955           0              38,662    First placement
 place-3               placement   -3.0    -4             0              38,670    First placement
 place-4               placement   +13.9   0              0              38,683    Clock gate test enables and flop Vt
+synth-4               synthesis   +4                                    33,985    Placement at two lanes
+place-5               placement   -6.9    -40            0              36,425    Placement at two lanes
+place-6               placement   -6.9    -39            0              36,426    Placement at two lanes
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -43,4 +46,5 @@ Run                   Cells    Registers   SLVT %   LANES
 synth-1               93,621   20,485      15.2     4
 synth-2               91,807   20,255      10.9     4
 synth-3               92,522   20,255      12.0     4
+synth-4               76,312   18,955      9.8      2
 ===================== ======== =========== ======== =====================

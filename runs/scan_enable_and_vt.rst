@@ -12,7 +12,7 @@ Clock gate test enables and flop Vt
 The placed design of the third synthesis (92,522 cells at four lanes) was
 read again with the floorplan and scan check, and then taken through the
 floorplan, scan swap and placement stages once more with the fixes below,
-on four threads. Both placements use the same netlist, so the figures
+on four threads (place-4 in the run table). Both placements use the same netlist, so the figures
 differ only by the fixes. Timing is setup at the slow corner with ideal
 clocks, 5% OCV and the clock uncertainty, on wires estimated from the
 placement.
