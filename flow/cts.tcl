@@ -40,10 +40,11 @@ foreach inst [$block getInsts] {
 # Tree
 # =============================================================================
 
-# LVT buffers only, with an aim at the slow corner below the typical limit
+# LVT buffers only; the slew aim at the slow corner leaves room under the
+# typical limit of 60 ps for what routing adds
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_slew    60
+set clock_max_slew    50
 set clock_max_skew    30
 
 estimate_parasitics -placement
@@ -173,6 +174,10 @@ foreach entry $macro_clocks {
   lappend report_lines [format "  %-44s %-28s %-28s %6.1f um" [$macro getName] [$leaf getName] \
     [$source getName] [expr {$best / double($dbu)}]]
 }
+
+# The tree is taken as built again, so that later repairs may still shift it
+# within the skew limit
+clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
 
 detailed_placement
 global_connect
