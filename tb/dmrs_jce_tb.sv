@@ -279,16 +279,17 @@ module dmrs_jce_tb;
       last_progress = cycle;
     end
 
-    if (s_axis_tvalid && !source_fire) begin
-      s_axis_tvalid = 1'b1;
-    end else if (source_next < source_limit
-                 && !(source_gap_percent > 0 && $urandom_range(99, 0) < source_gap_percent)) begin
-      s_axis_tvalid = 1'b1;
-      s_axis_tdata = in_beats[source_next][127:0];
-      s_axis_tuser = in_beats[source_next][140:128];
-      s_axis_tlast = in_beats[source_next][141];
-    end else begin
-      s_axis_tvalid = 1'b0;
+    // An offered beat stays until it is taken
+    if (!s_axis_tvalid || source_fire) begin
+      if (source_next < source_limit
+          && !(source_gap_percent > 0 && $urandom_range(99, 0) < source_gap_percent)) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = in_beats[source_next][127:0];
+        s_axis_tuser = in_beats[source_next][140:128];
+        s_axis_tlast = in_beats[source_next][141];
+      end else begin
+        s_axis_tvalid = 1'b0;
+      end
     end
 
     if (core_held && s_axis_tready)

@@ -2,8 +2,8 @@
 # bench.mk  Top-level testbench runs in Verilator and the simulator
 # ---------------------------------------------------------------------------
 
-# Included by the Makefile after tools/tools.mk, run from the project root.
-# The runs are the plusargs entries of the bench in design.json.
+# Include after tools/tools.mk and run from the project root; the runs are
+# the plusargs entries of the bench in design.json
 
 BENCH_PYTHON  ?= python3
 BENCH_JSON     = design.json
