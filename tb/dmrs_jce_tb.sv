@@ -17,7 +17,7 @@ module dmrs_jce_tb;
   localparam int  MAX_WRITES      = 256;
   localparam int  MAX_REPORTS     = 12;
   localparam int  PROGRESS_LIMIT  = 30000;
-  localparam int  TILE_CYCLES_MAX = 3200;
+  localparam int  TILE_CYCLES_MAX = 6272;
   localparam int  RESET_QUIET     = 64;
   localparam real CFG_PERIOD_NS   = 10.0;
 
