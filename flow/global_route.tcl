@@ -38,8 +38,9 @@ proc report_scene_slack {} {
 # Global route
 # =============================================================================
 
-# Capacity kept back for the detailed router, most on the pin layers; at 0.50
-# on M2 the channel tops overflowed by 318 tracks, here by 177 within free tracks
+# Capacity kept back for the detailed router, most on the pin layers. At 0.50
+# on M2 the channel tops took 318 tracks over the kept capacity after nine
+# rounds, and here about 150 after six, all within the free tracks
 set_global_routing_layer_adjustment M2    0.35
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
@@ -57,9 +58,13 @@ report_tns -digits 1
 report_tns -min -digits 1
 sta::redirect_file_end
 
+# Hold is repaired here only where it misses. A margin of 5 ps took 4,009
+# buffers to move 112 ends from +0.2 ps, and at 0 the repair still pads ends
+# that meet narrowly (3,891 buffers), so the margin stands just under 0; the
+# routed ECO keeps a margin of its own
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-set hold_margin 5
+set hold_margin -0.1
 
 global_route -start_incremental
 repair_design
