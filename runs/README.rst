@@ -14,10 +14,14 @@ Each run that decided something is listed below with the stage it reached.
 Synthesis slack is the estimate of the synthesis tool at the slow corner,
 before placement, with uncertainty and derates of the functional
 constraints. Placement slack is the layout tool's at the slow corner after
-placement and repair, before the clock tree. Area counts standard cells and
-the sixteen macros together, as the synthesis library gives them (22,015
-um2) for synthesis and as the layout gives them (22,472 um2, with taps)
-for placement. Columns that a stage does not reach are left empty.
+placement and repair, before the clock tree. Routed slack is the layout
+tool's on extracted wires, setup at the slow corner and hold at the fast
+one, over both modes. Overflow counts the global route's tracks over the
+capacity kept for detailed routing, and DRC the markers of the router's
+checker. Area counts standard cells and the sixteen macros together, as the
+synthesis library gives them (22,015 um2) for synthesis and as the layout
+gives them (22,472 um2, with taps) for placement. Columns that a stage does
+not reach are left empty.
 
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 Run                   Stage       WNS ps  TNS ps  Hold   Overflow DRC   Area um2  Record
@@ -32,6 +36,10 @@ place-4               placement   +13.9   0              0              38,683  
 synth-4               synthesis   +4                                    33,985    Placement at two lanes
 place-5               placement   -6.9    -40            0              36,425    Placement at two lanes
 place-6               placement   -6.9    -39            0              36,426    Placement at two lanes
+route-1               finish      +8.8    0       -1.0   235      3,073 40,452    Clock tree and routing
+route-2               finish      +7.8    0       +6.2   108      3,073 38,328    Clock tree and routing
+route-3               finish      +0.6    0       +7.5   121      3,073 38,419    Clock tree and routing
+route-4               finish      +2.1    0       +7.1   124      3,073 38,263    Clock tree and routing
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
