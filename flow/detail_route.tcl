@@ -23,8 +23,6 @@ foreach corner $corner_names {
 set scene_names [concat $corner_names [lmap corner $corner_names {string cat shift_ $corner}]]
 apply_timing_settings
 
-set block [ord::get_db_block]
-
 # =============================================================================
 # Detailed route
 # =============================================================================

@@ -23,9 +23,7 @@ foreach corner $corner_names {
 set scene_names [concat $corner_names [lmap corner $corner_names {string cat shift_ $corner}]]
 apply_timing_settings
 
-set block [ord::get_db_block]
-set extraction_rules [file join $platform_dir rcx_patterns.rules]
-set_extraction_rules_file $extraction_rules
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 
 proc report_scene_slack {} {
   global scene_names

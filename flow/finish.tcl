@@ -24,7 +24,6 @@ set scene_names [concat $corner_names [lmap corner $corner_names {string cat shi
 apply_timing_settings
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 
 # =============================================================================
 # Row fill
