@@ -49,6 +49,12 @@ POPPY     = poppy
 SIMULATE  = $(POPPY) sim --threads 1
 SIM_SEED ?= 1
 
+# The reset and scan checks run in four states on two threads; the netlist
+# runs without the timing paths and checks of its cell models
+CHECK_THREADS   ?= 2
+XCHECK_SIMULATE  = $(POPPY) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED)
+SCAN_SIMULATE    = $(POPPY) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) -nospecify
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
