@@ -249,6 +249,40 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	tail -n 5 $(EQUIVALENCE_DIR)/check.log
 
 # ---------------------------------------------------------------------------
+# Reset, scan and clock gate checks
+# ---------------------------------------------------------------------------
+
+CHECKS_DIR    = build/checks
+CHECK_NETLIST = $(CHECKS_DIR)/3_place.v
+CELL_MODELS   = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS  = tests/models/fakeram_256x128.v
+
+.PHONY: checks check-reset check-scan check-gating
+checks: check-reset check-scan check-gating
+
+# Both resets at their minimum lengths from an all-unknown start
+check-reset:
+	$(PYTHON) scripts/check_reset_x.py --simulator '$(XCHECK_SIMULATE)' \
+	    --bench tests/xcheck/dmrs_jce_xcheck_tb.sv --out $(CHECKS_DIR)/xcheck \
+	    $(RTL_FILES) $(BENCH_MODELS)
+
+$(CHECK_NETLIST): THREADS = $(CHECK_THREADS)
+$(CHECK_NETLIST): $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(@D)
+	printf '%s\n' 'read_db $$::env(IN_DB)' 'write_verilog $$::env(OUT_NETLIST)' > $(CHECKS_DIR)/write_netlist.tcl
+	IN_DB=$< OUT_NETLIST=$@ $(PNR) $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/write_netlist.log; exit 1; }
+
+check-scan: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	    --models $(MACRO_MODELS) --bench tests/scan/dmrs_jce_scan_tb.sv \
+	    --simulator '$(SCAN_SIMULATE)' --out $(CHECKS_DIR)/scan
+
+check-gating: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_gated_flops.py --netlist $(CHECK_NETLIST) --target 90 \
+	    --report $(CHECKS_DIR)/gating/gated_flops.txt
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
