@@ -1,0 +1,167 @@
+..
+   ---------------------------------------------------------------------------
+   reset_scan_and_gating_checks.rst  Four-state reset, scan shift, gated flops
+   ---------------------------------------------------------------------------
+
+==========================================
+Reset, scan shift and gated-flop checks
+==========================================
+
+1 Runs
+======
+
+Three of the project's own checks were run on two threads, and each was
+also given a broken input to see it fail. The reset check ran on the RTL as
+committed (last RTL change 59b941c, two lanes). The scan and gated-flop
+checks ran on the netlist written from the placed database of the two-lane
+synthesis (79,476 placed cells, 18,955 flops), the same database that
+placement reported 98.95% gated flops for. The commands are listed below.
+
+======================== =============================== ===========
+Target                   Check                           Run time
+======================== =============================== ===========
+``make check-reset``     Four-state reset from unknown   under 1 s
+``make check-scan``      Shift through all 16 chains     18 s
+``make check-gating``    Flops behind a clock gate       3 s
+======================== =============================== ===========
+
+The placed netlist is written to the checks' own build folder, so the two
+netlist checks do not rebuild it while its database is unchanged. The runs
+here were made with ``make -o build/flow/3_place.odb``, because the RTL in the
+work tree had moved on from the placed database.
+
+2 Four-state reset
+==================
+
+The RTL runs in four states from time 0 with every register, the macro
+contents and the clock gate latches unknown. ``rst_n`` is held low for
+45.9 ns and ``cfg_rst_n`` for 20 ns, the minimum lengths of the Interface
+Specification, Section 3.4, with both clocks running (``cfg_clk`` 3.3 ns
+out of phase). From the release of the later reset, every control output is
+sampled once a cycle of its clock, midway through the cycle: ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` on ``clk``, and
+``cfg_ack`` on ``cfg_clk``. ``m_axis_tdata`` on a valid beat and
+``cfg_rdata`` under ``cfg_ack`` are checked as well. The run idles for 4,000
+cycles, reads ``ID``, sends one legal one-slot tile of 384 beats and waits
+for its output.
+
+The results are listed below.
+
+=================================== ==========================
+Figure                              Result
+=================================== ==========================
+Samples on ``clk``                  6,741
+Samples on ``cfg_clk``              500
+Unknown control samples             0
+Unknown data on valid beats         0
+``ID`` read                         0x4A434501
+Output beats (192 + 1 information)  193, one with tlast
+=================================== ==========================
+
+The runs with a broken input are listed below. Each ended with exit 1.
+
+=============================================== ==========================================
+Input                                           Outcome
+=============================================== ==========================================
+``rst_n`` low for 20 ns                         242,933 unknown samples, no output tile,
+                                                ``ID`` read 0, stopped at 60 us
+``rst_n`` low for 35 to 38 ns                   ``cfg_ack`` unknown at 38.3 ns
+``rst_n`` low for 39 ns                         passes
+RTL copy without the reset of ``m_axis_tuser``  5,783 unknown samples of ``m_axis_tuser``
+=============================================== ==========================================
+
+The short resets show where the margin lies. ``cfg_ack`` is unknown until
+the fifth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls (43.3 ns
+here), because the configuration reset passes a synchronizer and its
+distribution register before it clears the port. This agrees with the
+Interface Specification, Section 3.3, which allows an acknowledge at any of
+the first five edges. A reset of ``cfg_rst_n`` alone at 20 ns from an
+unknown state therefore leaves ``cfg_ack`` unknown for about two cycles
+after its release. The check samples from the release of both resets, as the
+power-up case needs, and is not run with ``cfg_rst_n`` alone.
+
+3 Scan shift
+============
+
+The check traces each chain from ``scan_out[i]`` back to ``scan_in[i]``
+through scan flops, buffers and inverters, and fails on a chain that ends
+anywhere else, on a flop on two chains or on none, and on a core chain with a
+flop outside ``clk`` or chain 15 with one outside ``cfg_clk``. Every
+``SDFH`` link inverts, so a chain's output is the input delayed by its length
+and inverted when the count of flops and inverters is odd.
+
+The netlist then runs in shift mode with ``scan_en`` at 1, both clocks at
+10 ns and ``cfg_clk`` 3 ns out of phase. Each chain takes its own
+pseudo-random stream for twice the longest chain plus 64 cycles, and each
+``scan_out`` is compared at every cycle once its chain is full. The cells
+come from run-time copies of the kit's RVT models, renamed to the LVT and
+SLVT cells that the netlist uses, and the macro from the project's own model.
+The timing paths of the cell models are off, and each flop output has 20 ps
+of delay so that a clock behind extra zero-delay gates never catches a
+neighbour's new value. A run without that delay also passed on this netlist,
+which has no clock tree yet.
+
+The traced chains and the shift results are listed below.
+
+======= ======= ========== ========= ========== ===========
+Chain   Flops   Inverting  Buffers   Compared   Mismatches
+======= ======= ========== ========= ========== ===========
+0       1,253   yes        37        1,319      0
+1       1,254   no         71        1,318      0
+2       1,253   yes        152       1,319      0
+3       1,254   no         198       1,318      0
+4       1,254   no         118       1,318      0
+5       1,253   yes        47        1,319      0
+6       1,254   no         56        1,318      0
+7       1,253   yes        41        1,319      0
+8       1,254   no         55        1,318      0
+9       1,254   no         41        1,318      0
+10      1,253   yes        23        1,319      0
+11      1,254   no         16        1,318      0
+12      1,253   yes        6         1,319      0
+13      1,254   no         22        1,318      0
+14      1,254   no         2         1,318      0
+15      151     yes        3         2,421      0
+======= ======= ========== ========= ========== ===========
+
+All 18,955 flops are on a chain, chains 0 to 14 on ``clk`` and chain 15 on
+``cfg_clk``. The buffer column counts the repair buffers and inverters on the
+scan paths, which pass the pattern unchanged in parity.
+
+For the broken input, a copy of the netlist had the scan input of the 601st
+flop of chain 7 tied to 0. The trace failed (chain 7 ends on a constant
+after 653 flops, and 600 flops are on no chain). Shifted with the chain table
+of the intact netlist, chain 7 gave 655 mismatches in 1,319 compared bits
+and the others none, and the check ended with exit 1.
+
+4 Gated flops
+=============
+
+The check traces the clock pin of every flop back to its port through
+buffers, inverters and clock gates, and counts a flop as gated when a clock
+gate lies on the way. It fails below 90%, and on any clock pin that does not
+reach ``clk`` or ``cfg_clk``. The counts are listed below.
+
+=========== ========= =======
+Clock       Gated     Free
+=========== ========= =======
+``clk``     18,684    120
+``cfg_clk`` 72        79
+=========== ========= =======
+
+This gives 18,756 of 18,955 flops, 98.95%, as placement reported. The free
+flops are the register port (75), the register file (90), the reset
+distribution (20), the ingest skid buffer (5) and the nine gate enable
+registers.
+
+A netlist copy with all 2,126 clock gates replaced by buffers gave 0.00%
+and failed with exit 1. With only the 2,117 fine gates replaced, the nine
+unit gates alone still held 96.90% of the flops behind a gate.
+
+5 Not checked
+=============
+
+The scan and gated-flop checks have run on the placed netlist only, not yet
+on a netlist with its clock tree or on the routed one. The scan check shifts
+and does not capture. The reset check ran with one ``cfg_clk`` phase, and
+Verilator was not used for any of the three.
