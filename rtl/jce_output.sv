@@ -122,40 +122,43 @@ module jce_output (
   // -------------------------------------------------------------------------
 
   logic [BEAT_BITS-1:0] store [DEPTH];
-  logic [4:0]           write_pointer;
-  logic [4:0]           read_pointer;
-  logic [5:0]           count;
-  logic [5:0]           count_next;
+  logic [5:0]           write_pointer;
+  logic [5:0]           read_pointer;
   logic                 fifo_write;
   logic                 fifo_read;
+  logic                 fifo_empty;
   logic                 fifo_full;
+  logic                 read_credit;
 
   assign fifo_write = in_valid | info_write;
-  assign fifo_full  = count == 6'(DEPTH);
-  assign fifo_read  = count != 6'd0 && (!m_axis_tvalid || m_axis_tready);
-  assign count_next = count + 6'(fifo_write) - 6'(fifo_read);
+  assign fifo_empty = write_pointer == read_pointer;
+  assign fifo_full  = write_pointer == {~read_pointer[5], read_pointer[4:0]};
+  assign fifo_read  = !fifo_empty && (!m_axis_tvalid || m_axis_tready);
 
+  // A read frees its entry in fifo_free one cycle late, so m_axis_tready
+  // reaches only the read pointer and the stream registers. The room then
+  // reads at most one entry low, which can delay a read but never overflows.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
-      count         <= 6'd0;
+      write_pointer <= 6'd0;
+      read_pointer  <= 6'd0;
+      read_credit   <= 1'b0;
       fifo_free     <= 6'(DEPTH);
       fifo_push     <= 1'b0;
     end else begin
       if (fifo_write)
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_pointer + 6'd1;
       if (fifo_read)
-        read_pointer <= read_pointer + 5'd1;
-      count     <= count_next;
-      fifo_free <= 6'(DEPTH) - count_next;
-      fifo_push <= in_valid;
+        read_pointer <= read_pointer + 6'd1;
+      read_credit <= fifo_read;
+      fifo_free   <= fifo_free - 6'(fifo_write) + 6'(read_credit);
+      fifo_push   <= in_valid;
     end
   end
 
   always_ff @(posedge clk)
     if (fifo_write)
-      store[write_pointer] <= in_valid ? estimate_beat : info_beat;
+      store[write_pointer[4:0]] <= in_valid ? estimate_beat : info_beat;
 
   // The sequencer's room rule keeps every write within the FIFO
   assert property (@(posedge clk) disable iff (rst) fifo_write |-> !fifo_full);
@@ -173,8 +176,8 @@ module jce_output (
     end else begin
       if (fifo_read) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tlast  <= store[read_pointer][144];
-        m_axis_tuser  <= store[read_pointer][143:128];
+        m_axis_tlast  <= store[read_pointer[4:0]][144];
+        m_axis_tuser  <= store[read_pointer[4:0]][143:128];
       end else if (m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
       end
@@ -184,9 +187,9 @@ module jce_output (
 
   always_ff @(posedge clk)
     if (fifo_read)
-      m_axis_tdata <= store[read_pointer][127:0];
+      m_axis_tdata <= store[read_pointer[4:0]][127:0];
 
-  assign busy = in_valid | info_pending | info_sending | (count != 6'd0) |
+  assign busy = in_valid | info_pending | info_sending | !fifo_empty | read_credit |
                 m_axis_tvalid | fifo_push | tile_done;
 
 endmodule
