@@ -38,6 +38,10 @@ SYNTH_REF = $(GATESYN) ref
 # A stage runs as '$(PNR) flow/STAGE.tcl' from the project root
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
+# Steps in the layout tool's own commands, which the flow's settings source
+LAYOUT_PROCS = tools/layout.tcl
+export LAYOUT_PROCS
+
 # The layout tool draws no picture, so the open timer's GUI renders the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
 
@@ -61,9 +65,9 @@ SCAN_SIMULATE    = $(POPPY) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) -n
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real build folder with its inputs in in/; the macro is
-# compared at its pins, scan is held off, and the taps, which have no
-# function, are dropped; layout may resize flops into SLVT, so that file is
-# read as well
+# compared at its pins, scan is held off, and the taps, fill and decaps,
+# which have no function, are dropped; layout may resize flops into SLVT, so
+# that file is read as well
 EQUIVALENCE         = eqcheck
 EQUIVALENCE_THREADS = 8
 EQUIVALENCE_WALL_S  = 1800
@@ -82,7 +86,7 @@ coarse_cells: true
 clock: ['clk', 'cfg_clk']
 control_rule: off
 constants: {scan_en: 0}
-ignored_cells: ['TAPCELL*']
+ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
 hints: ['in/hints']
 threads: $(EQUIVALENCE_THREADS)
 budget_wall_s: $(EQUIVALENCE_WALL_S)
