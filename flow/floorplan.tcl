@@ -68,9 +68,9 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# Macro row at the least channel width: facing pairs, pairs abutting
+# Macro row at the least channel width: facing pairs, pairs back to back
 set least_offset [snap_up [expr {$macro_w + $channel_width}] $site_width]
-set least_pitch  [snap_up [expr {$least_offset + $macro_w}] $site_width]
+set least_pitch  [snap_up [expr {$least_offset + $macro_w + $macro_row_gap}] $site_width]
 set row_width    [expr {($macro_count / 2 - 1) * $least_pitch + $least_offset + $macro_w}]
 
 # Core height from the area at the target utilization, taps included

@@ -22,13 +22,13 @@ if {[llength $antenna_macros] != $macro_count || $macro_count % 2 != 0} {
 set pair_offset [snap_up [expr {$macro_w + $channel_width}] $site_width]
 while {1} {
   set wider_offset [expr {$pair_offset + $site_width}]
-  set wider_pitch  [snap_up [expr {$wider_offset + $macro_w}] $site_width]
+  set wider_pitch  [snap_up [expr {$wider_offset + $macro_w + $macro_row_gap}] $site_width]
   if {($macro_count / 2 - 1) * $wider_pitch + $wider_offset + $macro_w > $core_w + 1e-6} {
     break
   }
   set pair_offset $wider_offset
 }
-set pair_pitch [snap_up [expr {$pair_offset + $macro_w}] $site_width]
+set pair_pitch [snap_up [expr {$pair_offset + $macro_w + $macro_row_gap}] $site_width]
 set row_x0     $core_llx
 set macro_y    [expr {$core_ury - $macro_h}]
 

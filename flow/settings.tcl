@@ -95,6 +95,11 @@ set channel_width        7.5
 set macro_halo_x         0.54
 set macro_halo_y         0.54
 
+# Neighbouring pairs stand back to back. The supply pins on M4 lie 0.048 um
+# inside each macro's edge and are wide metal, which needs 0.072 um to the
+# next macro's obstruction, so the pairs stand at least 0.024 um apart
+set macro_row_gap        0.024
+
 # Taps
 set tap_distance         25.0
 

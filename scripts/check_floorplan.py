@@ -355,6 +355,7 @@ def main():
         faults.append(f"found antennas {[entry[0] for entry in macros]}")
     site = masters[settings["site_name"]]["size"][0] * dbu
     channel = float(settings["channel_width"]) * dbu
+    row_gap = float(settings["macro_row_gap"]) * dbu
     boxes = []
     for antenna, name, place in macros:
         if place is None or place[0] not in ("FIXED", "FIRM", "PLACED"):
@@ -375,11 +376,13 @@ def main():
         gap = boxes[index][0] - boxes[index - 1][2]
         if index % 2 == 1 and gap < channel:
             faults.append(f"channel {index // 2} is {gap / dbu:.3f} um")
-        if index % 2 == 0 and not 0 <= gap < site:
-            faults.append(f"pairs {index // 2 - 1} and {index // 2} are {gap / dbu:.3f} um apart")
+        if index % 2 == 0 and not row_gap <= gap < row_gap + site:
+            faults.append(f"pairs {index // 2 - 1} and {index // 2} are {gap / dbu:.3f} um apart, "
+                          f"least {row_gap / dbu:.3f} um")
     report.check("macros", not faults, "; ".join(faults[:4]) if faults else
                  f"{len(boxes)} in antenna order, facing pairs, channels of "
-                 f"{(boxes[1][0] - boxes[0][2]) / dbu:.3f} um, flush north")
+                 f"{(boxes[1][0] - boxes[0][2]) / dbu:.3f} um, pairs {(boxes[2][0] - boxes[1][2]) / dbu:.3f} um "
+                 f"apart, flush north")
 
     # Keep-outs: macro halos and the core
     halo_x = float(settings["macro_halo_x"]) * dbu
