@@ -8,29 +8,34 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# Core grid, pins along every strap of the top layer
 define_pdn_grid -name core -voltage_domains CORE -pins $power_top_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.960 -pitch  2.160 -offset 0.540
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch  5.400 -offset 1.350
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.700
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.600 -offset 5.400
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.600 -offset 5.400
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer width pitch offset} $power_straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+    -spacing [expr {$pitch / 2.0 - $width}]
+}
 
-# The M6-M7 and M8-M9 cut pitches keep the via arrays within the deck's spacing
+# Each strap layer joins the one below it, the lowest the M2 rails
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+set lower M2
+foreach {layer width pitch offset} $power_straps {
+  set cut_pitch {}
+  if {[info exists power_cut_pitch($lower)]} {
+    set cut_pitch [list -cut_pitch $power_cut_pitch($lower)]
+  }
+  add_pdn_connect -grid core -layers [list $lower $layer] {*}$cut_pitch
+  set lower $layer
+}
 
-# Macro supply pins on M4, reached by the M5 straps that cross them
+# Macro supply pins
+lassign $macro_straps layer width pitch offset
 define_pdn_grid -name memories -macro -cells $macro_master -voltage_domains CORE -halo 0
-add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.540
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_stripe -grid memories -layer $layer -width $width -pitch $pitch -offset $offset \
+  -spacing [expr {$pitch / 2.0 - $width}]
+add_pdn_connect -grid memories -layers [list M4 $layer]
+add_pdn_connect -grid memories -layers [list $layer M6]
 
 pdngen -failed_via_report [report_file pdn_failed_vias.txt]
 

@@ -103,11 +103,40 @@ set macro_row_gap        0.024
 # Taps
 set tap_distance         25.0
 
-# Power of each macro in the static IR drop estimate (W)
-set macro_power          1.5e-3
-
 # Pins: fraction of the south edge around its centre for the clock pins
 set clock_pin_span       0.04
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+# Straps of each layer: width, pitch of one net's straps and offset (um), with
+# VDD and VSS evenly interleaved. The chip feeds the block from its own M9
+# straps over the whole area, so pins run along every M9 strap. At 21.6 um on
+# M8 and M9 the routed block dropped 5.3% (kit resistances, default activity),
+# most of it along M7 and M8 between their crossings; 5.4 um there, M7 at
+# 5.4 um and wider M5 straps (more cuts in each M2 to M5 stack) gave 1.95%.
+# M5 and M7 had the most free tracks at global route, M6 the least
+set power_straps {
+  M5  0.216   2.160   0.540
+  M6  0.288   5.400   1.350
+  M7  0.544   5.400   2.700
+  M8  1.600   5.400   1.350
+  M9  1.600   5.400   1.350
+}
+set rail_width           0.018
+
+# Cut pitches of the via arrays onto M7 and M9, by the layer below. The
+# default arrays put V6 cuts 34 nm apart, under the deck's spacing, and V8
+# arrays fail the sign-off reading of the GDS wires
+set power_cut_pitch(M6)  0.078
+set power_cut_pitch(M8)  0.114
+
+# Macro supply pins on M4, reached by M5 straps that cross them
+set macro_straps {M5 0.120 2.160 0.540}
+
+# Power of each macro in the static IR drop estimate (W)
+set macro_power          1.5e-3
 
 # =============================================================================
 # Placement
