@@ -10,9 +10,6 @@ load_stage_database
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# The platform's clock wire estimate is three times the resistance of M5,
-# which carries the trunks
-set clock_wire_layer M5
 set_wire_rc -clock -layer $clock_wire_layer
 
 # =============================================================================
@@ -21,7 +18,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # The builder puts macros on a tree of their own, clocked far from their input
 # registers, so their pins leave the build and join the register tree after it
-set macro_clock_pin clk
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -40,20 +36,8 @@ foreach inst [$block getInsts] {
 # Tree
 # =============================================================================
 
-# LVT buffers only; the slew aim at the slow corner leaves room under the
-# typical limit of 60 ps for what routing adds
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_slew    50
-set clock_max_skew    30
-
 estimate_parasitics -placement
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew \
-  -max_sink_slew $clock_max_slew \
-  -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
 
 # =============================================================================
 # Macros on the register tree
@@ -127,11 +111,7 @@ foreach inst [$block getInsts] {
 }
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the tree
-# four levels above the nearest leaf. That clocks it 25 to 50 ps ahead of the
-# registers around it, which covers most of the 50 ps of hold that its inputs
-# need and gives the same time to its read path
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set macro_clock_levels 4
+# some levels above the nearest leaf, which gives its read path the same time
 set report_lines {}
 foreach entry $macro_clocks {
   lassign $entry macro root_name
@@ -177,7 +157,7 @@ foreach entry $macro_clocks {
 
 # The tree is taken as built again, so that later repairs may still shift it
 # within the skew limit
-clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+keep_clock_tree $clock_max_skew
 
 detailed_placement
 global_connect

@@ -9,19 +9,7 @@ source [file join $flow_dir settings.tcl]
 # Design, modes and corners
 # =============================================================================
 
-read_libraries
-read_db [stage_env IN_DB]
-apply_layer_settings
-
-set ::clock_tree_built 1
-set shift_sdc [string map {_func.sdc _shift.sdc} [stage_env SDC]]
-read_sdc -mode func [stage_env SDC]
-read_sdc -mode shift $shift_sdc
-foreach corner $corner_names {
-  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
-}
-set scene_names [concat $corner_names [lmap corner $corner_names {string cat shift_ $corner}]]
-apply_timing_settings
+load_clocked_database
 
 # =============================================================================
 # Detailed route
@@ -34,7 +22,7 @@ detailed_route \
   -output_drc [report_file detail_route_drc.rpt] \
   -verbose 1
 
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 # The checker reads the macros and the grid as sign-off does, which the
 # router's own count leaves out
@@ -49,17 +37,7 @@ save_stage_database
 # Reports
 # =============================================================================
 
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing
-
-proc report_scene_slack {} {
-  global scene_names
-  foreach scene $scene_names {
-    puts "== $scene"
-    report_checks -path_delay max -scenes $scene -format slack_only
-    report_checks -path_delay min -scenes $scene -format slack_only
-  }
-}
+extract_routed_parasitics
 
 sta::redirect_file_begin [report_file detail_route_timing.txt]
 puts "wiring faults $wiring_faults"

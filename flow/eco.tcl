@@ -9,32 +9,9 @@ source [file join $flow_dir settings.tcl]
 # Design, modes and corners
 # =============================================================================
 
-read_libraries
-read_db [stage_env IN_DB]
-apply_layer_settings
+load_clocked_database
 
-set ::clock_tree_built 1
-set shift_sdc [string map {_func.sdc _shift.sdc} [stage_env SDC]]
-read_sdc -mode func [stage_env SDC]
-read_sdc -mode shift $shift_sdc
-foreach corner $corner_names {
-  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
-}
-set scene_names [concat $corner_names [lmap corner $corner_names {string cat shift_ $corner}]]
-apply_timing_settings
-
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-
-proc report_scene_slack {} {
-  global scene_names
-  foreach scene $scene_names {
-    puts "== $scene"
-    report_checks -path_delay max -scenes $scene -format slack_only
-    report_checks -path_delay min -scenes $scene -format slack_only
-  }
-}
-
-extract_parasitics -for_timing
+extract_routed_parasitics
 sta::redirect_file_begin [report_file eco_before.txt]
 report_scene_slack
 report_tns -digits 1
@@ -46,11 +23,8 @@ sta::redirect_file_end
 # =============================================================================
 
 # A register that misses setup from an input port, and whose own outputs have
-# room, takes its clock one buffer later. The port budget counts from the
-# mean clock arrival, and such registers sit on early leaves, where a repair
-# of the logic alone has nothing left to give
-set late_clock_buffer BUFx4_ASAP7_75t_L
-set late_clock_room   60
+# room, takes its clock one buffer later. Such registers sit on early leaves,
+# where a repair of the logic alone has nothing left to give
 set late_pins [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
   if {[string first / [get_full_name [$path startpoint]]] >= 0} {
@@ -87,19 +61,14 @@ if {[dict size $late_pins] > 0} {
 
 # Each round repairs on extracted wires, reroutes the nets it touched and
 # extracts again, and a round that loses is taken back. Rounds go on for any
-# gain, and a narrow miss at the end may move the clocks of late registers
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use $hold_cells
-set hold_margin 3
-repair_routed_timing \
-  -rounds 3 \
-  -all_gains \
-  -hold_margin $hold_margin \
-  -repair_args {-skip_pin_swap} \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
-  -extract_args {-for_timing}
+# gain, and a narrow miss at the end may move the clocks of late registers.
+# Setup and hold repair alternate within a round, so the delay cells are let
+# in for the rounds as a whole
+with_hold_cells {
+  repair_on_extracted_wires $eco_rounds $hold_margin(eco) $bottom_layer $top_layer
+}
 
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 # The checker reads the macros and the grid as sign-off does, which the
 # router's own count leaves out
@@ -114,7 +83,7 @@ save_stage_database
 # Reports
 # =============================================================================
 
-extract_parasitics -for_timing
+extract_routed_parasitics
 sta::redirect_file_begin [report_file eco_timing.txt]
 puts "late clock buffers [dict size $late_pins]"
 dict for {net pins} $late_pins {

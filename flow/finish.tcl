@@ -9,19 +9,7 @@ source [file join $flow_dir settings.tcl]
 # Design, modes and corners
 # =============================================================================
 
-read_libraries
-read_db [stage_env IN_DB]
-apply_layer_settings
-
-set ::clock_tree_built 1
-set shift_sdc [string map {_func.sdc _shift.sdc} [stage_env SDC]]
-read_sdc -mode func [stage_env SDC]
-read_sdc -mode shift $shift_sdc
-foreach corner $corner_names {
-  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
-}
-set scene_names [concat $corner_names [lmap corner $corner_names {string cat shift_ $corner}]]
-apply_timing_settings
+load_clocked_database
 
 set block [ord::get_db_block]
 
@@ -29,26 +17,27 @@ set block [ord::get_db_block]
 # Row fill
 # =============================================================================
 
-# Each gap takes fill of its neighbours' threshold voltage, decaps first and
-# plain fillers for the narrow gaps
-set fill_cells {}
-foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fill_cells
 global_connect
-check_placement -verbose -report_file_name [report_file finish_check_placement.txt]
+set placement_legal [expr {![catch {
+  check_placement -verbose -report_file_name [report_file finish_check_placement.txt]
+}]}]
 
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 # The checker reads the macros and the grid as sign-off does, which the
 # router's own count leaves out
 drt::check_drc -output_file [report_file finish_drc.rpt]
 set drc_file [open [report_file finish_drc.rpt]]
-set drc_count [regexp -all {violation type} [read $drc_file]]
+set drc_text [read $drc_file]
 close $drc_file
+set drc_count [regexp -all {violation type} $drc_text]
+set drc_kinds [dict create]
+foreach marker [lrange [split [string map {"violation type:" \x01} $drc_text] \x01] 1 end] {
+  regexp {^\s*([^\n]*\S)} $marker -> rule
+  regexp {on Layer (\S+)} $marker -> layer
+  dict incr drc_kinds rules/[string map {" " _} $rule]/$layer
+}
 
 # =============================================================================
 # Final database, DEF and GDS
@@ -60,28 +49,16 @@ write_def [stage_env OUT_DEF]
 
 # The kit has no layout of the macro, so it stays an empty cell that sign-off
 # compares at its pins
-set gds_dir    [file join $platform_dir gds]
-set cell_gds   [lmap vt {L SL} {file join $gds_dir asap7sc7p5t_28_${vt}_220121a.gds}]
-write_gds -tech [file join $platform_dir KLayout asap7.lyt] \
-  -cells $cell_gds \
-  -allow_empty $macro_master \
+set gds_dir  [file join $platform_dir gds]
+set cell_gds [lmap vt {L SL} {file join $gds_dir asap7sc7p5t_28_${vt}_220121a.gds}]
+write_merged_gds [file join $platform_dir KLayout asap7.lyt] $cell_gds $macro_master \
   [file rootname $out_db].gds
 
 # =============================================================================
 # Reports
 # =============================================================================
 
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing
-
-proc report_scene_slack {} {
-  global scene_names
-  foreach scene $scene_names {
-    puts "== $scene"
-    report_checks -path_delay max -scenes $scene -format slack_only
-    report_checks -path_delay min -scenes $scene -format slack_only
-  }
-}
+extract_routed_parasitics
 
 # Worst slew at the clock pins of registers and macros, both corners
 set worst_slew 0.0
@@ -108,14 +85,96 @@ report_clock_skew -digits 1
 report_design_area
 sta::redirect_file_end
 
-# Static IR drop at the slow corner, fed over the M9 pins, default activity
+report_ir_drop $block [report_file finish_ir_drop.txt]
+
+# =============================================================================
+# Misses
+# =============================================================================
+
+# Each miss stops the flow here unless the pending list of sign-off names it,
+# under the check and item that sign-off gives it
+set misses {}
+if {!$placement_legal} {
+  lappend misses [list placement legal "see finish_check_placement.txt"]
+}
+
+# Macros inside the core, on the placement grid and apart
+set core [$block getCoreArea]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set macro_boxes {}
+foreach inst [macro_instances $block] {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend misses [list macros place/$name "outside the core"]
+  }
+  if {([$box xMin] - [$core xMin]) % $site_step != 0} {
+    lappend misses [list macros place/$name "off the site grid"]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend misses [list macros place/$name "not fixed"]
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend misses [list macros place/$name "overlaps $other"]
+    }
+  }
+  lappend macro_boxes $name $box
+}
+
+# Supply pins on no net, and grids in more than one piece
+set loose_supplies 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner slow
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose_supplies
+    }
   }
 }
-sta::redirect_file_begin [report_file finish_ir_drop.txt]
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type FULL
+if {$loose_supplies > 0} {
+  lappend misses [list grid connected "$loose_supplies supply pins on no net"]
 }
-sta::redirect_file_end
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file [report_file finish_grid_$net.txt]}]} {
+    lappend misses [list grid connected/$net "see finish_grid_$net.txt"]
+  }
+}
+
+# Signal nets without wires, opens, and the checker's markers by rule and layer
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  lappend misses [list routing opens "$unrouted nets without wires"]
+}
+if {$wiring_faults > 0} {
+  lappend misses [list routing opens "$wiring_faults wiring faults"]
+}
+dict for {item count} $drc_kinds {
+  lappend misses [list routing $item "$count markers"]
+}
+
+# Negative slack by mode and corner, as sign-off names them
+foreach scene $scene_names {
+  set mode func
+  set corner $scene
+  if {[regexp {^shift_(.*)$} $scene -> corner]} {
+    set mode shift
+  }
+  foreach {kind check} {max setup min hold} {
+    set slack [scene_worst_slack $scene $kind]
+    if {$slack ne "" && $slack < 0} {
+      lappend misses [list slack $check/$mode/$corner_process($corner) [format "%.1f ps" $slack]]
+    }
+  }
+}
+
+gate_misses $misses [report_file finish_misses.txt]

@@ -140,17 +140,7 @@ set_case_analysis 0 [get_ports scan_en]
 puts $report [format "%-28s %.1f ps at %s" "worst slew" $worst_slew $worst_pin]
 close $report
 
-# Static IR drop at the slow corner, fed over the M9 pins, default activity
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner slow
-  }
-}
-sta::redirect_file_begin [report_file ir_drop.txt]
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type FULL
-}
-sta::redirect_file_end
+report_ir_drop $block [report_file ir_drop.txt]
 
 # Congestion from a global route, not kept
 global_route -allow_congestion -congestion_report_file [report_file congestion.rpt] -verbose

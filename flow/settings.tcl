@@ -17,6 +17,7 @@ set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib NLDM]
 
 set design_name   dmrs_jce
+set pending_file  signoff/pending
 set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_L
 set macro_master  fakeram_256x128
@@ -77,6 +78,8 @@ set pin_layers_vertical   {M5 M7}
 set power_layer_resistance(M8) 8.4e-3
 set power_layer_resistance(M9) 8.9e-3
 
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+
 # =============================================================================
 # Floorplan
 # =============================================================================
@@ -102,6 +105,7 @@ set macro_row_gap        0.024
 
 # Taps
 set tap_distance         25.0
+
 
 # Pins: fraction of the south edge around its centre for the clock pins
 set clock_pin_span       0.04
@@ -153,6 +157,89 @@ set config_clock_port     cfg_clk
 set scan_enable_fanout    64
 set scan_enable_branching 8
 set scan_enable_buffer    BUFx12f_ASAP7_75t_L
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The platform's clock wire estimate is three times the resistance of M5,
+# which carries the trunks
+set clock_wire_layer     M5
+
+# LVT buffers only. The slew aim at the slow corner leaves room under the
+# typical limit of 60 ps for what routing adds: an aim of 60 ps reached
+# 69 ps on the routed block, 50 ps kept it at 45 ps
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_max_slew       50
+set clock_max_skew       30
+
+# Each macro's own clock buffer hangs four levels above the leaf nearest its
+# pin, which clocks it 25 to 50 ps ahead of its input registers and covers
+# most of the 50 ps of hold that its inputs need. At two levels 2,100 macro
+# inputs missed hold at the fast corner, at four 134
+set macro_clock_pin      clk
+set macro_clock_buffer   BUFx6f_ASAP7_75t_L
+set macro_clock_levels   4
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# The kit's delay cells, barred with the other small cells, are let in for
+# hold repair alone: the configuration clock's 300 ps of hold uncertainty
+# takes far more padding than buffers give at the fast corner (21,698
+# buffers still left -193 ps)
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent  40
+
+# Hold margins (ps) by stage. Behind the tree the margin covers the spread
+# between the estimate and the extracted fast corner. At global route a
+# margin of 5 ps took 4,009 buffers to move 112 ends from +0.2 ps, and 0
+# still padded ends that meet narrowly, so only misses are repaired there.
+# The routed ECO keeps a margin of its own on extracted wires
+set hold_margin(repair)        5
+set hold_margin(global_route) -0.1
+set hold_margin(eco)           3
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Capacity kept back for the detailed router, most on the pin layers. At 0.50
+# on M2 the channel tops took 318 tracks over the kept capacity after nine
+# rounds, and with these about 150 after six, all within the free tracks
+set routing_adjustments {
+  M2     0.35
+  M3     0.30
+  M4-M7  0.25
+}
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# A register that misses setup from an input port, with this much room (ps)
+# on its own outputs, takes its clock one buffer later. The port budget
+# counts from the mean clock arrival, and such registers sit on early leaves
+set late_clock_buffer    BUFx4_ASAP7_75t_L
+set late_clock_room      60
+
+# Rounds of repair on extracted wires, each rerouted and taken back if it loses
+set eco_rounds           3
+
+# =============================================================================
+# Finish
+# =============================================================================
+
+# Each gap takes fill of its neighbours' threshold voltage, decaps first and
+# plain fillers for the narrow gaps
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # =============================================================================
 # Common steps
@@ -257,10 +344,132 @@ proc load_stage_database {} {
   apply_layer_settings
 }
 
+# Behind the tree both modes are loaded at both corners, so that repairs see
+# the hold checks of the scan chains too, and port budgets follow the tree
+proc load_clocked_database {} {
+  global corner_names scene_names
+  read_libraries
+  read_db [stage_env IN_DB]
+  apply_layer_settings
+  set ::clock_tree_built 1
+  set shift_sdc [string map {_func.sdc _shift.sdc} [stage_env SDC]]
+  read_sdc -mode func [stage_env SDC]
+  read_sdc -mode shift $shift_sdc
+  foreach corner $corner_names {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  set scene_names [concat $corner_names [lmap corner $corner_names {string cat shift_ $corner}]]
+  apply_timing_settings
+}
+
+proc report_scene_slack {} {
+  global scene_names
+  foreach scene $scene_names {
+    puts "== $scene"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
+  }
+}
+
+# Worst slack of a scene (ps), setup with max and hold with min
+proc scene_worst_slack {scene kind} {
+  set paths [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The delay cells serve hold repair alone, and are barred again after it
+proc with_hold_cells {script} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  catch {uplevel 1 $script} message options
+  set_dont_use $hold_cells
+  return -options $options $message
+}
+
+proc apply_routing_adjustments {} {
+  global routing_adjustments
+  foreach {layers share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+
+proc macro_instances {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Static IR drop at the slow corner, fed over the M9 pins, default activity
+proc report_ir_drop {block report} {
+  global macro_power
+  foreach inst [macro_instances $block] {
+    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner slow
+  }
+  sta::redirect_file_begin $report
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -source_type FULL
+  }
+  sta::redirect_file_end
+}
+
 proc save_stage_database {} {
   write_db [stage_env OUT_DB]
   if {[info exists ::env(OUT_DEF)] && $::env(OUT_DEF) ne ""} {
     write_def $::env(OUT_DEF)
+  }
+}
+
+# Whether the pending list of sign-off names a miss, as NAME:CHECK or
+# NAME:CHECK:ITEM with * allowed in NAME and ITEM
+proc pending_lists {check item} {
+  global design_name pending_file
+  if {![file exists $pending_file]} {
+    return 0
+  }
+  set handle [open $pending_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^([^:\s]+):([^:\s]+)(?::(\S+))?} $line -> name listed_check listed_item]} {
+      continue
+    }
+    if {![string match $name $design_name] || $listed_check ne $check} {
+      continue
+    }
+    if {$listed_item eq "" || [string match $listed_item $item]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Misses are entries of check, item and figure. Each goes into the report,
+# and one that the pending list leaves out stops the stage
+proc gate_misses {misses report_path} {
+  set report [open $report_path w]
+  set open_misses {}
+  foreach miss $misses {
+    lassign $miss check item figure
+    if {[pending_lists $check $item]} {
+      puts $report [format "%-8s %-36s %s" pending $check:$item $figure]
+    } else {
+      puts $report [format "%-8s %-36s %s" miss $check:$item $figure]
+      lappend open_misses "$check:$item ($figure)"
+    }
+  }
+  if {[llength $misses] == 0} {
+    puts $report "no misses"
+  }
+  close $report
+  if {[llength $open_misses] > 0} {
+    error "[llength $open_misses] misses not listed as pending: [join [lrange $open_misses 0 9] {; }]"
   }
 }
 
@@ -269,5 +478,8 @@ proc report_file {name} {
   file mkdir $folder
   return [file join $folder $name]
 }
+
+# Steps in the layout tool's own commands
+source [stage_env LAYOUT_PROCS]
 
 set_thread_count [stage_env THREADS 4]
