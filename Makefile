@@ -154,34 +154,54 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/sources.txt
 # Layout stages
 # ---------------------------------------------------------------------------
 
-# Each stage is one script run from the project root; it reads the stage
-# before it and writes its own database, and the place stage also a DEF
+# Each stage is one script run from the project root; it reads the database
+# of the stage before it and writes its own database and DEF
 FLOW_DIR     = build/flow
 REPORTS      = $(FLOW_DIR)/reports
-FLOW_STAGES  = floorplan scan_swap place
-FLOW_SHARED  = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*))
+FLOW_STAGES  = floorplan scan_swap place cts repair global_route detail_route eco finish
+FLOW_SHARED  = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*)) $(LAYOUT_PROCS)
 PLACED_DEF   = $(FLOW_DIR)/3_place.def
 
-floorplan_out = 1_floorplan
-scan_swap_out = 2_scan
-place_out     = 3_place
-floorplan_in  =
-scan_swap_in  = $(FLOW_DIR)/1_floorplan.odb
-place_in      = $(FLOW_DIR)/2_scan.odb
+floorplan_out    = 1_floorplan
+scan_swap_out    = 2_scan
+place_out        = 3_place
+cts_out          = 4_1_cts
+repair_out       = 4_2_repair
+global_route_out = 5_1_grt
+detail_route_out = 5_2_route
+eco_out          = 5_3_eco
+finish_out       = 6_final
+
+floorplan_in     =
+scan_swap_in     = $(FLOW_DIR)/1_floorplan.odb
+place_in         = $(FLOW_DIR)/2_scan.odb
+cts_in           = $(FLOW_DIR)/3_place.odb
+repair_in        = $(FLOW_DIR)/4_1_cts.odb
+global_route_in  = $(FLOW_DIR)/4_2_repair.odb
+detail_route_in  = $(FLOW_DIR)/5_1_grt.odb
+eco_in           = $(FLOW_DIR)/5_2_route.odb
+finish_in        = $(FLOW_DIR)/5_3_eco.odb
+
+# The final stage also writes the GDS, and stops on a miss that the pending
+# list of sign-off does not name
+finish_more_out  = $(FLOW_DIR)/6_final.gds
+finish_more_in   = signoff/pending
 
 define flow_stage
 $(FLOW_DIR)/$($(1)_out).sha256: $($(1)_in) $(SYNTH_NETLIST) FORCE
-	$$(call refresh_stamp,flow/$(1).tcl $(FLOW_SHARED) $(SYNTH_NETLIST) $(SDC_FILES) $($(1)_in),$(PNR))
+	$$(call refresh_stamp,flow/$(1).tcl $(FLOW_SHARED) $(SYNTH_NETLIST) $(SDC_FILES) $($(1)_in) $($(1)_more_in),$(PNR))
 
-$(FLOW_DIR)/$($(1)_out).odb $(FLOW_DIR)/$($(1)_out).def &: $(FLOW_DIR)/$($(1)_out).sha256
+$(FLOW_DIR)/$($(1)_out).odb $(FLOW_DIR)/$($(1)_out).def $($(1)_more_out) &: $(FLOW_DIR)/$($(1)_out).sha256
 	@mkdir -p $(REPORTS) $(FLOW_DIR)/logs
 	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) IN_DB=$($(1)_in) \
 	OUT_DB=$(FLOW_DIR)/$($(1)_out).odb OUT_DEF=$(FLOW_DIR)/$($(1)_out).def \
 	REPORTS=$(REPORTS) THREADS=$(THREADS) \
 	    $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
-	@test -s $(FLOW_DIR)/$($(1)_out).odb || { echo "$(1) wrote no database"; exit 1; }
-	@touch $(FLOW_DIR)/$($(1)_out).def
+	@for file in $(FLOW_DIR)/$($(1)_out).odb $(FLOW_DIR)/$($(1)_out).def $($(1)_more_out); do \
+	    test -s $$$$file || { echo "$(1) wrote no $$$$file"; exit 1; }; \
+	    touch $$$$file; \
+	done
 
 .PHONY: $(1)
 $(1): $(FLOW_DIR)/$($(1)_out).odb
@@ -189,12 +209,17 @@ endef
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
+# The last stage whose database exists, read by the picture and equivalence
+FLOW_DATABASES = $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$($(stage)_out).odb)
+LAST_DATABASE  = $(lastword $(wildcard $(FLOW_DATABASES)))
+LAST_DEF       = $(if $(LAST_DATABASE),$(LAST_DATABASE:.odb=.def),$(PLACED_DEF))
+
 .PHONY: flow picture
 flow: $(FLOW_DIR)/$($(lastword $(FLOW_STAGES))_out).odb
 
-picture: $(PLACED_DEF)
+picture: $(LAST_DEF)
 	@mkdir -p $(FLOW_DIR)/logs
-	DEF=$(PLACED_DEF) PICTURE=$(FLOW_DIR)/layout.png \
+	DEF=$(LAST_DEF) PICTURE=$(FLOW_DIR)/layout.png \
 	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 30 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
@@ -216,17 +241,16 @@ check-floorplan: $(PLACED_DEF)
 # Equivalence
 # ---------------------------------------------------------------------------
 
-# The placed netlist, written from the last database of the flow
-PLACED_NETLIST = $(FLOW_DIR)/3_place.v
-
-$(PLACED_NETLIST): $(FLOW_DIR)/3_place.odb
+# Netlist of a stage, written from its database
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+	@mkdir -p $(FLOW_DIR)/logs
 	printf '%s\n' 'read_db $$::env(IN_DB)' 'write_verilog $$::env(OUT_NETLIST)' > $(FLOW_DIR)/write_netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(FLOW_DIR)/logs/write_netlist.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/write_netlist.log; exit 1; }
 
-# The last netlist of the flow, else the synthesized one; the scan outputs,
+# The netlist of the last stage, else the synthesized one; the scan outputs,
 # which the chains rewire, leave both sides
-EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(PLACED_NETLIST)) $(SYNTH_NETLIST))
+EQUIVALENCE_NETLIST ?= $(if $(LAST_DATABASE),$(LAST_DATABASE:.odb=.v),$(SYNTH_NETLIST))
 EQUIVALENCE_DIR      = build/equivalence
 
 drop_scan_outputs = import re, sys; text = open(sys.argv[1]).read(); \
