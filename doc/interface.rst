@@ -111,11 +111,18 @@ The configuration side itself is not reset by ``rst_n``.
 configuration side of the register port and nothing else.
 
 * Because ``cfg_rst_n`` is synchronized, an access can still be acknowledged
-  at any of the first 5 ``cfg_clk`` edges after ``cfg_rst_n`` falls, and it
-  was then performed. After those edges ``cfg_ack`` is low until the reset
-  ends, even while ``cfg_req`` is high.
-* Any other access in progress is dropped. A write that was in progress may
-  or may not have been applied, and a read returns nothing.
+  at any of the first 3 ``cfg_clk`` edges after ``cfg_rst_n`` falls, and it
+  was then performed exactly once. From the fourth edge on, ``cfg_ack`` is low
+  until the reset ends and stays low until the first access after the reset
+  is acknowledged.
+* Any other access in progress is dropped. A dropped write is either applied
+  once, to its own register with its own data, before ``cfg_rst_n`` rises, or
+  not applied at all. Which of the two happens depends on the synchronizers
+  and cannot be told at the ports. A dropped read has no effect.
+* No acknowledge of a dropped access appears after the reset. The first access
+  after the reset, which may start in the first ``cfg_clk`` cycle after
+  ``cfg_rst_n`` rises, is performed exactly once, and the next ``cfg_ack``
+  belongs to it.
 * The core is not affected. Tiles in flight continue, and the registers keep
   their values.
 * A core reset requested while ``cfg_rst_n`` is asserted does not wait for
@@ -123,8 +130,9 @@ configuration side of the register port and nothing else.
   blocked.
 
 The master of the register port must hold ``cfg_req`` low while
-``cfg_rst_n`` is asserted. The first access after the configuration reset is
-performed exactly once.
+``cfg_rst_n`` is asserted and must ignore ``cfg_ack`` until ``cfg_rst_n`` has
+risen. These outcomes hold for a reset of at least the minimum length
+(Section 3.4).
 
 3.4 Reset lengths
 -----------------
@@ -142,16 +150,31 @@ that of ``cfg_clk``.
    ==============================  =========  ======================================
    ``rst_n`` alone                 ``func``   8 T + 4 C = 45.9 ns
    ``rst_n`` alone                 ``shift``  8 T + 4 C = 120 ns
-   ``cfg_rst_n`` alone             both       2 C = 20 ns
+   ``cfg_rst_n`` alone             ``func``   4 C + 6 T = 44.5 ns
+   ``cfg_rst_n`` alone             ``shift``  4 C + 6 T = 100 ns
    ``rst_n`` and ``cfg_rst_n``     both       each as alone, ``rst_n`` 45.9 ns
                                               (120 ns in ``shift``), ``cfg_rst_n``
-                                              20 ns
+                                              44.5 ns (100 ns in ``shift``)
    ==============================  =========  ======================================
 
 A shorter pulse on ``rst_n`` may have no effect, because the core reset starts
 only when the configuration side has answered. After ``rst_n`` rises the units
 leave reset 6 ``clk`` cycles later, and the register port then completes a
 held access.
+
+The length of ``cfg_rst_n`` lets an access that the reset drops finish on both
+sides of the crossing before the reset ends. The ``cfg_clk`` synchronizer
+takes up to 3 C, counting one period for the first edge that samples the low
+level, and the port registers clear at the next edge, which gives 4 C. The
+request level of the dropped access, now low, then takes up to 3 T to cross
+into ``clk``. A core that had just seen the request rise completes the access
+and drops its acknowledge at most 3 T later, so the acknowledge is low before
+``cfg_rst_n`` rises. Its return through the two-flop synchronizer into
+``cfg_clk`` needs no extra length, because the port leaves reset only after
+the rise of ``cfg_rst_n`` has passed its own synchronizer, and by then the
+synchronized acknowledge holds the low level. The window of a late
+``cfg_ack`` (Section 3.3) also ends before ``cfg_rst_n`` rises, since 4 C
+covers it.
 
 3.5 Modes
 ---------
@@ -454,6 +477,12 @@ and the acknowledge and read data cross back the same way. The latency is
 therefore a few cycles of each clock and is not fixed. The master must not
 assume a latency.
 
+The same four phases run across the crossing. The configuration side raises
+its request level only while the synchronized acknowledge is low, and the
+core side raises its acknowledge only for a request level that it has seen
+rise. After a core reset the core side first waits for the request level to
+be low, so a level that stayed high through the reset is not served again.
+
 8 Requests that meet
 ====================
 
@@ -490,15 +519,17 @@ below, with the outcome. Where the order is free, any order listed is correct.
      - ``cfg_ack`` falls after ``cfg_req`` falls. Its fall may be delayed
        until the core reset ends.
    * - A configuration reset meets an access
-     - An access acknowledged within the first 5 ``cfg_clk`` edges after
-       ``cfg_rst_n`` falls was performed. Any other access in progress is
-       dropped and ``cfg_ack`` stays low, and a write may or may not have
-       been applied. The core is not affected.
+     - An access acknowledged within the first 3 ``cfg_clk`` edges after
+       ``cfg_rst_n`` falls was performed exactly once. Any other access in
+       progress is dropped and ``cfg_ack`` stays low. A dropped write is
+       applied once before ``cfg_rst_n`` rises or not at all, and a dropped
+       read has no effect. The core is not affected (Section 3.3).
    * - An access starts in the first cycle after ``rst_n`` is released
      - The access is accepted and completed after the core reset ends,
        against the register values after the reset.
    * - An access starts in the first cycle after ``cfg_rst_n`` is released
-     - The access is performed once, as usual.
+     - The access is performed exactly once and takes its own acknowledge.
+       No acknowledge of an access dropped by the reset is seen.
    * - A beat is offered in the first cycle after ``rst_n`` is released
      - It is accepted when ``s_axis_tready`` rises and opens a new tile.
    * - Output backpressure meets slot information beats

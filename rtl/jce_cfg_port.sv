@@ -74,7 +74,7 @@ module jce_cfg_port (
         LOAD: begin
           if (blocked) begin
             state <= REPLAY;
-          end else begin
+          end else if (!ack_sync) begin
             state    <= WAIT;
             core_req <= 1'b1;
           end

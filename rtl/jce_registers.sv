@@ -76,7 +76,7 @@ module jce_registers (
     IDLE,
     ACCESS,
     SETTLE,
-    ACKNOWLEDGE
+    RELEASE
   } state_t;
 
   state_t      state;
@@ -87,26 +87,28 @@ module jce_registers (
   assign access = state == ACCESS;
   assign write  = access & we_sync;
 
-  // Acknowledge rises a cycle after the read data, so both cross in order
+  // Acknowledge rises a cycle after the read data, so both cross in order.
+  // The reset leaves the port waiting for a low request, so a request level
+  // that stayed high across the reset is not served a second time.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state    <= IDLE;
+      state    <= RELEASE;
       core_ack <= 1'b0;
     end else begin
       case (state)
-        IDLE:        if (req_sync) state <= ACCESS;
-        ACCESS:      state <= SETTLE;
+        IDLE:    if (req_sync) state <= ACCESS;
+        ACCESS:  state <= SETTLE;
         SETTLE: begin
-          state    <= ACKNOWLEDGE;
+          state    <= RELEASE;
           core_ack <= 1'b1;
         end
-        ACKNOWLEDGE: begin
+        RELEASE: begin
           if (!req_sync) begin
             state    <= IDLE;
             core_ack <= 1'b0;
           end
         end
-        default:     state <= IDLE;
+        default: state <= IDLE;
       endcase
     end
   end

@@ -60,7 +60,6 @@ module jce_reset #(
   // -------------------------------------------------------------------------
 
   logic cfg_rst_n_sync;
-  logic cfg_reset_root;
 
   jce_sync u_sync_cfg (
     .clk      (cfg_clk),
@@ -68,9 +67,9 @@ module jce_reset #(
     .sync_out (cfg_rst_n_sync)
   );
 
-  always_ff @(posedge cfg_clk) begin
-    cfg_reset_root <= !cfg_rst_n_sync;
-    cfg_reset      <= cfg_reset_root;
-  end
+  // The port takes the synchronizer output with no tree, which clears it by
+  // the fourth edge after cfg_rst_n falls and keeps a late cfg_ack inside the
+  // reset. The domain is small enough to need no tree at 10 ns.
+  assign cfg_reset = !cfg_rst_n_sync;
 
 endmodule

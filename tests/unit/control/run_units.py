@@ -71,6 +71,16 @@ PLANTS = {
         ("blocked_reset", "rtl/jce_cfg_port.sv",
          "blocked <= 1'b1;",
          "blocked <= 1'b0;"),
+        ("cfg_reset_tree", "rtl/jce_reset.sv",
+         "assign cfg_reset = !cfg_rst_n_sync;",
+         "logic cfg_reset_root;\n"
+         "  logic cfg_reset_copy;\n"
+         "  always_ff @(posedge cfg_clk) cfg_reset_root <= !cfg_rst_n_sync;\n"
+         "  always_ff @(posedge cfg_clk) cfg_reset_copy <= cfg_reset_root;\n"
+         "  assign cfg_reset = cfg_reset_copy;"),
+        ("request_after_reset", "rtl/jce_registers.sv",
+         "state    <= RELEASE;\n      core_ack <= 1'b0;",
+         "state    <= IDLE;\n      core_ack <= 1'b0;"),
         ("length_code", "rtl/jce_sequencer.sv",
          "3'(window_last_slot - window_first_slot) + 3'd1;",
          "3'(window_last_slot - window_first_slot);"),

@@ -12,7 +12,7 @@ module tb_control_top #(
   localparam real CLK_NS      = 0.7407;
   localparam real CFG_NS      = 10.0;
   localparam real RST_MIN_NS  = 8.0 * CLK_NS + 4.0 * CFG_NS;
-  localparam real CFG_MIN_NS  = 2.0 * CFG_NS;
+  localparam real CFG_MIN_NS  = 4.0 * CFG_NS + 6.0 * CLK_NS;
   localparam int  TILE_BOUND  = LANES == 2 ? 6272 : 3200;
 
   logic         clk = 1'b0;
@@ -92,6 +92,30 @@ module tb_control_top #(
     cfg_access(1'b0, addr, '0, rdata);
     if (rdata !== value)
       fail($sformatf("register %02h reads %08h, expected %08h", addr, rdata, value));
+  endtask
+
+  // Accesses performed by the core side
+  int          core_accesses = 0;
+  logic        core_we_seen;
+  logic [7:0]  core_addr_seen;
+  logic [31:0] core_wdata_seen;
+
+  always @(posedge clk) begin
+    if (dut.u_registers.access) begin
+      core_accesses++;
+      core_we_seen    = dut.u_registers.we_sync;
+      core_addr_seen  = dut.u_registers.addr_sync;
+      core_wdata_seen = dut.u_registers.wdata_sync;
+    end
+  end
+
+  task automatic expect_core_access(input string what, input int first_access, input logic write,
+                                    input logic [7:0] addr, input logic [31:0] wdata);
+    if (core_accesses - first_access != 1)
+      fail($sformatf("%s performed %0d times", what, core_accesses - first_access));
+    else if (core_we_seen !== write || core_addr_seen !== addr || (write && core_wdata_seen !== wdata))
+      fail($sformatf("%s performed as we %0d address %02h data %08h", what, core_we_seen,
+                     core_addr_seen, core_wdata_seen));
   endtask
 
   // cfg_ack never rises while the core reset is running
@@ -465,8 +489,6 @@ module tb_control_top #(
       cfg_req  <= 1'b0;
       #(CFG_MIN_NS);
       cfg_rst_n = 1'b1;
-      // The reset reaches the port through its synchronizer and tree, five edges at most
-      repeat (3) @(posedge cfg_clk);
       repeat (30) begin
         @(posedge cfg_clk);
         if (cfg_ack)
@@ -476,6 +498,64 @@ module tb_control_top #(
     if (dut.threshold !== active_threshold)
       fail("configuration reset changed the core");
     cfg_expect(8'h03, 32'(next_tile));
+
+    // Configuration reset at its minimum length in each cfg_clk cycle of a
+    // write and of a read, early and late in the cycle, and the next access
+    // raised as the reset ends: the dropped access is performed at most once
+    // and before the reset ends, and the next one exactly once with its own data
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int write = 0; write < 2; write++) begin
+          logic [31:0] dropped;
+          int          first_access;
+          dropped = 32'h0ABCDE00 + 32'(offset);
+          @(posedge cfg_clk);
+          first_access = core_accesses;
+          cfg_we    <= write[0];
+          cfg_addr  <= write ? 8'h05 : 8'h04;
+          cfg_wdata <= dropped;
+          cfg_req   <= 1'b1;
+          repeat (offset) @(posedge cfg_clk);
+          #(late ? 7.0 : 1.0);
+          cfg_rst_n = 1'b0;
+          cfg_req   = 1'b0;
+          #(CFG_MIN_NS);
+          if (core_accesses - first_access > 1)
+            fail($sformatf("access dropped at offset %0d performed %0d times", offset,
+                           core_accesses - first_access));
+          else if (core_accesses != first_access &&
+                   (core_we_seen !== write[0] || core_addr_seen !== (write ? 8'h05 : 8'h04)))
+            fail($sformatf("access dropped at offset %0d performed at address %02h", offset,
+                           core_addr_seen));
+          cfg_rst_n = 1'b1;
+
+          first_access = core_accesses;
+          cfg_we    = write[0];
+          cfg_addr  = write ? 8'h05 : 8'h00;
+          cfg_wdata = 32'h02E0F12C;
+          cfg_req   = 1'b1;
+          do @(posedge cfg_clk); while (!cfg_ack);
+          value = cfg_rdata;
+          cfg_req <= 1'b0;
+          do @(posedge cfg_clk); while (cfg_ack);
+          if (write) begin
+            expect_core_access($sformatf("write after a reset at offset %0d", offset), first_access,
+                               1'b1, 8'h05, 32'h02E0F12C);
+            cfg_expect(8'h05, 32'h02E0F12C);
+          end else begin
+            expect_core_access($sformatf("read after a reset at offset %0d", offset), first_access,
+                               1'b0, 8'h00, '0);
+            if (value !== 32'h4A434501)
+              fail($sformatf("ID read after a reset at offset %0d gives %08h", offset, value));
+          end
+          cfg_expect(8'h00, 32'h4A434501);
+        end
+      end
+    end
+    cfg_write(8'h05, 32'h033198CD);
+    cfg_expect(8'h04, 32'(active_threshold));
+    if (dut.threshold !== active_threshold)
+      fail("configuration reset changed the core");
 
     // Configuration reset inside a long core reset: the core stays in reset
     for (int k = 0; k < 4; k++) begin
@@ -515,6 +595,28 @@ module tb_control_top #(
       if (value !== 32'h2000 && value !== 32'h1000 + offset)
         fail($sformatf("threshold %08h after a reset at offset %0d", value, offset));
       cfg_expect(8'h03, 32'd0);
+    end
+
+    // A request level held high across a core reset is served before it only
+    begin
+      int first_access;
+      first_access = core_accesses;
+      @(posedge cfg_clk);
+      force dut.core_req = 1'b1;
+      repeat (40) @(posedge clk);
+      if (core_accesses - first_access != 1)
+        fail($sformatf("held request served %0d times before the core reset",
+                       core_accesses - first_access));
+      core_reset(RST_MIN_NS);
+      settle();
+      if (core_accesses - first_access != 1)
+        fail($sformatf("held request served %0d times after the core reset",
+                       core_accesses - first_access - 1));
+      // Released low, the value the idle port itself drives
+      force dut.core_req = 1'b0;
+      settle();
+      release dut.core_req;
+      cfg_expect(8'h00, 32'h4A434501);
     end
 
     // Core reset alone at its minimum length, at random phases
