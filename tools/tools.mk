@@ -59,6 +59,11 @@ CHECK_THREADS   ?= 2
 XCHECK_SIMULATE  = $(POPPY) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED)
 SCAN_SIMULATE    = $(POPPY) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) -nospecify
 
+# The power run simulates the final netlist on four threads, also without
+# the timing paths of its cell models
+POWER_THREADS  ?= 4
+POWER_SIMULATE  = $(POPPY) sim --threads $(POWER_THREADS) --seed $(SIM_SEED) -nospecify
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
