@@ -42,8 +42,10 @@ while {1} {
   incr level
   set index 0
   foreach group [split_by_location $loads $fanout] {
+    # A netlist keeps nets and instances in one name space, so the buffer
+    # takes a name apart from its net's
     set name   "scan_enable_${level}_[incr index]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net    [odb::dbNet_create $block $name]
     set sum_x  0
     set sum_y  0
