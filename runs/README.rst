@@ -40,6 +40,10 @@ route-1               finish      +8.8    0       -1.0   235      3,073 40,452  
 route-2               finish      +7.8    0       +6.2   108      3,073 38,328    Clock tree and routing
 route-3               finish      +0.6    0       +7.5   121      3,073 38,419    Clock tree and routing
 route-4               finish      +2.1    0       +7.1   124      3,073 38,263    Clock tree and routing
+route-5               finish      +2.0    0       +5.6   203      0     38,220    Layout flow in make
+synth-5               synthesis   +12                                   34,027    Layout flow in make
+place-7               placement   +31.6   0              0              36,504    Layout flow in make
+route-6               finish      +41.1   0       +4.7   220      0     38,308    Layout flow in make
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -55,4 +59,5 @@ synth-1               93,621   20,485      15.2     4
 synth-2               91,807   20,255      10.9     4
 synth-3               92,522   20,255      12.0     4
 synth-4               76,312   18,955      9.8      2
+synth-5               76,809   18,950      10.4     2
 ===================== ======== =========== ======== =====================
