@@ -38,12 +38,13 @@ module dmrs_jce_tb;
   localparam logic [7:0] KIND_COMMIT   = 8'd6;
 
   // Reset lengths in cycles of clk (T) and cfg_clk (C): rst_n 8 T + 4 C,
-  // cfg_rst_n 2 C, each the same when both are asserted together
+  // cfg_rst_n 4 C + 6 T, each the same when both are asserted together
   localparam int CORE_RESET_T     = 8;
   localparam int CORE_RESET_C     = 4;
-  localparam int CFG_RESET_C      = 2;
+  localparam int CFG_RESET_C      = 4;
+  localparam int CFG_RESET_T      = 6;
   localparam int CORE_RESET_TAIL  = 6;
-  localparam int CFG_ACK_EDGES    = 5;
+  localparam int CFG_ACK_EDGES    = 3;
 
   // -------------------------------------------------------------------------
   // Clocks
@@ -463,6 +464,7 @@ module dmrs_jce_tb;
   logic [31:0] staged [256];
   bit  cfg_aborted = 1'b0;
   bit  cfg_ack_seen = 1'b0;
+  bit  cfg_req_sampled = 1'b0;
   int  cfg_reset_cycles = 0;
   real cfg_ack_ns = 0.0;
   real cfg_done_ns = -1.0;
@@ -574,14 +576,20 @@ module dmrs_jce_tb;
     check_read(8'hFF);
   endtask
 
-  // An access may still be acknowledged at the first 5 rising edges after
-  // cfg_rst_n falls, and cfg_ack is low from then until the reset ends
-  always @(posedge cfg_clk)
+  // An access may still be acknowledged at the first 3 rising edges after
+  // cfg_rst_n falls, and cfg_ack is low from the fourth until the reset ends.
+  // After it, cfg_ack rises only for a request that the port has sampled,
+  // so an access dropped by the reset is never acknowledged late.
+  always @(posedge cfg_clk) begin : cfg_sample
     cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+    cfg_req_sampled = cfg_req;
+  end
 
   always @(negedge cfg_clk) begin : cfg_monitor
-    if (clocks_on && !cfg_rst_n && cfg_reset_cycles >= CFG_ACK_EDGES && cfg_ack)
+    if (clocks_on && !cfg_rst_n && cfg_reset_cycles > CFG_ACK_EDGES && cfg_ack)
       fail("cfg_ack is high during the configuration reset");
+    if (clocks_on && cfg_rst_n && cfg_ack && !cfg_ack_seen && !cfg_req_sampled)
+      fail("cfg_ack rose with no request");
     if (cfg_ack && !cfg_ack_seen && core_held)
       fail("cfg_ack rose during the core reset");
     cfg_ack_seen = cfg_ack;
@@ -816,15 +824,33 @@ module dmrs_jce_tb;
     // Reset in each cycle of a write and of a read, then an access at once
     for (int offset = 0; offset < 10; offset++) begin
       logic [31:0] kept;
+      logic [31:0] dropped;
+      int accesses;
       kept = staged[ADDR_SMOOTHER];
+      dropped = 32'h0ABC_DE00 + offset;
+      accesses = cfg_accesses;
       fork
-        cfg_write(ADDR_SMOOTHER, 32'h0ABC_DE00 + offset);
+        cfg_write(ADDR_SMOOTHER, dropped);
         begin
           repeat (offset + 1) @(negedge cfg_clk);
           cfg_reset_pulse(cfg_reset_min_ns);
         end
       join
-      cfg_write(ADDR_SMOOTHER, kept, 1'b1);
+
+      // A write dropped before its cfg_ack is applied once, with its own
+      // data and to its own register, or not at all
+      if (cfg_accesses != accesses) begin
+        check_read(ADDR_SMOOTHER, '0, 1'b1);
+      end else begin
+        cfg_access(1'b0, ADDR_SMOOTHER, '0, '0, 1'b0, 1'b1);
+        if (read_value == (dropped & register_map[ADDR_SMOOTHER][63:32]))
+          staged[ADDR_SMOOTHER] = read_value;
+        else if (read_value != kept)
+          fail($sformatf("register 05 read %h after a dropped write of %h, expected %h or %h",
+                         read_value, dropped, kept, dropped & register_map[ADDR_SMOOTHER][63:32]));
+      end
+      check_read(ADDR_THRESHOLD);
+      cfg_write(ADDR_SMOOTHER, kept);
       check_read(ADDR_SMOOTHER);
 
       fork
@@ -985,7 +1011,7 @@ module dmrs_jce_tb;
     $display("run %s: clk %0.4f ns, cfg_clk %0.1f ns starting at %0.3f ns, seed %0d",
              test_name, period_ns, CFG_PERIOD_NS, cfg_phase_ns, seed);
     core_reset_min_ns = CORE_RESET_T * period_ns + CORE_RESET_C * CFG_PERIOD_NS;
-    cfg_reset_min_ns = CFG_RESET_C * CFG_PERIOD_NS;
+    cfg_reset_min_ns = CFG_RESET_C * CFG_PERIOD_NS + CFG_RESET_T * period_ns;
     load_vectors(test_name);
     reset_shadow();
     expect_end = out_start[tile_count];
