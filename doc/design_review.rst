@@ -13,13 +13,15 @@ kept. The first review covered the plan (findings R1 to R10), and the second
 covered the detailed design that followed (findings D1 to D6). D7 and D8 were
 found while the interface specification was written, and Section 3 works them
 through. D9 records the lane count set after the first synthesis and
-placement, the case that R10 foresaw.
+placement, the case that R10 foresaw. D10 was found by the testbench's
+cfg_reset run, and Section 3.3 works it through.
 
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
-column names the testbench run (workload, order, sizes, backpressure, idle,
-core reset, configuration reset, minimum resets, windows, registers) or the
-flow check that covers the fault. Results of these runs are recorded in runs/.
+column names the testbench run (workload, orders, adversarial, sizes,
+backpressure, idle, core_reset, cfg_reset, reset_min, windows, registers),
+the unit testbench or the flow check that covers the fault. Results of these
+runs are recorded in runs/.
 
 2 Findings
 ==========
@@ -58,7 +60,7 @@ The findings are listed below.
        tile every 4,172 cycles instead of 3,200.
      - serious
      - The reads alternate an antenna pair, later on every word (D4).
-     - order
+     - orders
    * - R4
      - The beat-count check expected 96 n beats, the count of one antenna,
        instead of 384 n. Every legal tile set the error bit.
@@ -71,7 +73,7 @@ The findings are listed below.
      - serious
      - Every coarse enable is forced on while its domain's reset is
        asserted. The minimum reset length includes the enable register.
-     - four-state simulation, minimum resets
+     - four-state simulation, reset_min
    * - R6
      - With the ingest gate closed, a beat accepted from an empty skid
        buffer is not captured, because the enable for that edge was decided a
@@ -87,7 +89,7 @@ The findings are listed below.
      - moderate
      - ``cfg_ack`` is withheld while the core reset is asserted, later
        completed by D3.
-     - core reset, minimum resets
+     - core_reset, reset_min
    * - R8
      - With one-slot windows every second read completes a group. A hold
        raised from a FIFO threshold stops the sequencer, but about ten stages
@@ -141,7 +143,7 @@ The findings are listed below.
      - The core reset starts only after the configuration side has blocked
        ``cfg_ack`` and answered back. A pending request is replayed after the
        core reset ends.
-     - core reset, minimum resets
+     - core_reset, reset_min
    * - D4
      - With R3's fix a macro is read up to four cycles running. A source
        that alternates beats of antennas a and a+8 of the pair being read
@@ -151,7 +153,7 @@ The findings are listed below.
      - The reads alternate the two antennas of a pair on every word, so a
        macro is never read two cycles running, a write waits at most one
        cycle, and ingest of a full tile takes at most 3,072 cycles.
-     - order
+     - adversarial, orders
    * - D5
      - A ``SMOOTHER`` or ``THRESHOLD`` write during a tile applied new
        values to part of the tile. The model cannot reproduce such a tile, so
@@ -171,7 +173,7 @@ The findings are listed below.
      - The issue register sits at the middle of the row. The bus runs
        outward to both ends and serves the macros on the way back, so every
        macro's word reaches the join register 11 cycles after issue.
-     - workload, order
+     - workload, orders
    * - D7
      - Resets overlap and ``cfg_rst_n`` is released first (Section 3.1). A
        configuration side that resets to "not blocked" lets the core reset
@@ -179,7 +181,7 @@ The findings are listed below.
      - moderate
      - The block register of the configuration side resets to blocked and
        is cleared only after it has seen the core reset request released.
-     - minimum resets
+     - reset_min
    * - D8
      - A beat counter just wide enough for 1,536 beats wraps, so a tile of
        2,432 beats in slot 0 counts 384 and passes as a legal one-slot tile
@@ -200,6 +202,21 @@ The findings are listed below.
        for 2 lanes.
      - first synthesis, first placement, workload (``FIGURE tile_cycles``
        against 6,272)
+   * - D10
+     - A configuration reset of the then specified 20 ns during a write let
+       the dropped write's acknowledge reach ``cfg_ack`` after the reset had
+       ended. The master took it for its next access, which was lost, and
+       the port stayed one access out of step with the master.
+     - serious
+     - The port's flops clear straight from the ``cfg_rst_n`` synchronizer,
+       so ``cfg_ack`` can rise only at the first 3 ``cfg_clk`` edges after
+       the fall and never after the reset ends. The minimum length becomes four
+       ``cfg_clk`` and six ``clk`` periods (44.5 ns, 100 ns in ``shift``).
+       The configuration side raises a new request level only while the
+       synchronized acknowledge is low, and the core side waits for a low
+       request level after its reset.
+     - cfg_reset, control testbench (reset in each ``cfg_clk`` cycle of a
+       write and of a read)
 
 3 Worked cases
 ==============
@@ -229,3 +246,25 @@ bits. The check 384 n then passes and the tile is not marked as errored, while
 many of its words were written more than once. A saturating counter reads
 2,047 for this tile and sets the error, as the interface specification
 requires for any count above 1,536.
+
+3.3 Configuration reset during a write (D10)
+--------------------------------------------
+
+The configuration side took its reset from the ``cfg_rst_n`` synchronizer
+through two more registers, so the port cleared up to 5 ``cfg_clk`` edges
+after ``cfg_rst_n`` fell, and the minimum length was 20 ns. A write is in
+progress, the core has performed it and raised its acknowledge, and
+``cfg_rst_n`` falls for 20 ns. The pulse has ended before the clear reaches
+the port, and in that time the acknowledge crosses back and ``cfg_ack``
+rises. The master has by then started its next access, in the first cycle
+after the reset, and takes this ``cfg_ack`` as its own. It lowers
+``cfg_req`` although its access was never performed, and the port stays one
+access out of step with the master.
+
+Clearing the port straight from the synchronizer bounds a late ``cfg_ack``
+to the first 3 edges after the fall. The longer minimum length lets the
+dropped request level fall in the core and the core's acknowledge fall
+before the reset ends. A new request level is raised only when the
+synchronized acknowledge is low, so a stale acknowledge is never taken for
+a new access, and the core side leaves a core reset waiting for a low
+request level, so it never serves a level twice.

@@ -93,8 +93,13 @@ the block. A core reset alone clears the core and holds register accesses
 until it ends, and a configuration reset alone clears only the register port.
 Neither needs the other, and no reset sequencing is required at the top.
 Each must be held for at least its minimum length (dmrs_jce Interface
-Specification, Section 3.4). The master of the register port must
-keep ``cfg_req`` low while ``cfg_rst_n`` is asserted.
+Specification, Section 3.4), which for ``cfg_rst_n`` covers an access that
+the reset drops as well as its synchronizer. The master of the register port
+must keep ``cfg_req`` low while ``cfg_rst_n`` is asserted and ignore
+``cfg_ack`` until ``cfg_rst_n`` has risen. An access that a configuration
+reset drops may or may not have been performed, so the master repeats it
+after the reset if it needs the outcome (Section 3.3 of the same
+specification).
 
 6 Register port
 ===============

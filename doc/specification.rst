@@ -103,8 +103,8 @@ which the data passes through them.
        active settings in ``clk``.
    * - ``u_reset``, ``u_gate_<unit>``
      - ``jce_reset``, ``jce_clock_gate``, ``jce_sync``
-     - Reset synchronizers, the reset handshake between the domains, reset
-       distribution, and one coarse clock gate per unit.
+     - Reset synchronizers, the reset handshake between the domains, core
+       reset distribution, and one coarse clock gate per unit.
 
 Every unit has a ``busy`` output that is high while it has work or a pipeline
 draining, and that level drives the unit's coarse clock gate. Every unit
@@ -337,15 +337,40 @@ combining start, and the sequencer starts no combining pass while
 information beats of the previous tile are pending, so a later tracker run
 cannot replace them.
 
+``fifo_free`` is a register. A FIFO write is taken off it at once, but a read
+is credited back one cycle late, from a registered copy of the read decision.
+``m_axis_tready`` therefore reaches only the read decision, the read pointer
+and the stream registers, and not the adder of the room count. The room then
+reads at most one entry low, because at most one beat leaves per cycle. A low
+reading can delay a memory read by a cycle but can never let the FIFO
+overflow, and the budget below counts it as one more entry.
+
 With windows of one slot, the densest case, a group completes every second
 read, which is every fourth cycle at 2 lanes, and the output drains one beat
-per cycle while ``m_axis_tready`` is high. A read-to-FIFO pipeline of D cycles
-then holds about D / 4 groups, and the smoother holds one more group for each
-of its two antenna streams. D counts the memory latency of 11 cycles, the
-combiner's 8 cycles, the smoother and the output. The credit rule therefore
-never holds the reads at full rate while D / 4 + 2 + 4 stays below the FIFO
-depth of 32, which leaves room for a pipeline of up to about 100 cycles
-(about 50 at 4 lanes).
+per cycle while ``m_axis_tready`` is high. A pipeline of D cycles from the
+issue of a group-completing read to the return of its credit then holds
+about D / 4 groups, and the smoother holds one more group for each of its two
+antenna streams. The credit rule never holds the reads at full rate while
+D / 4 + 2 groups, the 4 reserved entries and the 1 entry of the late read
+credit stay below the FIFO depth of 32, which is D below 100 cycles (50 at
+4 lanes). The stages of D are listed below.
+
+.. table:: Read-to-credit pipeline at 2 lanes
+
+   ========================================  ========
+   Stage                                     Cycles
+   ========================================  ========
+   Read request register                     1
+   Memory latency                            11
+   Combiner                                  8
+   Smoother, from its input to its output    5
+   FIFO write to ``fifo_push``, and count    2
+   Total D                                   27
+   ========================================  ========
+
+D = 27 holds about 7 groups, so the count needs about 7 + 2 + 4 + 1 = 14 of
+the 32 entries, and the depth keeps a margin of 18 entries against full-rate
+reads.
 
 6 Tracker
 =========
@@ -432,8 +457,8 @@ bits are held stable under the request level. The configuration side sets
 them one ``cfg_clk`` cycle before it raises the request and changes them
 only while the request is low, so every synchronized data bit has settled
 before the synchronized request is seen. In the other direction the core
-sets the read data two cycles before it raises the acknowledge and holds it
-until the next access. The crossings are listed below.
+sets the read data one cycle before it raises the acknowledge and holds it
+until the next read. The crossings are listed below.
 
 .. table:: Clock domain crossings
 
@@ -441,7 +466,7 @@ until the next access. The crossings are listed below.
    Signals                                 Direction     Form
    ======================================  ============  ========================================
    ``rst_n``                               in to clk     two-flop synchronizer, then distribution
-   ``cfg_rst_n``                           in to cfg     two-flop synchronizer, then distribution
+   ``cfg_rst_n``                           in to cfg     two-flop synchronizer, no distribution
    Request, write flag, address, data      cfg to clk    two-flop synchronizers, 42 bits, data
                                                          held stable under the request level
    Acknowledge and read data               clk to cfg    two-flop synchronizers, 33 bits, data
@@ -453,10 +478,14 @@ until the next access. The crossings are listed below.
 8.2 Reset sequence
 ------------------
 
-Both resets are asynchronous inputs, and every flop uses a synchronous reset
-from a registered distribution tree. The core reset runs as a handshake with
-the configuration side, so that no register access is acknowledged while the
-register file is in reset.
+Both resets are asynchronous inputs, and every flop uses a synchronous reset.
+The core reset reaches the units through a registered distribution tree. The
+flops of the configuration side take the output of the ``cfg_rst_n``
+synchronizer directly, with no tree, so that the reset clears them by the
+fourth ``cfg_clk`` edge after the fall. The domain is small and sits near its
+pins, so the synchronizer output reaches every flop within the 10 ns period.
+The core reset runs as a handshake with the configuration side, so that no
+register access is acknowledged while the register file is in reset.
 
 1. ``rst_n`` falls and is synchronized into ``clk``.
 2. The synchronized request crosses into ``cfg_clk``. The configuration side
@@ -468,15 +497,30 @@ register file is in reset.
    asserted so that every gated flop sees clock edges.
 4. After ``rst_n`` rises, the core reset ends and the core reset request is
    released. The units leave reset 6 ``clk`` cycles after ``rst_n`` rises.
-   The configuration side then unblocks and replays a held request.
+   The core side of the register port leaves reset waiting for a low request
+   level, so a level that stayed high through the reset is not served a
+   second time. The configuration side then unblocks and replays a held
+   request.
 
 While ``cfg_rst_n`` is asserted the blocked level reads as blocked, so a core
 reset never waits for a configuration side in reset. The block register of
 the configuration side resets to blocked and is cleared only after it has
 seen the core reset request released, so releasing ``cfg_rst_n`` during a core
-reset never ends the core reset early. The configuration reset alone clears
-the configuration side and leaves the core running. The outcomes seen at the
-ports are given in the dmrs_jce Interface Specification, Sections 3 and 8.
+reset never ends the core reset early.
+
+The configuration reset alone clears the configuration side and leaves the
+core running. Because the port registers clear at the fourth ``cfg_clk`` edge
+after ``cfg_rst_n`` falls, ``cfg_ack`` can rise only at the first 3 edges, and
+the access was then performed once. Any other access in progress is dropped.
+Its request level falls when the port clears, and a core that has already
+taken it completes it and lowers its acknowledge before ``cfg_rst_n`` rises
+(Section 8.3). Two rules of the port keep the next access in step. The
+configuration side raises a new request level only while the synchronized
+acknowledge is low, and the core side raises its acknowledge only for a
+request level that it has seen rise. No acknowledge of a dropped access
+therefore reaches ``cfg_ack`` after the reset, and the first access after it
+takes its own. The outcomes seen at the ports are given in the dmrs_jce
+Interface Specification, Sections 3 and 8.
 
 8.3 Reset lengths
 -----------------
@@ -486,11 +530,21 @@ answer, so ``rst_n`` must stay low until the answer has come back and the
 root has been set. That is the longest path from the fall of ``rst_n`` to the
 root, counted with T = 740.7 ps for ``clk`` and C = 10 ns for ``cfg_clk``.
 Each synchronizer counts one period more than its two flops, for the wait
-until the first edge that samples the level. The distribution tree and the
-gate enable registers need no extra length, because the release passes
+until the first edge that samples the level. The core's distribution tree and
+the gate enable registers need no extra length, because the release passes
 through the same registers as the assertion, so every copy of the reset is
-held as long as the root. The lengths are listed below, and the testbench
-applies exactly these lengths.
+held as long as the root.
+
+The configuration reset must last until an access that it drops has finished
+on both sides of the crossing. Its synchronizer takes up to 3 C and the port
+registers clear at the next edge. The request level of the dropped access,
+now low, then takes up to 3 T to reach the core, and a core that had just
+seen the request rise completes the access and lowers its acknowledge at most
+3 T later. The return of that low acknowledge into ``cfg_clk`` needs no extra
+length, because the port leaves reset only after the rise of ``cfg_rst_n``
+has passed its own synchronizer, and by then the synchronized acknowledge is
+low. The lengths are listed below, and the testbench applies exactly these
+lengths.
 
 .. table:: Minimum reset lengths
 
@@ -501,13 +555,15 @@ applies exactly these lengths.
                                                          register, 4 C crossing and blocked
                                                          register, 3 T synchronizer back,
                                                          1 T reset root
-   ``cfg_rst_n`` alone             2 C = 20 ns           cfg_clk synchronizer, which must sample
-                                                         the low level cleanly at least once
-   ``rst_n`` and ``cfg_rst_n``     45.9 ns and 20 ns     each as alone
+   ``cfg_rst_n`` alone             4 C + 6 T = 44.5 ns   3 C synchronizer into cfg_clk, 1 C port
+                                                         registers, 3 T dropped request into
+                                                         clk, 3 T core completes the access and
+                                                         lowers its acknowledge
+   ``rst_n`` and ``cfg_rst_n``     45.9 ns and 44.5 ns   each as alone
    ==============================  ====================  ==========================================
 
-In ``shift`` T is 10 ns, so ``rst_n`` must be held for at least 120 ns. The
-length of ``cfg_rst_n`` is the same in both modes.
+In ``shift`` T is 10 ns, so ``rst_n`` must be held for at least 120 ns and
+``cfg_rst_n`` for at least 100 ns.
 
 8.4 Modes and scan
 ------------------
@@ -680,28 +736,34 @@ needs it, and SLVT stays at or below 28% of the cells.
 
 The lane count is set to the legal value whose placed cell count comes
 nearest the 85,000 placed cells of the requirements, which accept 2 to 4
-lanes. The figures behind the choice are listed below. The placed count at
-2 lanes is an estimate, taken from the growth of 5.8% that placement added at
-4 lanes.
+lanes. The choice was made on the figures of the first runs, a 4-lane
+placement and a 2-lane synthesis. At 4 lanes the placed block was already
+about 12,000 cells above 85,000 before the clock tree and hold buffers were
+added, while the 2-lane synthesis came about 9,000 cells below it, so the
+block is built with LANES = 2. The correlator and combiner lanes are the only
+units whose size follows the lane count.
+
+The figures are listed below, each with the run that gave it. Cells count
+standard cells without taps and fill.
 
 .. table:: Cell counts by lane count
 
-   ========================================  ==============  ====================
-   Figure                                    4 lanes         2 lanes
-   ========================================  ==============  ====================
-   Synthesized cells                         91,807          75,651
-   Placed cells, before the clock tree       97,170          about 80,000
-   Lane cycles per full tile                 3,072           6,144
-   Tile spacing bound                        3,200           6,272
-   ========================================  ==============  ====================
+   ============================================  ============================  ============================
+   Figure                                        4 lanes                       2 lanes
+   ============================================  ============================  ============================
+   Synthesized cells, first synthesis            91,807 (synth-2)              75,651 (trial)
+   Synthesized cells, current flow                                             76,809 (synth-5)
+   Placed cells, before the clock tree           97,170 (first placement)      79,841 (place-7)
+   Routed cells, with tree, hold and repair      113,519 (route-1)             95,777 (route-6)
+   Lane cycles per full tile                     3,072                         6,144
+   Tile spacing bound                            3,200                         6,272
+   ============================================  ============================  ============================
 
-At 4 lanes the placed block is already about 12,000 cells above 85,000
-before the clock tree and hold buffers are added, while 2 lanes leave about
-5,000 cells for them, so the block is built with LANES = 2. The correlator
-and combiner lanes are the only units whose size follows the lane count. The
-block stays flat, because sign-off fits about 110,000 synthesized cells in one
-ASAP7 level and a flat block keeps the lanes' one-cycle paths out of
-partition budgets.
+At 2 lanes placement adds 3,032 cells to the synthesized count, and the clock
+tree, hold repair and timing repair add 15,936 more. The routed block holds
+12,561 delay cells. The block stays flat, because sign-off fits about 110,000
+synthesized cells in one ASAP7 level and a flat block keeps the lanes'
+one-cycle paths out of partition budgets.
 
 14 Verification plan
 ====================
@@ -726,9 +788,12 @@ runs are listed below.
      - Sustained full 4-slot tiles with both streams never held. Prints the
        tile spacing (``FIGURE tile_cycles``, at most 6,272), then an idle
        stretch, and the times of both windows for the power measurement.
-   * - order (two runs)
-     - Time-ordered, antenna-fastest, and alternating a and a + 8 of the pair
-       being read. Each prints its tile spacing against 6,272.
+   * - orders
+     - Time-ordered and antenna-fastest arrival. Each prints its tile spacing
+       against 6,272.
+   * - adversarial
+     - Beats alternating a and a + 8 of the pair being read. Prints its tile
+       spacing against 6,272.
    * - sizes
      - 1-slot and 4-slot tiles, a short and a long tile, a subcarrier error.
    * - backpressure
@@ -737,13 +802,16 @@ runs are listed below.
        across a tile boundary.
    * - idle
      - A tile and a register access after a long idle gap.
-   * - core reset
+   * - core_reset
      - The core reset alone in mid-traffic, then a beat and an access in the
        first cycle after it ends.
-   * - configuration reset
-     - The configuration reset alone in mid-traffic and during an access,
-       then an access in the first cycle after it ends.
-   * - minimum resets
+   * - cfg_reset
+     - The configuration reset alone in mid-traffic, first with no access
+       open and then at its minimum length in each ``cfg_clk`` cycle of a
+       write and of a read, each followed by an access at once. A dropped
+       write must be applied once with its own data or not at all, and the
+       next access must be performed once with its own ``cfg_ack``.
+   * - reset_min
      - Both resets at their minimum lengths, alone and together, from a
        random start state, and a core reset at each ``cfg_clk`` offset of a
        write and of a read.
@@ -755,6 +823,15 @@ runs are listed below.
 
 14.2 Other checks
 -----------------
+
+Unit testbenches check the datapath units and the tracker against the
+reference model. The control testbench (control_top) drives the whole block
+and reaches inside it. Among its cases it resets the configuration side at
+its minimum length in each ``cfg_clk`` cycle of a write and of a read, early
+and late in the cycle, and checks that the dropped access was performed at
+most once and that the next access is performed once with its own
+acknowledge. Its runner plants faults in a copy of the RTL, among them a
+configuration reset through a register tree, and expects each to fail.
 
 Short scripts of the project cover what the sign-off command does not
 measure: a scan shift simulation through every chain, a short four-state
