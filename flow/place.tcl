@@ -23,6 +23,9 @@ source [file join $flow_dir scan_enable.tcl]
 # Timing-driven placement and repair
 # =============================================================================
 
+# Sign-off wants a buffer between every port that switches and its logic
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -skip_initial_place -density $placement_density
 estimate_parasitics -placement
 repair_design
