@@ -16,7 +16,8 @@ before placement, with uncertainty and derates of the functional
 constraints. Placement slack is the layout tool's at the slow corner after
 placement and repair, before the clock tree. Routed slack is the layout
 tool's on extracted wires, setup at the slow corner and hold at the fast
-one, over both modes. Overflow counts the global route's tracks over the
+one, over both modes. Sign-off rows give the slack of the sign-off command, which extracts the
+wires afresh. Overflow counts the global route's tracks over the
 capacity kept for detailed routing, and DRC the markers of the router's
 checker. Area counts standard cells and the sixteen macros together, as the
 synthesis library gives them (22,015 um2) for synthesis and as the layout
@@ -44,6 +45,9 @@ route-5               finish      +2.0    0       +5.6   203      0     38,220  
 synth-5               synthesis   +12                                   34,027    Layout flow in make
 place-7               placement   +31.6   0              0              36,504    Layout flow in make
 route-6               finish      +41.1   0       +4.7   220      0     38,308    Layout flow in make
+signoff-1             sign-off    +45.2   0       +2.9            0     38,308    First whole sign-off run
+route-7               finish      +17.7   0       +6.2   185      0     38,229    Layout flow in make
+signoff-2             sign-off    +23.3   0       +4.2                  38,229    First whole sign-off run
 ===================== =========== ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells

@@ -107,6 +107,17 @@ stopped on both::
   GATE STOPPED: 2 misses not listed as pending: routing:rules/Metal_Spacing/M4
   (3073 markers); slack:hold/func/FF (-1.0 ps)
 
+2.5 Port buffers
+----------------
+
+The whole sign-off run on route-6 found 52 ports that meet logic with no
+buffer between (the register port among them). The placement stage now puts
+a buffer on every port that switches before the timing-driven placement,
+which added 204 input and 196 output buffers. Route-7 is the make flow run
+again with that change, from the same netlist. Its setup fell from +41.1 ps
+to +17.7 ps and its hold rose to +6.2 ps, and the electrical and slack checks
+of sign-off passed on it (13 of 13 and 36 of 36 items).
+
 3 Figures
 =========
 
@@ -137,18 +148,25 @@ cells, and its worst clock pin slew at the slow corner is 44.1 ps.
 
 The two routed runs are compared below.
 
-=====================================  ===========  ===========
-Figure                                 route-5      route-6
-=====================================  ===========  ===========
-Netlist                                synth-4      synth-5
-Threads                                4            8
-Setup at the slow corner (ps)          +2.0         +41.1
-Hold at the fast corner (ps)           +5.6         +4.7
-Router markers (checker)               0            0
-Cells                                  95,374       95,777
-Static IR drop VDD, VSS (flow)         1.91, 2.42%  1.96, 1.89%
-Flow wall time after synthesis (s)     741          338
-=====================================  ===========  ===========
+=====================================  ===========  ===========  ===========
+Figure                                 route-5      route-6      route-7
+=====================================  ===========  ===========  ===========
+Netlist                                synth-4      synth-5      synth-5
+Port buffers                           no           no           yes
+Threads                                4            8            8
+Setup at the slow corner (ps)          +2.0         +41.1        +17.7
+Hold at the fast corner (ps)           +5.6         +4.7         +6.2
+Router markers (checker)               0            0            0
+Global route overflow                  203          220          185
+Cells                                  95,374       95,777       95,647
+Delay cells (HB)                                    12,561       12,190
+SLVT share of cells                                 15.4%        11.3%
+Static IR drop VDD, VSS (flow)         1.91, 2.42%  1.96, 1.89%  1.66, 1.85%
+Flow wall time after synthesis (s)     741          338          625
+=====================================  ===========  ===========  ===========
+
+The wall time of route-7 includes a detailed route of 284 s on a machine
+busy with other runs; the same stage took 41 s in route-6.
 
 The final netlist of route-6 was proved equal to the RTL with ``make
 equivalence`` in 74 s on four threads, with scan held off and the taps,
