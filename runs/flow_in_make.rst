@@ -116,7 +116,9 @@ a buffer on every port that switches before the timing-driven placement,
 which added 204 input and 196 output buffers. Route-7 is the make flow run
 again with that change, from the same netlist. Its setup fell from +41.1 ps
 to +17.7 ps and its hold rose to +6.2 ps, and the electrical and slack checks
-of sign-off passed on it (13 of 13 and 36 of 36 items).
+of sign-off passed on it (13 of 13 and 36 of 36 items). Its final netlist
+was proved equal to the RTL as well, and the early sign-off of its placed
+DEF passed (lock, taps, exceptions, constrained and sdc).
 
 3 Figures
 =========
