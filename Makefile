@@ -59,7 +59,11 @@ help:
 	@echo 'make signoff-design   sign-off of the design description alone'
 	@echo 'make signoff-bench    sign-off of design and bench'
 	@echo 'make mutants          mutant runs of the bench'
-	@echo 'make signoff          every sign-off check'
+	@echo 'make checks           reset, scan shift and gated-flop checks'
+	@echo 'make views            hand-off views of the final database'
+	@echo 'make clock-figures    clock insertion, skew and slew of the final database'
+	@echo 'make power-ratio      idle to full-load power of the final netlist'
+	@echo 'make signoff          every sign-off check and the checks above'
 	@echo 'make clean            remove build/'
 
 # ---------------------------------------------------------------------------
@@ -159,7 +163,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/sources.txt
 FLOW_DIR     = build/flow
 REPORTS      = $(FLOW_DIR)/reports
 FLOW_STAGES  = floorplan scan_swap place cts repair global_route detail_route eco finish
-FLOW_SHARED  = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*)) $(LAYOUT_PROCS)
+FLOW_SHARED  = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/picture.tcl flow/views.tcl flow/views.mk,$(wildcard flow/*)) $(LAYOUT_PROCS)
 PLACED_DEF   = $(FLOW_DIR)/3_place.def
 
 floorplan_out    = 1_floorplan
@@ -320,11 +324,21 @@ signoff-bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
 
+# The project's own checks run whatever the verdict, and either failure fails
 signoff: $(SYNTH_NETLIST)
-	signoff run $(CONFIG) --out build/signoff
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory checks clock-figures power-ratio || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Cleaning
+# ---------------------------------------------------------------------------
+# Hand-off views and final figures
+# ---------------------------------------------------------------------------
+
+include flow/views.mk
+
 # ---------------------------------------------------------------------------
 
 .PHONY: clean

@@ -71,14 +71,6 @@ output_ns = [0.0, 0.300]
 # Crossings
 # ---------------------------------------------------------------------------
 
-# Scan shift passes every flop through its scan input, so the functional
-# schemes are judged in func alone
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "cfg_rst_n", "u_cfg_port.core_req", "u_cfg_port.core_we", "u_cfg_port.core_addr", "u_cfg_port.core_wdata", "u_cfg_port.blocked", "u_registers.core_ack", "u_registers.core_rdata", "u_reset.reset_notice"]
-reason = "shift mode moves data along the chains, which stay inside one clock domain"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -119,7 +111,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 # Full load, from the second tile completion to the last
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
