@@ -190,9 +190,10 @@ The findings are listed below.
      - The beat counter saturates, so any count above 1,536 is an error.
      - sizes (a long tile above 2,048 beats)
    * - D9
-     - R10 came true. The first placement at 4 lanes gave 97,170 placed
-       cells before the clock tree, against the 85,000 of the requirements,
-       while a 2-lane synthesis gave 75,651 cells. At 2 lanes a full tile
+     - R10 came true. The placement of synth-3 at 4 lanes gave 97,626
+       placed cells before the clock tree, against the 85,000 of the
+       requirements, while synth-4 at 2 lanes gave 76,312 cells and placed
+       at 79,476 (place-5). At 2 lanes a full tile
        takes 6,144 lane cycles, so the spacing bound of 3,200 cycles in the
        locked throughput goal, written for 4 lanes, cannot be met.
      - moderate

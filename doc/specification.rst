@@ -751,9 +751,9 @@ standard cells without taps and fill.
    ============================================  ============================  ============================
    Figure                                        4 lanes                       2 lanes
    ============================================  ============================  ============================
-   Synthesized cells, first synthesis            91,807 (synth-2)              75,651 (trial)
+   Synthesized cells, first synthesis            91,807 (synth-2)              76,312 (synth-4)
    Synthesized cells, current flow                                             76,809 (synth-5)
-   Placed cells, before the clock tree           97,170 (first placement)      79,841 (place-7)
+   Placed cells, before the clock tree           97,626 (synth-3 placed)       79,841 (place-7)
    Routed cells, with tree, hold and repair      113,519 (route-1)             95,777 (route-6)
    Lane cycles per full tile                     3,072                         6,144
    Tile spacing bound                            3,200                         6,272
