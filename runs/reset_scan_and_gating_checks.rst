@@ -165,3 +165,18 @@ The scan and gated-flop checks have run on the placed netlist only, not yet
 on a netlist with its clock tree or on the routed one. The scan check shifts
 and does not capture. The reset check ran with one ``cfg_clk`` phase, and
 Verilator was not used for any of the three.
+
+6 Scan shift on the port-buffered netlist
+==========================================
+
+Once every switching port had a buffer (route-7), the trace found no flop
+on any chain. The trace walks back from each ``scan_out`` net and stopped on
+any port net, so it stopped at once on the output port itself, which a port
+buffer now drives. It now stops only on an input port other than the
+chain's own ``scan_in``. On the placed netlist of route-7 (88,015 cells) the
+trace then found all 18,950 flops on the 16 chains, 149 to 1,254 long, and
+every chain shifted with no mismatch.
+
+A netlist copy in which the buffer on ``scan_out[0]`` was fed from another
+chain's flop failed the trace (chain 0 reached ``scan_in[10]``, and the
+flops of chain 10 stood on two chains), with exit 1.

@@ -53,7 +53,7 @@ def trace_chain(netlist, chain):
         if net == f"scan_in[{chain}]":
             flops.reverse()
             return flops, inverters, buffers, None
-        if net in netlist.ports:
+        if netlist.ports.get(net) == "input":
             return flops, inverters, buffers, f"reaches port {net}"
         driver = netlist.driver.get(net)
         if driver is None:
