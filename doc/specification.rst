@@ -621,6 +621,29 @@ cells take about 10,200 to 11,500 um2. The outline follows as listed below.
 Two macros stacked would be 168 um high, more than either core height, so the
 macros stand in one row along the north edge, flush with it.
 
+The outline was fixed at RTL freeze from the placement of route-7, the
+2-lane block with port buffers, whose placed area is listed below. The core
+height is rounded up to whole rows of 0.27 um, and the core keeps a margin
+of 1.08 um on every side so that the die is exactly 2:1. The floorplan script
+takes these values as they stand, and the floorplan check holds every placed
+design to them and to 61% to 63% utilization.
+
+.. table:: Fixed outline
+
+   ==================================  ======================
+   Quantity                            Value
+   ==================================  ======================
+   Standard cells at placement         80,242, 13,811.9 um2
+   Taps                                7,757, 226.2 um2
+   Macros                              16, 22,471.7 um2
+   Placed area                         36,509.8 um2
+   Core area at 62%                    58,887 um2
+   Core height (634 rows)              171.18 um
+   Core width                          344.52 um
+   Die                                 346.68 um by 173.34 um
+   Utilization at placement            61.91%
+   ==================================  ======================
+
 10.2 Macro row and channels
 ---------------------------
 

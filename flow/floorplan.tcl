@@ -73,36 +73,15 @@ set least_offset [snap_up [expr {$macro_w + $channel_width}] $site_width]
 set least_pitch  [snap_up [expr {$least_offset + $macro_w + $macro_row_gap}] $site_width]
 set row_width    [expr {($macro_count / 2 - 1) * $least_pitch + $least_offset + $macro_w}]
 
-# Core height from the area at the target utilization, taps included
-proc aligned_core_height {height} {
-  global row_height
-  return [expr {ceil($height / $row_height - 1e-9) * $row_height}]
+# The macro row must fit the fixed core
+set core_w [expr {$die_width - 2.0 * $core_margin}]
+set core_h [expr {$die_height - 2.0 * $core_margin}]
+if {$core_w < $row_width + 2.0 * $site_width} {
+  error "macro row of [format %.2f $row_width] um does not fit the core width of [format %.2f $core_w] um"
 }
 
-set core_h 0.0
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set placed_area [expr {$cell_area * $placement_growth + $scan_delta + $tap_total}]
-  set core_area   [expr {($placed_area + $macro_area) / $target_utilization}]
-  set linear      [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
-  set core_h      [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $core_area)) \
-                         / (2.0 * $die_aspect)}]
-  set core_h      [aligned_core_height $core_h]
-  set core_w      [expr {$die_aspect * ($core_h + 2.0 * $core_margin) - 2.0 * $core_margin}]
-  set rows        [expr {int(round($core_h / $row_height))}]
-  set tap_total   [expr {$rows * (ceil($core_w / $tap_distance) + 2) * $tap_area}]
-}
-
-# The macro row must fit the core width
-set row_limited 0
-while {$core_w < $row_width + 2.0 * $site_width} {
-  set row_limited 1
-  set core_h [aligned_core_height [expr {$core_h + $row_height}]]
-  set core_w [expr {$die_aspect * ($core_h + 2.0 * $core_margin) - 2.0 * $core_margin}]
-}
-
-set die_w [expr {$core_w + 2.0 * $core_margin}]
-set die_h [expr {$core_h + 2.0 * $core_margin}]
+set die_w $die_width
+set die_h $die_height
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $core_w}]
@@ -131,19 +110,22 @@ make_tracks M4 -x_offset 0.009 -x_pitch 0.036 \
   -y_offset [expr {$track_offset / double($dbu)}] -y_pitch [expr {$pin_pitch / double($dbu)}]
 apply_layer_settings
 
+# Utilization that the synthesized area foretells at the fixed outline
+set core_area [expr {$core_w * $core_h}]
+set tap_total [expr {round($core_h / $row_height) * (ceil($core_w / $tap_distance) + 2) * $tap_area}]
+set foretold  [expr {($cell_area + $scan_delta + $tap_total + $macro_area) / $core_area}]
+
 set report [open [report_file floorplan.txt] w]
-puts $report "outline derivation"
-puts $report [format "  %-28s %10.1f um2" "synthesized cell area" $cell_area]
-puts $report [format "  %-28s %10.3f" "placement growth" $placement_growth]
-puts $report [format "  %-28s %10.1f um2" "scan swap growth" $scan_delta]
-puts $report [format "  %-28s %10.1f um2" "tap area estimate" $tap_total]
-puts $report [format "  %-28s %10.1f um2" "macro area" $macro_area]
-puts $report [format "  %-28s %10.3f" "target utilization" $target_utilization]
-puts $report [format "  %-28s %10.2f um" "macro row width" $row_width]
-puts $report [format "  %-28s %10d" "limited by macro row" $row_limited]
+puts $report "outline"
 puts $report [format "  %-28s %7.2f x %7.2f um" "die" $die_w $die_h]
 puts $report [format "  %-28s %7.2f x %7.2f um" "core" $core_w $core_h]
 puts $report [format "  %-28s %10.4f" "core aspect" [expr {$core_w / $core_h}]]
+puts $report [format "  %-28s %10.2f um" "macro row width" $row_width]
+puts $report [format "  %-28s %10.1f um2" "synthesized cell area" $cell_area]
+puts $report [format "  %-28s %10.1f um2" "scan swap growth" $scan_delta]
+puts $report [format "  %-28s %10.1f um2" "tap area estimate" $tap_total]
+puts $report [format "  %-28s %10.1f um2" "macro area" $macro_area]
+puts $report [format "  %-28s %10.1f %%" "utilization before placement" [expr {100.0 * $foretold}]]
 close $report
 
 # =============================================================================

@@ -84,14 +84,13 @@ set extraction_rules [file join $platform_dir rcx_patterns.rules]
 # Floorplan
 # =============================================================================
 
-set target_utilization   0.62
-set utilization_band     {0.61 0.63}
+# Outline fixed at RTL freeze: the placed area of route-7 at 62%, die at 2:1
+set die_width            346.68
+set die_height           173.34
+set core_margin          1.08
 set die_aspect           2.0
 set core_aspect_band     {1.98 2.02}
-set core_margin          1.08
-
-# Placed over synthesized cell area, scan swap counted apart (measured at placement)
-set placement_growth     1.032
+set utilization_band     {0.61 0.63}
 
 # Macro row: least channel between facing macros, widened to fill the core
 set channel_width        7.5

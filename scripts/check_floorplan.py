@@ -318,6 +318,12 @@ def main():
     core_h = (core[3] - core[1]) / dbu
     die_ratio = (die_x1 - die_x0) / (die_y1 - die_y0)
     low, high = (float(value) for value in settings["core_aspect_band"].split())
+    die_w = (die_x1 - die_x0) / dbu
+    die_h = (die_y1 - die_y0) / dbu
+    fixed_w = float(settings["die_width"])
+    fixed_h = float(settings["die_height"])
+    report.check("fixed outline", abs(die_w - fixed_w) < 0.001 and abs(die_h - fixed_h) < 0.001,
+                 f"die {die_w:.2f} x {die_h:.2f} um, fixed {fixed_w:.2f} x {fixed_h:.2f} um")
     report.check("die aspect", abs(die_ratio - float(settings["die_aspect"])) < 0.001,
                  f"die {(die_x1 - die_x0) / dbu:.2f} x {(die_y1 - die_y0) / dbu:.2f} um, ratio {die_ratio:.4f}")
     report.check("core aspect", low <= core_w / core_h <= high,

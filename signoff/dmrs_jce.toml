@@ -119,7 +119,9 @@ to_ns    = "load_end_ns"
 # Goals
 # ---------------------------------------------------------------------------
 
-# Outline of the specification: a 2:1 rectangle at 62% utilization
+# Outline fixed at RTL freeze from the placed area at 62% utilization and 2:1.
+# The 62% applies to the placed design, which the floorplan check holds to 61%
+# to 63%; the final layout adds the clock tree, hold and repair cells on top.
 [[goal]]
 figure = "core_aspect"
 value  = "core_width_um / core_height_um"
@@ -127,6 +129,11 @@ min    = 1.98
 max    = 2.02
 
 [[goal]]
-figure = "utilisation_pct"
-min    = 61.0
-max    = 63.0
+figure = "core_width_um"
+min    = 344.51
+max    = 344.53
+
+[[goal]]
+figure = "core_height_um"
+min    = 171.17
+max    = 171.19
