@@ -12,6 +12,38 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # =============================================================================
+# Channel ends
+# =============================================================================
+
+# Partial blockages between facing macros, at the top and bottom of each
+# channel, for global placement only
+set core_top [[$block getCoreArea] yMax]
+set macro_spans {}
+foreach inst [macro_instances $block] {
+  set box [$inst getBBox]
+  lappend macro_spans [list [$box xMin] [$box xMax] [$box yMin]]
+}
+set macro_spans [lsort -integer -index 0 $macro_spans]
+
+lassign $channel_top top_depth top_density
+lassign $channel_bottom bottom_depth bottom_density
+set channel_ends {}
+for {set index 1} {$index < [llength $macro_spans]} {incr index} {
+  lassign [lindex $macro_spans [expr {$index - 1}]] left_x0 left_x1 macro_bottom
+  lassign [lindex $macro_spans $index] right_x0
+  if {$right_x0 - $left_x1 < 2 * $dbu} {
+    continue
+  }
+  set top_y0    [expr {$core_top - round($top_depth * $dbu)}]
+  set bottom_y1 [expr {$macro_bottom + round($bottom_depth * $dbu)}]
+  foreach {y0 y1 density} [list $top_y0 $core_top $top_density $macro_bottom $bottom_y1 $bottom_density] {
+    set blockage [odb::dbBlockage_create $block $left_x1 $y0 $right_x0 $y1]
+    $blockage setMaxDensity $density
+    lappend channel_ends $blockage
+  }
+}
+
+# =============================================================================
 # First placement and scan chains
 # =============================================================================
 
@@ -27,6 +59,12 @@ source [file join $flow_dir scan_enable.tcl]
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -skip_initial_place -density $placement_density
+
+# The legalizer takes a partial blockage as a hard one, with the channels' edge cells under it
+foreach blockage $channel_ends {
+  odb::dbBlockage_destroy $blockage
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -147,6 +147,13 @@ set macro_power          1.5e-3
 
 set placement_density    0.60
 
+# Channel ends held to a lower density in global placement (depth um, %).
+# The macros' write and control pins lie in the top quarter of their edges
+# and the read pins at the bottom, so bus registers crowded there and the
+# buses over the macros took 185 tracks over the kept capacity on M6
+set channel_top          {20.0 50}
+set channel_bottom       {16.0 40}
+
 # Scan: the last chain holds the configuration clock's flops
 set scan_chain_count      16
 set core_clock_port       clk
