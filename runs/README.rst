@@ -24,31 +24,37 @@ synthesis library gives them (22,015 um2) for synthesis and as the layout
 gives them (22,472 um2, with taps) for placement. Columns that a stage does
 not reach are left empty.
 
-===================== =========== ======= ======= ====== ======== ===== ========= ==============================
-Run                   Stage       WNS ps  TNS ps  Hold   Overflow DRC   Area um2  Record
-===================== =========== ======= ======= ====== ======== ===== ========= ==============================
-synth-1               synthesis   +13                                   36,234    First synthesis at full size
-synth-2               synthesis   +11                                   36,036    First synthesis at full size
-place-dev             placement   -39.5   -2,491         0              33,463    Layout outline and macro row
-place-1               placement   -13.5   -46            0              38,659    First placement
-place-2               placement   -57.9   -955           0              38,662    First placement
-place-3               placement   -3.0    -4             0              38,670    First placement
-place-4               placement   +13.9   0              0              38,683    Clock gate test enables and flop Vt
-synth-4               synthesis   +4                                    33,985    Placement at two lanes
-place-5               placement   -6.9    -40            0              36,425    Placement at two lanes
-place-6               placement   -6.9    -39            0              36,426    Placement at two lanes
-route-1               finish      +8.8    0       -1.0   235      3,073 40,452    Clock tree and routing
-route-2               finish      +7.8    0       +6.2   108      3,073 38,328    Clock tree and routing
-route-3               finish      +0.6    0       +7.5   121      3,073 38,419    Clock tree and routing
-route-4               finish      +2.1    0       +7.1   124      3,073 38,263    Clock tree and routing
-route-5               finish      +2.0    0       +5.6   203      0     38,220    Layout flow in make
-synth-5               synthesis   +12                                   34,027    Layout flow in make
-place-7               placement   +31.6   0              0              36,504    Layout flow in make
-route-6               finish      +41.1   0       +4.7   220      0     38,308    Layout flow in make
-signoff-1             sign-off    +45.2   0       +2.9            0     38,308    First whole sign-off run
-route-7               finish      +17.7   0       +6.2   185      0     38,229    Layout flow in make
-signoff-2             sign-off    +23.3   0       +4.2                  38,229    First whole sign-off run
-===================== =========== ======= ======= ====== ======== ===== ========= ==============================
+===================== ============ ======= ======= ====== ======== ===== ========= ==============================
+Run                   Stage        WNS ps  TNS ps  Hold   Overflow DRC   Area um2  Record
+===================== ============ ======= ======= ====== ======== ===== ========= ==============================
+synth-1               synthesis    +13                                   36,234    First synthesis at full size
+synth-2               synthesis    +11                                   36,036    First synthesis at full size
+place-dev             placement    -39.5   -2,491         0              33,463    Layout outline and macro row
+place-1               placement    -13.5   -46            0              38,659    First placement
+place-2               placement    -57.9   -955           0              38,662    First placement
+place-3               placement    -3.0    -4             0              38,670    First placement
+place-4               placement    +13.9   0              0              38,683    Clock gate test enables and flop Vt
+synth-4               synthesis    +4                                    33,985    Placement at two lanes
+place-5               placement    -6.9    -40            0              36,425    Placement at two lanes
+place-6               placement    -6.9    -39            0              36,426    Placement at two lanes
+route-1               finish       +8.8    0       -1.0   235      3,073 40,452    Clock tree and routing
+route-2               finish       +7.8    0       +6.2   108      3,073 38,328    Clock tree and routing
+route-3               finish       +0.6    0       +7.5   121      3,073 38,419    Clock tree and routing
+route-4               finish       +2.1    0       +7.1   124      3,073 38,263    Clock tree and routing
+route-5               finish       +2.0    0       +5.6   203      0     38,220    Layout flow in make
+synth-5               synthesis    +12                                   34,027    Layout flow in make
+place-7               placement    +31.6   0              0              36,504    Layout flow in make
+route-6               finish       +41.1   0       +4.7   220      0     38,308    Layout flow in make
+signoff-1             sign-off     +45.2   0       +2.9            0     38,308    First whole sign-off run
+route-7               finish       +17.7   0       +6.2   185      0     38,229    Layout flow in make
+signoff-2             sign-off     +23.3   0       +4.2                  38,229    First whole sign-off run
+route-8               finish       +17.7   0       +6.2   169      0     38,229    Global route overflow
+grt-5                 global route +21.0   0       -0.1   98             38,158    Global route overflow
+grt-6                 global route +9.1    0       +3.0   24             38,082    Global route overflow
+route-9               finish       +15.0   0       +6.0   13       0     38,474    Global route overflow
+route-10              finish       +26.9   0       +3.5   13       0     38,089    Global route overflow
+route-11              finish       +27.0   0       +8.1   13       0     38,424    Global route overflow
+===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
 ===================
