@@ -203,10 +203,12 @@ set hold_buffer_percent  40
 # between the estimate and the extracted fast corner. At global route a
 # margin of 5 ps took 4,009 buffers to move 112 ends from +0.2 ps, and 0
 # still padded ends that meet narrowly, so only misses are repaired there.
-# The routed ECO keeps a margin of its own on extracted wires
+# On route-10 sign-off read hold 3.5 ps below the routed ECO's extraction
+# (+0.04 ps against +3.5 ps at FF), and timing at a chip top can read a
+# block's inner hold a few ps worse, so the ECO keeps 8 ps
 set hold_margin(repair)        5
 set hold_margin(global_route) -0.1
-set hold_margin(eco)           3
+set hold_margin(eco)           8
 
 # =============================================================================
 # Global route
