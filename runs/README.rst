@@ -54,6 +54,9 @@ grt-6                 global route +9.1    0       +3.0   24             38,082 
 route-9               finish       +15.0   0       +6.0   13       0     38,474    Global route overflow
 route-10              finish       +26.9   0       +3.5   13       0     38,089    Global route overflow
 route-11              finish       +27.0   0       +8.1   13       0     38,424    Global route overflow
+signoff-3             sign-off     +23.3   0       +4.2            0     38,229    Sign-off at the fixed outline
+signoff-4             sign-off     +33.2   0       +0.04           0     38,089    Sign-off at the fixed outline
+signoff-5             sign-off     +33.2   0       +5.1            0     38,424    Sign-off at the fixed outline
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells

@@ -67,8 +67,9 @@ improving on them after six rounds.
 3 Result
 ========
 
-Route-10 is the flow as committed, run from synthesis at 8 threads. Its
-figures against route-8 are listed below (layout tool, extracted wires).
+Route-10 is the flow with the channel ends, run from synthesis at 8
+threads. Its figures against route-8 are listed below (layout tool,
+extracted wires).
 
 =====================================  ==============  ==============
 Figure                                 route-8         route-10
@@ -86,8 +87,10 @@ Router markers                         0               0
 Route-8 missed hold by 0.6 ps after routing and its ECO added 3,910 hold
 buffers, while route-10 met hold after routing with 3.4 ps and needed none.
 A trial with an ECO hold margin of 8 ps (route-11) met hold by 8.1 ps at the
-cost of 5,744 hold buffers, and was not taken, because the hold uncertainty
-of 10 ps is already in the constraints.
+cost of 5,744 hold buffers. It was first left aside, but the whole sign-off
+run of route-10 (signoff-4) read its fast-corner hold at +0.04 ps, 3.5 ps
+below the flow, so the margin of 8 ps went into the ECO stage and route-11
+is the flow as committed (Sign-off at the fixed outline, Section 3).
 
 4 Not done
 ==========
