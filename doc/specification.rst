@@ -778,15 +778,23 @@ standard cells without taps and fill.
    Synthesized cells, current flow                                             76,809 (synth-5)
    Placed cells, before the clock tree           97,626 (synth-3 placed)       79,841 (place-7)
    Routed cells, with tree, hold and repair      113,519 (route-1)             95,777 (route-6)
+   Placed cells, final flow                                                    80,529 (route-11)
+   Routed cells, final flow                                                    98,207 (route-11)
    Lane cycles per full tile                     3,072                         6,144
    Tile spacing bound                            3,200                         6,272
    ============================================  ============================  ============================
 
-At 2 lanes placement adds 3,032 cells to the synthesized count, and the clock
-tree, hold repair and timing repair add 15,936 more. The routed block holds
+At 2 lanes, in place-7 and route-6, placement adds 3,032 cells to the
+synthesized count, and the clock tree, hold repair and timing repair add
+15,936 more. The routed block holds
 12,561 delay cells. The block stays flat, because sign-off fits about 110,000
 synthesized cells in one ASAP7 level and a flat block keeps the lanes'
 one-cycle paths out of partition budgets.
+
+In the final flow (route-11) placement adds 3,720 cells to the synthesized
+count of synth-5, and the clock tree and repairs add 17,678 more. Of these,
+14,753 are delay cells, and 11,146 of them pad scan inputs for hold in
+shift mode.
 
 14 Verification plan
 ====================
