@@ -97,7 +97,17 @@ Idle to full-load power                8.98% at SS, 3.24% at TT (estimate)
 SLVT share of cells                    12.4% of 98,207 (final), 14.4% placed
 =====================================  ==========================================
 
-5 Not checked
+5 Continuous integration
+========================
+
+The CI script ran in a fresh clone of commit 7d5c3f2 with an empty HOME and
+passed every step in 35 minutes: the tests, the sign-off of design and bench,
+the mutants (open, as above), synthesis and every layout stage, the early
+sign-off of the placed design, the floorplan, reset, scan shift and
+gated-flop checks, and the equivalence of the last netlist (EQUIVALENT). Its
+final DEF was equal byte for byte to that of route-11.
+
+6 Not checked
 =============
 
 The delay cells of hold repair were counted by their first load in the
