@@ -412,7 +412,9 @@ A full tile takes 1,536 reads in each pass, one every other cycle, so the
 lanes take 6,144 cycles per full tile, as the requirements give for 2 lanes.
 The sustained tile spacing is at most 6,144 + 128 = 6,272 cycles for any
 arrival order, for the reasons given in the dmrs_jce Interface Specification,
-Section 9. The 128 cycles between the passes are budgeted as listed below.
+Section 9. The sign-off goal on the tile spacing (``bench_tile_cycles``)
+holds this 2-lane bound. The 128 cycles between the passes are budgeted as
+listed below.
 
 .. table:: Turnaround budget between the passes
 

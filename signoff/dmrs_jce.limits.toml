@@ -81,7 +81,15 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# Sustained throughput of full 4-slot tiles at 4 lanes
+# Sustained throughput of full 4-slot tiles at 2 lanes: 6,144 lane cycles
+# and at most 128 for the tracker turnaround and the pipeline fill
 [[goal]]
 figure = "bench_tile_cycles"
-max = 3200
+max = 6272
+
+# Outline fixed at RTL freeze: die 346.68 x 173.34 um, 2:1 at 62% placed
+# utilization
+[[goal]]
+figure = "die_area_um2"
+min = 60090
+max = 60097

@@ -119,15 +119,8 @@ to_ns    = "load_end_ns"
 # Goals
 # ---------------------------------------------------------------------------
 
-# Outline fixed at RTL freeze from the placed area at 62% utilization and 2:1.
-# The 62% applies to the placed design, which the floorplan check holds to 61%
-# to 63%; the final layout adds the clock tree, hold and repair cells on top.
-[[goal]]
-figure = "core_aspect"
-value  = "core_width_um / core_height_um"
-min    = 1.98
-max    = 2.02
-
+# The die area goal of the limits fixes the outline's size but not its
+# shape or margin, so the core's width and height are held to it as well
 [[goal]]
 figure = "core_width_um"
 min    = 344.51
