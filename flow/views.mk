@@ -50,6 +50,21 @@ $(VIEWS_BASE)_%.sdc: $(VIEWS_INPUTS)
 	$(call run_view,mode,MODE=$*,mode_$*)
 
 # ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+
+# The abstract and the timing models are committed in handoff/, and sign-off
+# holds them equal to the views just built. After a new final layout, copy
+# them there and commit them with it
+HANDOFF_DIR   = handoff
+HANDOFF_FILES = $(VIEWS_BASE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BASE)_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
+
+# ---------------------------------------------------------------------------
 # Clock figures
 # ---------------------------------------------------------------------------
 

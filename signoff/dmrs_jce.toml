@@ -130,3 +130,19 @@ max    = 344.53
 figure = "core_height_um"
 min    = 171.17
 max    = 171.19
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/dmrs_jce.lef"
+built     = "build/views/dmrs_jce.lef"
+
+[[rebuilt]]
+committed = "handoff/dmrs_jce_SS.lib"
+built     = "build/views/dmrs_jce_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/dmrs_jce_FF.lib"
+built     = "build/views/dmrs_jce_FF.lib"
