@@ -12,10 +12,10 @@ returns one joint estimate per antenna and subcarrier for each window of slots
 over which the channel holds still. Work arrives in tiles of 4 PRBs (48
 subcarriers), two DMRS symbols per slot, 16 antennas and 1 to 4 slots.
 
-This document gives everything that can be seen at the ports and registers.
-The values of the joint estimates and of the slot information are those of the
-project's bit-exact reference model, whose formats and rounding points are
-given in the dmrs_jce Block Specification, Section 4.
+The block is specified here as it is seen at its ports and registers. The
+values of the joint estimates and of the slot information are those of the
+bit-exact reference model of the project, whose formats and rounding points
+are given in the dmrs_jce Block Specification, Section 4.
 
 2 Ports
 =======
@@ -66,7 +66,7 @@ sampled at the rising edge of their clock, and outputs change after it.
 
 The two clocks are asynchronous to each other. Both must run while either
 reset is asserted and after its release until the reset has reached every
-register (Section 3.4).
+register (Section 3.4). Their periods are listed below.
 
 .. table:: Clocks
 
@@ -236,11 +236,24 @@ antenna (16), slot (n), symbol (2) and subcarrier group (12), each present
 once. A tile is handed to processing when its ``s_axis_tlast`` beat is
 accepted.
 
-4.3 Errors
+4.3 Flow control
+----------------
+
+``s_axis_tready`` is driven from a register behind a two-entry skid buffer.
+It goes low for the reasons below, and for no other.
+
+* A write meets a read of the same memory macro and waits one cycle
+  (Section 8). This can drop ``s_axis_tready`` for single cycles.
+* The tile is complete and the other memory half still holds a tile whose
+  combining pass has not finished. ``s_axis_tready`` stays low until that half
+  is free.
+* The core is in reset (Section 3.2).
+
+4.4 Errors
 ----------
 
-Two faults are detected. Each sets a sticky bit in the ``ERROR`` register
-(Section 6) and marks the tile as errored.
+Two faults are detected, and they are listed below. Each sets a sticky bit in
+the ``ERROR`` register (Section 6) and marks the tile as errored.
 
 .. table:: Input faults
 
@@ -259,22 +272,9 @@ a legal group.
 
 An errored tile is processed like any other. Its output has the legal beat
 count for its slot count and window count, and its flags are specified
-(Section 5.4), but the values of its estimates and slot information are not.
+(Section 5.5), but the values of its estimates and slot information are not.
 A tile whose beat count is right but which repeats one word and misses another
 is not detected, and its values are not specified either.
-
-4.4 Flow control
-----------------
-
-``s_axis_tready`` is driven from a register behind a two-entry skid buffer.
-It goes low for the reasons below, and for no other.
-
-* A write meets a read of the same memory macro and waits one cycle
-  (Section 8). This can drop ``s_axis_tready`` for single cycles.
-* The tile is complete and the other memory half still holds a tile whose
-  combining pass has not finished. ``s_axis_tready`` stays low until that half
-  is free.
-* The core is in reset (Section 3.2).
 
 5 Output stream
 ===============
@@ -313,8 +313,8 @@ tile. Its fields in ``m_axis_tdata`` are listed below.
    =============  ===============================================================
    Bits           Field
    =============  ===============================================================
-   ``[31:0]``     Filtered phase of slot s, binary angle (2^32 is one turn),
-                  two's complement
+   ``[31:0]``     Filtered phase of slot s relative to the first slot of its
+                  window, binary angle (2^32 is one turn), two's complement
    ``[63:32]``    Phase step per slot (Doppler), same units
    ``[79:64]``    Normalized magnitude rho(s), unsigned Q1.15, 0 for slot 0
    ``[80]``       1 when a window opens at slot s (always 1 for slot 0)
@@ -360,17 +360,7 @@ the slot before the next opening, or up to slot n - 1. A threshold of 0
 therefore gives one window of n slots, and a threshold of 0xFFFF gives n
 windows of one slot unless rho(s) saturates at its maximum.
 
-5.4 Errored tiles
------------------
-
-An errored tile gives 192 W estimate beats and n slot information beats, in
-the order of Section 5.2, with n computed from the tile's beats as in
-Section 4.2 and W equal to the number of its slot information beats with bit
-80 set. Bit 15 of ``m_axis_tuser`` is 1 on every beat of the tile and
-``m_axis_tlast`` marks its last beat. The data fields are not specified.
-``TILES`` counts the tile, and the ``ERROR`` bits of its faults are set.
-
-5.5 Flow control
+5.4 Flow control
 ----------------
 
 A beat is transferred at a rising edge of ``clk`` where ``m_axis_tvalid`` and
@@ -379,6 +369,16 @@ A beat is transferred at a rising edge of ``clk`` where ``m_axis_tvalid`` and
 ``m_axis_tlast`` are held. Backpressure of any length and pattern never drops,
 repeats or reorders a beat and never changes its content. It only delays the
 stream and, once both memory halves are full, the input stream.
+
+5.5 Errored tiles
+-----------------
+
+An errored tile gives 192 W estimate beats and n slot information beats, in
+the order of Section 5.2, with n computed from the tile's beats as in
+Section 4.2 and W equal to the number of its slot information beats with bit
+80 set. Bit 15 of ``m_axis_tuser`` is 1 on every beat of the tile and
+``m_axis_tlast`` marks its last beat. The data fields are not specified.
+``TILES`` counts the tile, and the ``ERROR`` bits of its faults are set.
 
 6 Registers
 ===========
@@ -422,7 +422,8 @@ The four Kalman registers set the noise terms of the two-state filter (phase,
 and phase step per slot) that runs within each window. Each is an unsigned
 32-bit value in UQ16.16. The four share one unit, because apart from rounding
 only their ratios set the filter gains. The filter and its gains are defined
-in Tracker numerics, Sections 5 and 6.
+in the dmrs_jce Tracker Numerics, Sections 5 and 6. The use of each register
+is listed below.
 
 .. table:: Kalman noise terms
 
@@ -565,7 +566,8 @@ points below.
   tile's correlation pass at once if that tile is complete.
 * Between the last correlation read and the first combining read lie at most
   128 cycles. They cover the memory latency of 11 cycles, the correlator's 7
-  cycles and the tracker latency of 92 cycles.
+  cycles, the tracker's 92 cycles and the sequencer's restart of 2 cycles, 112
+  cycles in all.
 * The next tile fills the other memory half while the current tile is
   processed, which takes at least 6,144 cycles. The reads alternate the two
   antennas of a pair on every word, so a macro is read at most every fourth

@@ -1,6 +1,6 @@
-=================
-Tracker numerics
-=================
+===========================
+dmrs_jce Tracker Numerics
+===========================
 
 1 Function
 ==========
@@ -22,7 +22,7 @@ sums of angles wrap modulo one turn.
 =========
 
 The formats of the inputs, the intermediate values and the results are listed
-in the following table.
+below.
 
 ======================  ============  ==========================================
 Value                   Format        Notes
@@ -116,13 +116,14 @@ clamped at 0, is given below.
 
     a' = a + 2b + c + KALMAN_Q_PHASE,  b' = b + c,  c' = c + KALMAN_Q_STEP
 
-    s = a' + KALMAN_R,  g_phase = a' / s,  g_step = b' / s
+    g_phase = a' / (a' + KALMAN_R),  g_step = b' / (a' + KALMAN_R)
 
     a = a' - g_phase a',  b = b' - g_phase b',  c = c' - g_step b'
 
-The divisions use the divider of section 4 (quotient a' 2^15 / s, rounded and
-saturated to 16 bits). The products are round(g v / 2^15) with the 16-bit gain
-g. The covariance starts from a = b = 0 and c = KALMAN_P_STEP.
+The divisions use the divider of Section 4, which gives the quotient times
+2^15, rounded and saturated to 16 bits. The products are round(g v / 2^15)
+for a 16-bit gain g and a covariance term v. The covariance starts from
+a = b = 0 and c = KALMAN_P_STEP.
 
 Each slot that does not open a window is updated as follows, with all sums
 of angles wrapping modulo 2^32.
@@ -138,24 +139,24 @@ of angles wrapping modulo 2^32.
 6 Noise registers
 =================
 
-The four noise terms are 32-bit registers in the unsigned UQ16.16 format. The
-gains depend only on their ratios, so any common unit can be used. They follow
-THRESHOLD in the register map from word address 0x06 in the order of the
-following table, which also gives their reset values.
+The four noise terms are 32-bit registers in the unsigned UQ16.16 format, and
+their addresses and reset values are given in the dmrs_jce Interface
+Specification, Section 6.1. The gains depend only on their ratios, so any
+common unit can be used. The reset values are listed below as numbers.
 
-==============  =====  ===========  ==========  ==============================
-Register        Word   Reset        Value       Meaning
-==============  =====  ===========  ==========  ==============================
-KALMAN_Q_PHASE  0x06   0x00000400   1/64        Process noise of the phase.
-KALMAN_Q_STEP   0x07   0x00000100   1/256       Process noise of the step.
-KALMAN_R        0x08   0x00010000   1           Measurement noise.
-KALMAN_P_STEP   0x09   0x01000000   256         Step variance at window start.
-==============  =====  ===========  ==========  ==============================
+==============  ==========  ==============================
+Register        Reset       Meaning
+==============  ==========  ==============================
+KALMAN_Q_PHASE  1/64        Process noise of the phase
+KALMAN_Q_STEP   1/256       Process noise of the step
+KALMAN_R        1           Measurement noise
+KALMAN_P_STEP   256         Step variance at window start
+==============  ==========  ==============================
 
-The reset values give the gains in the following table. With a step variance
-far above the measurement noise, the first update takes nearly all of the
-measured step, so a pure phase ramp gives a steady phase and step from the
-second slot of a window on.
+The reset values give the gains listed below, as the reference model computes
+them. With a step variance far above the measurement noise, the first update
+takes nearly all of the measured step, so a pure phase ramp gives a steady
+phase and step from the second slot of a window on.
 
 ========  ==============  ==============
 Update    Phase gain      Step gain
@@ -169,14 +170,15 @@ Third     21188 (0.647)   7105 (0.217)
 ========
 
 Every register-to-register path holds at most one add of 32 to 34 bits in
-series, or one 16 by 17 bit partial product. The datapath contains three CORDICs, three dividers (the
-first also computes the gains) and one multiplier of four stages shared by the
-gain removal, the gain recursion and the filter.
+series, or one 16 by 17 bit partial product. The datapath contains three
+CORDICs, three dividers (the first also computes the gains) and one
+multiplier of four stages shared by the gain removal, the gain recursion and
+the filter.
 
 The gains are ready 151 cycles after the tile_start cycle. From a corr_done
 that comes at least 151 cycles after tile_start, track_done follows exactly 92
 cycles later for every slot count and every window pattern. The schedule after
-corr_done (cycle 0) is given in the following table.
+corr_done (cycle 0) is listed below.
 
 =========  ==============================================================
 Cycles     Step
@@ -192,16 +194,16 @@ Cycles     Step
 
 A corr_done that comes earlier is held, and track_done then follows
 92 + 151 - d cycles after it, where d is the distance from tile_start. The
-correlation pass of the shortest tile takes 384 cycles, so this case does not
-arise in the block.
+correlation pass of the shortest tile takes 384 reads, which is 768 cycles at
+2 lanes and 384 at 4, so this case does not arise in the block.
 
 8 Interface rules
 =================
 
 The settings are sampled at tile_start and the slot count at corr_done. C and
 P are read in the corr_done cycle, or in the cycle the gains become ready when
-corr_done comes earlier, so they must stay unchanged until then. The results are registers and stay
-unchanged from track_done until the next corr_done. The values of slot 0 are
+corr_done comes earlier, so they must stay unchanged until then. The results
+are registers and stay unchanged from track_done until the next corr_done. The values of slot 0 are
 constant (window start, phase 0, step 0, rho 0, cos 2047, sin 0), and every
 result of a slot at or beyond the tile's slot count is 0.
 
