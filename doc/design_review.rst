@@ -6,27 +6,30 @@ dmrs_jce Design Review
 =======
 
 The architecture of ``dmrs_jce`` was reviewed twice against the block
-requirements, each time by working concrete cases through it: area and pin
-counts against the floorplan, timing budgets, clock and reset plans, and the
-design's own hazards. Only faults that could be shown with a failing case were
-kept. The first review covered the plan (findings R1 to R10), and the second
-covered the detailed design that followed (findings D1 to D6). D7 and D8 were
-found while the interface specification was written, and Section 3 works them
-through. D9 records the lane count set after the first synthesis and
-placement, the case that R10 foresaw. D10 was found by the testbench's
-cfg_reset run, and Section 3.3 works it through.
+requirements, each time by working concrete cases through it. The cases
+covered area and pin counts against the floorplan, timing budgets, clock and
+reset plans, and the hazards of the design itself. Only faults that could be
+shown with a failing case were kept. The first review covered the plan
+(findings R1 to R10), and the second covered the detailed design that
+followed (findings D1 to D6). D7 and D8 were found while the interface
+specification was written, and D10 by the cfg_reset run of the testbench.
+Section 3 works these three through. D9 records the lane count set after the
+first synthesis and placement, the case that R10 foresaw.
 
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
 column names the testbench run (workload, orders, adversarial, sizes,
 backpressure, idle, core_reset, cfg_reset, reset_min, windows, registers),
-the unit testbench or the flow check that covers the fault. Results of these
-runs are recorded in runs/.
+the unit testbench, the check or the implementation run that covers the
+fault. Every testbench run passed in the bench check of the whole sign-off
+run signoff-5 (Sign-off at the fixed outline, Section 1), and the project's
+own checks passed on route-11, the layout of that run (Sign-off at the fixed
+outline, Section 4).
 
 2 Findings
 ==========
 
-The findings are listed below.
+The findings of both reviews and the later ones are listed below.
 
 .. list-table:: Findings of the design reviews
    :header-rows: 1
@@ -44,8 +47,8 @@ The findings are listed below.
      - One row of 16 macros along the north edge, facing in pairs across
        eight channels, with two registered OR chains that bring the read
        words to the middle of the row.
-     - flow check (16 macros, orientation, pins facing the channels),
-       workload
+     - floorplan check (16 macros, orientation, pins facing the
+       channels), workload
    * - R2
      - Two macros stacked are 168 um high. At 2:1 and 62% that needs at
        least 12,526 um2 of cells, against about 10,200 to 11,500 um2 for
@@ -53,7 +56,7 @@ The findings are listed below.
      - serious
      - The single row of R1. The outline is derived from the placed cell
        area at RTL freeze.
-     - first placement, flow check
+     - place-1 to place-3 (First placement), floorplan check
    * - R3
      - With the antenna outermost in the read order a macro is read for 96
        cycles running and the read wins. Time-ordered arrival then gives a
@@ -115,7 +118,8 @@ The findings are listed below.
      - moderate
      - The throughput bound follows the lane count, and the locked limits
        are restated if it changes. The case came true (D9).
-     - first synthesis
+     - synth-2 and the 2-lane trial (First synthesis at full size,
+       Section 4)
    * - D1
      - The combiner accumulated each symbol separately and gave two channels
        per antenna and group for each window, 384 beats per window, instead
@@ -175,7 +179,8 @@ The findings are listed below.
        macro's word reaches the join register 11 cycles after issue.
      - workload, orders
    * - D7
-     - Resets overlap and ``cfg_rst_n`` is released first (Section 3.1). A
+     - Resets overlap and ``cfg_rst_n`` is released first (worked in
+       Section 3.1). A
        configuration side that resets to "not blocked" lets the core reset
        end while ``rst_n`` is still asserted.
      - moderate
@@ -185,7 +190,7 @@ The findings are listed below.
    * - D8
      - A beat counter just wide enough for 1,536 beats wraps, so a tile of
        2,432 beats in slot 0 counts 384 and passes as a legal one-slot tile
-       (Section 3.2).
+       (worked in Section 3.2).
      - moderate
      - The beat counter saturates, so any count above 1,536 is an error.
      - sizes (a long tile above 2,048 beats)
@@ -193,16 +198,17 @@ The findings are listed below.
      - R10 came true. The placement of synth-3 at 4 lanes gave 97,626
        placed cells before the clock tree, against the 85,000 of the
        requirements, while synth-4 at 2 lanes gave 76,312 cells and placed
-       at 79,476 (place-5). At 2 lanes a full tile
-       takes 6,144 lane cycles, so the spacing bound of 3,200 cycles in the
-       locked throughput goal, written for 4 lanes, cannot be met.
+       at 79,476 (place-5). At 2 lanes a full tile takes 6,144 lane
+       cycles, so the spacing bound of 3,200 cycles in the locked throughput
+       goal, written for 4 lanes, cannot be met.
      - moderate
      - LANES = 2, the legal count nearest 85,000 placed cells (2 to 4 are
        accepted). The spacing bound becomes 6,144 + 128 = 6,272 cycles, and
-       the throughput goal is listed as pending until the limit is restated
-       for 2 lanes.
-     - first synthesis, first placement, workload (``FIGURE tile_cycles``
-       against 6,272)
+       the locked throughput goal has been restated to it. Signoff-5 still
+       judged the spacing against 3,200 and left that goal open.
+     - synth-3 placed (First synthesis at full size, Section 5), place-5
+       (Placement at two lanes), workload (``FIGURE tile_cycles`` 6,255 in
+       every arrival order, signoff-5)
    * - D10
      - A configuration reset of the then specified 20 ns during a write let
        the dropped write's acknowledge reach ``cfg_ack`` after the reset had
@@ -211,8 +217,9 @@ The findings are listed below.
      - serious
      - The port's flops clear straight from the ``cfg_rst_n`` synchronizer,
        so ``cfg_ack`` can rise only at the first 3 ``cfg_clk`` edges after
-       the fall and never after the reset ends. The minimum length becomes four
-       ``cfg_clk`` and six ``clk`` periods (44.5 ns, 100 ns in ``shift``).
+       the fall and never after the reset ends. The minimum length becomes
+       four ``cfg_clk`` and six ``clk`` periods (44.5 ns, 100 ns in
+       ``shift``).
        The configuration side raises a new request level only while the
        synchronized acknowledge is low, and the core side waits for a low
        request level after its reset.
