@@ -14,15 +14,15 @@ finishing stages were run by hand on placed databases, with the stage
 contract of the make flow. The first run (route-1) took the four-lane
 placement of synth-3 through detailed routing and finishing, before the
 ECO stage existed. Runs route-2 to route-4 took the two-lane placement of
-place-6 through every stage.
-Every stage ran on four threads, and detailed routing alone on eight.
+place-6 through every stage. Every stage ran on four threads, and detailed
+routing alone on eight.
 
 Both corners (SS and FF) and both modes (func and shift) were loaded in every
 stage after the tree, so that the repairs saw the hold checks of the scan
 chains too. Timing below is from the layout tool, with 5% OCV, the macro's
-derate and the clock uncertainty: on placement estimates up to the repair
-stage, on global routes at the global route stage, and on extracted wires
-from the detailed route on. Hold is the worst over both modes at the fast
+derate and the clock uncertainty. It rests on placement estimates up to the
+repair stage, on global routes at the global route stage, and on extracted
+wires from the detailed route on. Hold is the worst over both modes at the fast
 corner.
 
 2 Findings and fixes
@@ -51,8 +51,8 @@ Own buffer, four levels above                           -2 to -50           49.7
 ======================================================  ==================  ===================
 
 The input registers of the end macros were placed in the middle channels, up
-to 100 um from their macros, so the leaf of a macro's own register lies far
-from it. The stage now gives each macro a buffer beside its clock pin, fed
+to 100 um from their macros, so the leaf of the register of a macro lies
+far from it. The stage now gives each macro a buffer beside its clock pin, fed
 four levels above the leaf nearest the pin. The macros are then clocked 3
 to 50 ps ahead of the registers' mean at four lanes and 28 to 68 ps ahead
 at two lanes, which covers most of the 50 ps of hold that
@@ -81,7 +81,8 @@ buffers alone and a margin of 10 ps, the repair stopped at its buffer limit
 after 21,698 buffers with -193 ps left (that run had the macros clocked two
 levels above their leaves). The kit's delay cells (HB1xp67 to
 HB4xp67), which the settings bar with the other small cells, were then let
-in for hold repair alone. The margin decided the rest:
+in for hold repair alone. The hold margin then set the number of buffers, as
+listed below.
 
 =====================  ==============  ==============
 Hold margin (ps)       Hold buffers    Cells after
@@ -96,7 +97,8 @@ The repair stage keeps 5 ps. At global route the repair also pads ends that
 meet hold narrowly, for coupling the sign-off timing does not count: a margin
 of 5 ps added 4,009 buffers to move 112 ends from +0.2 ps, and a margin of 0
 still added 3,891. That stage now repairs misses alone (a margin just under
-0), and the ECO stage keeps 3 ps on extracted wires.
+0), and the ECO stage keeps 3 ps on extracted wires. The ECO margin was
+later raised to 8 ps (Sign-off at the fixed outline, Section 3).
 
 2.3 Global route
 ----------------
@@ -142,14 +144,15 @@ the obstruction of the next, and 7 between the two obstructions::
     bbox = (45.4000, 93.6600) - (45.4680, 93.7560) on Layer M4
 
 The gap is set by the macro placement of the floorplan stage, which the
-routing stages leave as it is. It is not fixed yet.
+routing stages leave as it is. It was not fixed in these runs, and the next
+runs widened it (Layout flow in make, Section 2.1).
 
 2.6 Fill
 --------
 
-The first finishing run stopped on a gap beside SLVT cells (DPL-0050, no
-fillers found for SLVTN). Fill now takes the decap and filler cells of both
-threshold voltages.
+The first finishing run stopped on a gap beside SLVT cells, because fill
+found no SLVT filler cell. Fill now takes the decap and filler
+cells of both threshold voltages.
 
 2.7 Clock slew
 --------------

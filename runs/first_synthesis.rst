@@ -10,28 +10,20 @@ First synthesis at full size
 1 Runs
 ======
 
-Two runs synthesized every unit of the block at four lanes, with the
-functional constraints at 740.7 ps and the slow corner. Both read the RTL
-before its first complete commit, so the units were still changing between
-them. Run synth-2 read the later state. The timing figures are estimates of
-the synthesis tool, which places nothing, and the macros have a typical view
-only.
+Two runs (synth-1 and synth-2) synthesized every unit of the block at four
+lanes, with the functional constraints at 740.7 ps and the slow corner. Both
+read the RTL before its first complete commit, so the units were still
+changing between them. Run synth-2 read the later state. The timing figures
+are estimates of the synthesis tool, which places nothing, and the macros
+have a typical view only.
 
-The first attempt stopped before building anything, on the output FIFO:
-
-.. code-block:: text
-
-   ERROR: [WOPT-003] rtl/jce_output.sv:124: memory store holds 4640 bits,
-   over the limit of 4096
-
-The FIFO of 32 words of 145 bits is meant to be flops, so the memory limit of
-the synthesis script was raised to 8,192 bits. The next run completed:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 91807 cells, 20255 of them registers, area 36036.0; the
-   clock of 741 ps is met with 11 ps to spare, by an estimate of the layout
-   Note: [SEQ-011] module dmrs_jce: 2087 clock gates for 13900 bits
+The first attempt stopped before building anything, because the store of the
+output FIFO (4,640 bits) was over the memory limit of the synthesis script
+(4,096 bits). The FIFO of 32 words of 145 bits is meant to be flops, so the
+limit was raised to 8,192 bits. The next run completed. Synthesis of synth-2
+reported 91,807 cells, 20,255 of them registers, and an area of 36,036 um2,
+with the 741 ps clock met by 11 ps on its own estimate of the wires. It
+inferred 2,087 clock gates for 13,900 register bits.
 
 2 Cells by unit
 ===============
@@ -73,8 +65,8 @@ A trial at LANES = 2 on the RTL of synth-2, which is built but not tested at
 that value, gave 72,841 cells (correlator 11,333, combiner 8,769, tile memory
 11,941). The placed count adds the clock tree, hold buffers and repair to the
 synthesized count. The lane count that comes nearest the 85,000 placed cells
-of the specification therefore depends on that growth, which the first
-placement will measure.
+of the specification therefore depends on that growth, which the placement
+of synth-3 measured (Section 5).
 
 5 Placement of synth-3
 ======================
@@ -94,8 +86,9 @@ below were read after placement and repair, before the clock tree.
 Placement added 5,104 cells (5.5%) to the synthesized count, before the clock
 tree and hold repair. The placed netlist, with its scan chains stitched, was
 proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs left
-out. Timing repair had resized some scan flops into SLVT, which the job then
-had to read.
+out. Timing repair had resized some scan flops into SLVT, which the equivalence
+job then had to read. Placement later barred SLVT flops
+(Clock gate test enables and flop Vt, Section 2.3).
 
 6 Checks run
 ============

@@ -77,9 +77,9 @@ M5 pitch instead (variant e) gave 1.60% but takes about a third of M5.
 
 On route-6 the flow's own analysis gives 1.96% on VDD and 1.89% on VSS with
 default activity, the placed estimate 0.88% and 0.83%. At the kit's
-resistances route-5 read 1.82% on VDD and 2.34% on VSS. Sign-off's own
-figure, at the workload's activity, is in the record of the first whole
-sign-off run.
+resistances route-5 read 1.82% on VDD and 2.34% on VSS. The figure of
+sign-off itself, at the activity of the workload, is given in First whole
+sign-off run, Section 4.
 
 2.3 Shift enable tree names
 ---------------------------
@@ -110,15 +110,16 @@ stopped on both::
 2.5 Port buffers
 ----------------
 
-The whole sign-off run on route-6 found 52 ports that meet logic with no
-buffer between (the register port among them). The placement stage now puts
-a buffer on every port that switches before the timing-driven placement,
-which added 204 input and 196 output buffers. Route-7 is the make flow run
-again with that change, from the same netlist. Its setup fell from +41.1 ps
-to +17.7 ps and its hold rose to +6.2 ps, and the electrical and slack checks
-of sign-off passed on it (13 of 13 and 36 of 36 items). Its final netlist
-was proved equal to the RTL as well, and the early sign-off of its placed
-DEF passed (lock, taps, exceptions, constrained and sdc).
+The whole sign-off run on route-6 (signoff-1) found 52 ports that meet logic
+with no buffer between, the register port among them. The placement stage
+now puts a buffer on every port that switches before the timing-driven
+placement, which added 204 input and 196 output buffers. Route-7 is the make
+flow run again with that change, from the same netlist. Its setup fell from
++41.1 ps to +17.7 ps and its hold rose to +6.2 ps. The electrical and slack
+checks of sign-off passed on it (13 of 13 and 36 of 36 items in signoff-2,
+First whole sign-off run, Section 4). Its final netlist was proved equal to
+the RTL as well, and the early sign-off of its placed DEF passed (lock, taps,
+exceptions, constrained and sdc).
 
 3 Figures
 =========
@@ -148,7 +149,7 @@ same outline (346.68 x 173.34 um), 11.75% SLVT, and 98.96% of the flops
 behind a clock gate. The final block has 12,561 delay cells and 15.4% SLVT
 cells, and its worst clock pin slew at the slow corner is 44.1 ps.
 
-The two routed runs are compared below.
+The three routed runs are compared below.
 
 =====================================  ===========  ===========  ===========
 Figure                                 route-5      route-6      route-7
@@ -172,10 +173,8 @@ busy with other runs; the same stage took 41 s in route-6.
 
 The final netlist of route-6 was proved equal to the RTL with ``make
 equivalence`` in 74 s on four threads, with scan held off and the taps,
-fill and decaps left out::
-
-  Verdict: EQUIVALENT (exit 0) ... cells ignored: DECAP*, FILLER*, TAPCELL*;
-  boxes, compared at their pins alone: 16
+fill and decaps left out. The checker ended with exit 0, having compared the
+16 macros at their pins alone.
 
 4 Not checked
 =============

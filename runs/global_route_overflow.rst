@@ -14,11 +14,8 @@ global routing with 185 tracks over the capacity kept for the detailed
 router, on 181 gcell edges, and 169 after the repair at global route. The
 router reported free tracks on every one of them, and detailed routing
 finished with no marker, so the overflow was against the kept share alone.
-
-.. code-block:: text
-
-   181 gcell edges exceed the adjusted capacity by 185 tracks; all have free tracks.
-   Tightest area (242.8, 166.4) (245.1, 168.7) um: 101% of what detailed routing can fill
+The router put its tightest area at (242.8, 166.4) to (245.1, 168.7) um, at
+101% of what detailed routing can fill.
 
 Of the 185 tracks, 131 were on M6 and 124 lay over a macro within 1.2 um of
 its pin edge, nearly all between 150 um and 173 um, which is the top quarter
@@ -97,3 +94,4 @@ is the flow as committed (Sign-off at the fixed outline, Section 3).
 
 The overflow is not zero. The 13 tracks left have free tracks and detailed
 routing leaves no marker. No trial moved the macro pins or the bus stages.
+Setup and the overflow after repair were not recorded for grt-1 to grt-4.

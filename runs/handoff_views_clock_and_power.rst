@@ -11,8 +11,9 @@ Hand-off views, clock figures and idle power ratio
 ======
 
 The hand-off views, the clock figures and the idle power ratio were made by
-make from the final database of the two-lane flow (6_final, written at the
-finishing stage with 0 wiring faults and 0 router markers). The flow was
+make from the final database of route-6, the two-lane flow before the port
+buffers (6_final, written at the finishing stage with 0 wiring faults and 0
+router markers). The flow was
 being rebuilt at the same time, so the runs read a copy of that database and
 its GDS, byte for byte equal to build/flow/6_final.odb and 6_final.gds when
 the copy was taken. The layout sessions and the netlist simulation ran on

@@ -9,12 +9,12 @@ First placement
 1 Runs
 ======
 
-The first synthesized netlist (91,807 cells, 20,255 flops, 14,021 um2 of
-cells) was taken through the floorplan, scan swap and placement stages three
-times, with four threads, the functional constraints and both corners
-loaded. Timing below is setup at the slow corner with ideal clocks, 5% OCV,
-the macro's derate and the clock uncertainty, on wires estimated from the
-placement.
+The first synthesized netlist (synth-2, with 91,807 cells, 20,255 flops and
+14,021 um2 of cells) was taken through the floorplan, scan swap and placement
+stages three times (place-1 to place-3), with four threads, the functional
+constraints and both corners loaded. Timing below is setup at the slow corner
+with ideal clocks, 5% OCV, the macro's derate and the clock uncertainty, on
+wires estimated from the placement.
 
 2 Findings and fixes
 ====================
@@ -33,8 +33,8 @@ of 354.78 um widens each channel to 10.87 um.
 2.2 Setup after placement
 -------------------------
 
-The first run met the placed target (worst slack -13.5 ps against -37 ps).
-The second, on a core 0.6% smaller, missed it at -57.9 ps. Its worst paths
+Place-1 met the placed target (worst slack -13.5 ps against -37 ps).
+Place-2, on a core 0.6% smaller, missed it at -57.9 ps. Its worst paths
 start at scan flops of the smallest size driving long nets, such as::
 
   u_combiner.g_lane[3].u_lane.input_sin[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
@@ -65,53 +65,55 @@ buffers.
 2.4 Supply connections
 ----------------------
 
-An IR drop estimate of run 3 warned that the 20,255 swapped flops drew no
-current: the swap makes new instances after the floorplan's global
-connection, so their supply pins were on no net. The scan swap now runs the
+An IR drop estimate of place-3 warned that the 20,255 swapped flops drew no
+current. The swap makes new instances after the global connection of the
+floorplan, so their supply pins were on no net. The scan swap now runs the
 global connection after the swap, and placement runs it again after its
-repairs. A fourth run gave the same placement with every cell on VDD and
-VSS. Its static IR drop at the slow corner, with each macro at 1.5 mW,
-default activity elsewhere (101 mW in all) and the grid fed over its M9
-pins, is 1.93% on VDD and 1.45% on VSS, against the limit of 3%.
+repairs. A fourth run, which is not in the run table, gave the same placement
+with every cell on VDD and VSS. Its static IR drop at the slow corner, with
+each macro at 1.5 mW, default activity elsewhere (101 mW in all) and the grid
+fed over its M9 pins, is 1.93% on VDD and 1.45% on VSS, against the limit of
+3%.
 
 3 Figures
 =========
 
-The table below gives the three runs. Area counts cells, taps and macros.
+The three runs are compared below. Area counts cells, taps and macros.
 
-==============================  ==============  ==============  ==============
-Figure                          Run 1           Run 2           Run 3
-==============================  ==============  ==============  ==============
-Placement growth                1.044           1.032           1.032
-Setup repair after placement    no              no              yes
-Die (um)                        358.02 x 179.01 356.94 x 178.47 356.94 x 178.47
-Core (um)                       355.86 x 176.85 354.78 x 176.31 354.78 x 176.31
-Channel width (um)              10.98           10.87           10.87
-Utilization                     61.43%          61.81%          61.82%
-Area (um2)                      38,659          38,662          38,670
-Worst setup slack (ps)          -13.5           -57.9           -3.0
-Total negative slack (ps)       -46.2           -954.8          -3.6
-Global route overflow           0               0               0
-Die above 100% of capacity      4.8%            4.2%            4.7%
-SLVT share of cells             not counted     not counted     10.2%
-==============================  ==============  ==============  ==============
+==============================  ================  ================  ================
+Figure                          place-1           place-2           place-3
+==============================  ================  ================  ================
+Placement growth                1.044             1.032             1.032
+Setup repair after placement    no                no                yes
+Die (um)                        358.02 x 179.01   356.94 x 178.47   356.94 x 178.47
+Core (um)                       355.86 x 176.85   354.78 x 176.31   354.78 x 176.31
+Channel width (um)              10.98             10.87             10.87
+Utilization                     61.43%            61.81%            61.82%
+Area (um2)                      38,659            38,662            38,670
+Worst setup slack (ps)          -13.5             -57.9             -3.0
+Total negative slack (ps)       -46.2             -954.8            -3.6
+Global route overflow           0                 0                 0
+Die above 100% of capacity      4.8%              4.2%              4.7%
+SLVT share of cells             not counted       not counted       10.2%
+==============================  ================  ================  ================
 
 4 Report lines
 ==============
 
-From the global route of run 3::
+The congestion report of the global route of place-3 gave the following
+lines::
 
   M4             1331176        295263           22.18%             0 /  0 /  0
   M6             1456403        286130           19.65%             0 /  0 /  0
   Total          9092329       1300302           14.30%             0 /  0 /  0
-  [INFO GRT-9011] Tightest area (148.2, 169.9) (150.5, 172.1) um: 119% of what
-  detailed routing can fill; 4.7% of the die is above 100%.
 
-The tightest areas lie at the upper ends of the channels, where the macro
-input registers crowd around the address, enable and clock pins.
+The router put its tightest area at (148.2, 169.9) to (150.5, 172.1) um, at
+119% of what detailed routing can fill, with 4.7% of the die above 100%. The
+tightest areas lie at the upper ends of the channels, where the macro input
+registers crowd around the address, enable and clock pins.
 
-From the floorplan and scan check of run 3, and of a copy of its DEF with
-antenna 0 turned upright::
+The floorplan and scan check of place-3, and of a copy of its DEF with
+antenna 0 turned upright, reported the following::
 
   PASS  macros                 16 in antenna order, facing pairs, channels of 10.874 um, flush north
   PASS  scan chains            16 chains, 20255 flops, lengths 151..1341

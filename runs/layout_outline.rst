@@ -10,12 +10,12 @@ Layout outline and macro row
 ======
 
 Before the first synthesis, the floorplan, scan and placement stages were run
-on a development netlist with the block's ports, the sixteen macros under
-their final instance names and 66,253 cells (11,884 flops, 9,504 um2 of
-cells). Nothing of that netlist is kept. The runs fixed how the outline is
+on a development netlist with the ports of the block, the sixteen macros
+under their final instance names and 66,253 cells (11,884 flops, 9,504 um2
+of cells). Nothing of that netlist is kept. The runs fixed how the outline is
 derived, where the macros stand and how the core is aligned, and the first
-synthesized netlist then confirmed them (see the record of the first
-placement).
+synthesized netlist then confirmed them (First placement, Section 2). The
+run after the fixes is place-dev in the run table.
 
 2 Findings and fixes
 ====================
@@ -58,7 +58,7 @@ bare, added none in any run.
 3 Figures
 =========
 
-The table below gives the development runs before and after the fixes.
+The development runs before and after the fixes are compared below.
 
 =============================  ======================  ======================
 Figure                         First run               After the fixes
@@ -74,11 +74,13 @@ Global route overflow          0                       0
 4 Report lines
 ==============
 
-From the global route of the run after the fixes::
+The congestion report of the global route after the fixes gave the
+following total::
 
   Total          7587181       1023201           13.49%             0 /  0 /  0
-  [INFO GRT-9011] Tightest area (149.3, 153.9) (151.6, 156.2) um: 119% of what
-  detailed routing can fill; 3.3% of the die is above 100%.
+
+The router put its tightest area at (149.3, 153.9) to (151.6, 156.2) um, at
+119% of what detailed routing can fill, and 3.3% of the die above 100%.
 
 5 Not checked
 =============

@@ -10,11 +10,13 @@ Placement at two lanes
 ======
 
 The block is built at LANES = 2 from this run on. At four lanes the third
-synthesis placed 97,626 cells, and a trial at two lanes had synthesized
-75,651, so two lanes come nearest the specification's estimate of 85,000
-placed cells. The top now defaults to two lanes, and the block was
-synthesized again and taken through the floorplan, scan swap and placement
-stages with make, on eight threads (synth-4 and place-5 in the run
+synthesis placed 97,626 cells (First synthesis at full size, Section 5). A
+later trial at two lanes had synthesized 75,651 cells, and no record keeps
+that trial (the first one gave 72,841, First synthesis at full size,
+Section 4). Two lanes therefore come nearest the estimate of 85,000 placed
+cells in the specification. The top now defaults to two lanes, and the block
+was synthesized again and taken through the floorplan, scan swap and
+placement stages with make, on eight threads (synth-4 and place-5 in the run
 table). Timing below is setup at the slow corner with ideal clocks, the
 scan flops and clock gates in place, 5% OCV and the clock uncertainty, on
 wires estimated from the placement.
@@ -22,24 +24,23 @@ wires estimated from the placement.
 2 Synthesis
 ===========
 
-Synthesis gave 76,312 cells, 18,955 of them registers, and 9.8% SLVT. The
-correlator fell from 19,809 cells at four lanes to 12,082, and the combiner
-from 17,596 to 9,482. The other units changed by at most 231 cells (the smoother).
-
-.. code-block:: text
-
-   Note: [FLOW-040] 76312 cells, 18955 of them registers, area 33985.0; the
-   clock of 741 ps is met with 4 ps to spare, by an estimate of the layout
+Synthesis gave 76,312 cells, 18,955 of them registers, and 9.8% SLVT, with
+an area of 33,985 um2 and the 741 ps clock met by 4 ps on its own wire
+estimate. The correlator fell from 19,809 cells at four lanes to 12,082, and
+the combiner from 17,596 to 9,482. The other units changed by at most 231
+cells (the smoother).
 
 3 Outline
 =========
 
-The floorplan stage derives the outline from the netlist alone, and no other
-file holds its figures. It takes the cell area times the placement growth,
-adds the area of the scan swap and of the taps, adds the macros, and divides
-by 62%. The core height follows from that area at a 2:1 die, rounded up to
-whole rows. The growth setting of 1.032 was measured at four lanes, and this
-run measured 1.031 ((13,727.4 - 1,381.8) / 11,970.0 um2), so it stands.
+In this run the floorplan stage derived the outline from the netlist alone,
+and no other file held its figures. It takes the cell area times the
+placement growth, adds the area of the scan swap and of the taps, adds the
+macros, and divides by 62%. The core height follows from that area at a 2:1
+die, rounded up to whole rows. The growth setting of 1.032 was measured at
+four lanes, and this run measured 1.031 ((13,727.4 - 1,381.8) / 11,970.0
+um2), so it stands. The report of the stage is quoted below. The outline was
+later fixed at RTL freeze (dmrs_jce Block Specification, Section 10.1).
 
 .. code-block:: text
 
@@ -75,11 +76,12 @@ The FIFO room count is the only miss that starts at a port. The pop that
 ``m_axis_tready`` decides runs through an adder of the count (about 380 ps
 of logic after the port) into ``fifo_free``, so the fix lies in the RTL (a
 count that takes the pop one cycle later, or both sums computed ahead and
-selected by the ready).
+selected by the ready). The count took the pop a cycle later from synth-5
+on (Layout flow in make, Section 1).
 
 A second setup repair after legalization, limited to the cells of failing
-paths, was tried on the same database (place-6). It resized two cells and left the
-worst slack at -6.9 ps and the total at -39.2 ps. The repair reported that
+paths, was tried on the same database (place-6). It resized two cells and left
+the worst slack at -6.9 ps and the total at -39.2 ps. The repair reported that
 at this slack 1% of the period costs 2.8% of the area, so the step was not
 kept.
 
@@ -89,21 +91,23 @@ kept.
 Global routing of the placed design ended without overflow. Its first
 routes had 21,187 tracks of overflow, which the extra iterations removed.
 The estimated congestion (RUDY) is low over the datapath band. The tightest
-spots lie at the upper ends of the channels, where each macro's address,
-enable and clock pins meet its input registers, as at four lanes.
+spots lie at the upper ends of the channels, where the address, enable and
+clock pins of each macro meet its input registers, as at four lanes. The
+congestion report gave the following lines.
 
 .. code-block:: text
 
    M4             1206695        261657           21.68%             0 /  0 /  0
    M6             1369460        255970           18.69%             0 /  0 /  0
    Total          8448564       1159632           13.73%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (199.5, 171.0) (201.8, 173.3) um: 119% of
-   what detailed routing can fill; 4.1% of the die is above 100%.
+
+The router put its tightest area at (199.5, 171.0) to (201.8, 173.3) um, at
+119% of what detailed routing can fill, with 4.1% of the die above 100%.
 
 6 Figures
 =========
 
-The figures of the placed design are listed below.
+The figures of the placed design (place-5) are listed below.
 
 ==============================  ===================
 Figure                          Value
@@ -148,7 +152,8 @@ rule) gave SIGNOFF PARTIAL with nothing failed::
   PASS  sdc          23 of 23 items passed, 332 s
   figures: timed_endpoints=84486 exceptions=8 excepted_endpoints=316 max_delays_ns=0.7407
 
-The picture of the placed layout is in this folder (layout.png).
+A picture of the placed layout was drawn in this run. Later runs replaced it
+with a picture of the routed block.
 
 8 Not checked
 =============

@@ -14,8 +14,9 @@ Three of the project's own checks were run on two threads, and each was
 also given a broken input to see it fail. The reset check ran on the RTL as
 committed (last RTL change 59b941c, two lanes). The scan and gated-flop
 checks ran on the netlist written from the placed database of the two-lane
-synthesis (79,476 placed cells, 18,955 flops), the same database that
-placement reported 98.95% gated flops for. The commands are listed below.
+synthesis (place-5, with 79,476 placed cells and 18,955 flops), the same
+database that placement reported 98.95% gated flops for. The commands are
+listed below.
 
 ======================== =============================== ===========
 Target                   Check                           Run time
@@ -35,10 +36,13 @@ work tree had moved on from the placed database.
 
 The RTL runs in four states from time 0 with every register, the macro
 contents and the clock gate latches unknown. ``rst_n`` is held low for
-45.9 ns and ``cfg_rst_n`` for 20 ns, the minimum lengths of the Interface
-Specification, Section 3.4, with both clocks running (``cfg_clk`` 3.3 ns
-out of phase). From the release of the later reset, every control output is
-sampled once a cycle of its clock, midway through the cycle: ``s_axis_tready``,
+45.9 ns and ``cfg_rst_n`` for 20 ns, the minimum lengths that the dmrs_jce
+Interface Specification, Section 3.4, gave at the time, with both clocks
+running (``cfg_clk`` 3.3 ns out of phase). The minimum of ``cfg_rst_n`` was
+later raised to 44.5 ns (dmrs_jce Design Review, finding D10).
+
+From the release of the later reset, every control output is sampled once a
+cycle of its clock, midway through the cycle. These are ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` on ``clk``, and
 ``cfg_ack`` on ``cfg_clk``. ``m_axis_tdata`` on a valid beat and
 ``cfg_rdata`` under ``cfg_ack`` are checked as well. The run idles for 4,000
@@ -70,15 +74,17 @@ Input                                           Outcome
 RTL copy without the reset of ``m_axis_tuser``  5,783 unknown samples of ``m_axis_tuser``
 =============================================== ==========================================
 
-The short resets show where the margin lies. ``cfg_ack`` is unknown until
-the fifth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls (43.3 ns
-here), because the configuration reset passes a synchronizer and its
-distribution register before it clears the port. This agrees with the
-Interface Specification, Section 3.3, which allows an acknowledge at any of
-the first five edges. A reset of ``cfg_rst_n`` alone at 20 ns from an
-unknown state therefore leaves ``cfg_ack`` unknown for about two cycles
-after its release. The check samples from the release of both resets, as the
-power-up case needs, and is not run with ``cfg_rst_n`` alone.
+The short resets show where the margin lies. ``cfg_ack`` is unknown until the
+fifth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls (43.3 ns here),
+because the configuration reset passes a synchronizer and its distribution
+register before it clears the port. This agreed with the dmrs_jce Interface
+Specification, Section 3.3, as it then stood, which allowed an acknowledge at
+any of the first five edges. A reset of ``cfg_rst_n`` alone at 20 ns from an
+unknown state therefore leaves ``cfg_ack`` unknown for about two cycles after
+its release. The check samples from the release of both resets, as the
+power-up case needs, and is not run with ``cfg_rst_n`` alone. The fix of
+finding D10 later cleared the port straight from the synchronizer, and the
+specification now allows the first three edges only.
 
 3 Scan shift
 ============
@@ -158,16 +164,8 @@ A netlist copy with all 2,126 clock gates replaced by buffers gave 0.00%
 and failed with exit 1. With only the 2,117 fine gates replaced, the nine
 unit gates alone still held 96.90% of the flops behind a gate.
 
-5 Not checked
-=============
-
-The scan and gated-flop checks have run on the placed netlist only, not yet
-on a netlist with its clock tree or on the routed one. The scan check shifts
-and does not capture. The reset check ran with one ``cfg_clk`` phase, and
-Verilator was not used for any of the three.
-
-6 Scan shift on the port-buffered netlist
-==========================================
+5 Scan shift on the port-buffered netlist
+=========================================
 
 Once every switching port had a buffer (route-7), the trace found no flop
 on any chain. The trace walks back from each ``scan_out`` net and stopped on
@@ -180,3 +178,12 @@ every chain shifted with no mismatch.
 A netlist copy in which the buffer on ``scan_out[0]`` was fed from another
 chain's flop failed the trace (chain 0 reached ``scan_in[10]``, and the
 flops of chain 10 stood on two chains), with exit 1.
+
+6 Not checked
+=============
+
+In this run the scan and gated-flop checks ran on the placed netlist only,
+not on a netlist with its clock tree or on the routed one. Both later ran on
+the layout of route-11 (Sign-off at the fixed outline, Section 4). The scan
+check shifts and does not capture. The reset check ran with one ``cfg_clk``
+phase, and Verilator was not used for any of the three.

@@ -9,11 +9,12 @@ Clock gate test enables and flop Vt
 1 Runs
 ======
 
-The placed design of the third synthesis (92,522 cells at four lanes) was
-read again with the floorplan and scan check, and then taken through the
-floorplan, scan swap and placement stages once more with the fixes below,
-on four threads (place-4 in the run table). Both placements use the same netlist, so the figures
-differ only by the fixes. Timing is setup at the slow corner with ideal
+The placed design of the third synthesis (92,522 cells at four lanes, First
+synthesis at full size, Section 5) was read again with the floorplan and
+scan check, and then taken through the floorplan, scan swap and placement
+stages once more with the fixes below, on four threads (place-4 in the run
+table). Both placements use the same netlist, so the figures differ only by
+the fixes. Timing is setup at the slow corner with ideal
 clocks, 5% OCV and the clock uncertainty, on wires estimated from the
 placement.
 
@@ -87,7 +88,8 @@ After the fixes it passed::
 3 Figures
 =========
 
-The table below compares the placements before and after the fixes.
+The placements before the fixes (synth-3 placed) and after them (place-4)
+are compared below.
 
 ==============================  ==============  ==============
 Figure                          Before          After

@@ -98,7 +98,8 @@ the bench names it (test=workload,seed=1). All five passed::
 The workload drew 124.5 mW at the typical corner, 84.3 mW of it in the
 macros, with the activity of all 366,360 pins annotated. Fed over the M9
 pins along every strap, the grid dropped 1.99 mV (0.28%) on VDD and 1.63 mV
-(0.23%) on VSS, against the limit of 3%.
+(0.23%) on VSS, against the limit of 3%. Both figures are estimates, because
+the macro power rests on its typical-only view.
 
 The pending list now holds the misses of the table above, without the port
 buffers, with the power and IR rows giving the figures of signoff-2.

@@ -22,7 +22,8 @@ signoff-5  route-11   0a633bf     hold margin of the routed ECO raised to 8 ps
 =========  =========  ==========  =============================================
 
 Every run ended as below, with only the two items of the pending list open.
-The record of signoff-5 is runs/signoff.csv.
+The figures that signoff-5 recorded are kept in the sign-off record of the
+run folder (signoff.csv).
 
 .. code-block:: text
 
@@ -32,6 +33,11 @@ The record of signoff-5 is runs/signoff.csv.
            fail bench_tile_cycles: 6255 (at most 3200)
    SIGNOFF OPEN dmrs_jce (not signed off): 26 passed; open: mutants, goals;
    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The tile spacing goal still held the four-lane bound of 3,200 cycles in
+these runs. It has since been restated to the two-lane bound of 6,272
+cycles, which the measured 6,255 meets, and its row has left the pending
+list. No whole sign-off run has been made with the restated goal.
 
 2 Figures
 =========
@@ -73,7 +79,8 @@ sign-off read +0.04 ps on a ``cfg_clk`` path from ``cfg_addr[4]`` into the
 register port, which carries 300 ps of hold uncertainty and nine delay
 cells. The worst ``clk`` path read +1.7 ps. The ECO's hold margin was then
 raised from 3 ps to 8 ps (route-11). The flow read +8.1 ps and sign-off
-+5.1 ps (``cfg_clk``) and +8.1 ps (``clk``), with 5,744 more delay cells and setup unchanged.
++5.1 ps (``cfg_clk``) and +8.1 ps (``clk``), with 5,744 more delay cells and
+setup unchanged.
 
 4 Own checks
 ============
