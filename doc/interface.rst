@@ -345,9 +345,9 @@ and group g.
            if g >= 1: emit(a, g - 1)
            if g == 11: emit(a, 11)
 
-For each pair this gives the 24 beats (p, 0), (p+8, 0), (p, 1), (p+8, 1) and so
-on up to (p, 9), (p+8, 9), then (p, 10), (p, 11), (p+8, 10), (p+8, 11). The slot
-information beats follow for s = 0 to n - 1, and the beat of slot n - 1
+For each pair this gives the 24 beats (p, 0), (p+8, 0), (p, 1), (p+8, 1) and
+so on up to (p, 9), (p+8, 9), then (p, 10), (p, 11), (p+8, 10), (p+8, 11). The
+slot information beats follow for s = 0 to n - 1, and the beat of slot n - 1
 carries ``m_axis_tlast``.
 
 5.3 Windows

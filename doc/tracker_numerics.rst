@@ -203,9 +203,9 @@ correlation pass of the shortest tile takes 384 reads, which is 768 cycles at
 The settings are sampled at tile_start and the slot count at corr_done. C and
 P are read in the corr_done cycle, or in the cycle the gains become ready when
 corr_done comes earlier, so they must stay unchanged until then. The results
-are registers and stay unchanged from track_done until the next corr_done. The values of slot 0 are
-constant (window start, phase 0, step 0, rho 0, cos 2047, sin 0), and every
-result of a slot at or beyond the tile's slot count is 0.
+are registers and stay unchanged from track_done until the next corr_done. The
+values of slot 0 are constant (window start, phase 0, step 0, rho 0, cos 2047,
+sin 0), and every result of a slot at or beyond the tile's slot count is 0.
 
 busy is high from the cycle after tile_start until the cycle after
 track_done, so it covers corr_done. The clock must also run in the
