@@ -50,7 +50,8 @@ def main():
         return 1
     share = 100.0 * gated / flops
 
-    lines = [f"{'clock':<10} {'gated':>8} {'free':>8}"]
+    lines = [f"netlist {arguments.netlist}", ""]
+    lines.append(f"{'clock':<10} {'gated':>8} {'free':>8}")
     for port in CLOCK_PORTS:
         lines.append(f"{port:<10} {counts[(port, True)]:>8} {counts[(port, False)]:>8}")
     lines.append("")

@@ -108,8 +108,9 @@ def trace_chains(netlist):
     return rows, errors, len(flops)
 
 
-def write_chain_table(path, rows):
+def write_chain_table(path, rows, netlist_path):
     with open(path, "w") as stream:
+        stream.write(f"# netlist {netlist_path}\n")
         stream.write(f"{'chain':<6} {'flops':>6} {'inverted':>9} {'buffers':>8}  clock\n")
         for chain, length, inverted, buffers, clock in rows:
             stream.write(f"{chain:<6} {length:>6} {inverted:>9} {buffers:>8}  {clock}\n")
@@ -118,8 +119,8 @@ def write_chain_table(path, rows):
 def read_chain_table(path):
     rows = []
     with open(path) as stream:
-        next(stream)
-        for line in stream:
+        lines = [line for line in stream if not line.startswith("#")]
+        for line in lines[1:]:
             chain, length, inverted, buffers, clock = line.split()
             rows.append((int(chain), int(length), int(inverted), int(buffers), clock))
     if len(rows) != CHAINS:
@@ -172,22 +173,19 @@ def write_cell_models(kit_folder, masters, path):
 # Main
 # ---------------------------------------------------------------------------
 
-def main():
-    arguments = parse_arguments()
-    out = pathlib.Path(arguments.out)
-    out.mkdir(parents=True, exist_ok=True)
-
+def run(arguments, out, say):
     netlist = Netlist(arguments.netlist)
     rows, errors, flop_count = trace_chains(netlist)
-    write_chain_table(out / "chains.txt", rows)
-    print(f"netlist {arguments.netlist}: {len(netlist.masters)} cells, {flop_count} flops")
-    print(f"chains traced: {sum(row[1] for row in rows)} flops on {CHAINS} chains, "
-          f"lengths {min(row[1] for row in rows)} to {max(row[1] for row in rows)}")
+    write_chain_table(out / "chains.txt", rows, arguments.netlist)
+    say(f"netlist {arguments.netlist}: {len(netlist.masters)} cells, {flop_count} flops")
+    say(f"chains traced: {sum(row[1] for row in rows)} flops on {CHAINS} chains, "
+        f"lengths {min(row[1] for row in rows)} to {max(row[1] for row in rows)}, "
+        f"{sum(row[3] for row in rows)} buffers and inverters on the scan paths")
     for error in errors:
-        print(f"FAIL trace: {error}")
+        say(f"FAIL trace: {error}")
     if arguments.chains:
         rows = read_chain_table(arguments.chains)
-        print(f"shifting with the chain table {arguments.chains}")
+        say(f"shifting with the chain table {arguments.chains}")
 
     # Models and file list
     cell_masters = {master for master in netlist.masters.values() if "_ASAP7_75t_" in master}
@@ -197,7 +195,7 @@ def main():
     missing = write_cell_models(arguments.cell_models, cell_masters, out / "cells.v")
     missing += sorted(other_masters)
     if missing:
-        print(f"FAIL models: no model for {', '.join(missing[:10])}")
+        say(f"FAIL models: no model for {', '.join(missing[:10])}")
         return 1
     with open(out / "files.f", "w") as stream:
         stream.write("\n".join([str(out / "cells.v"), *arguments.models, arguments.netlist,
@@ -218,25 +216,43 @@ def main():
                                     stdin=subprocess.DEVNULL, timeout=arguments.timeout)
         returncode = result.returncode
     except subprocess.TimeoutExpired:
-        print(f"FAIL shift: no end within {arguments.timeout} s ({log_path})")
+        say(f"FAIL shift: no end within {arguments.timeout} s ({log_path})")
         return 1
     except OSError as error:
-        print(f"FAIL shift: {error}")
+        say(f"FAIL shift: {error}")
         return 1
 
     lines = log_path.read_text(errors="replace").splitlines()
     scan_lines = [line for line in lines if line.startswith("SCAN")]
     for line in scan_lines:
-        print(line)
+        say(line)
     passed = (returncode == 0 and scan_lines and scan_lines[-1] == "SCAN PASS"
               and not any("SCAN FAIL" in line for line in lines))
     if not passed:
-        print(f"FAIL shift: exit {returncode} ({log_path})")
+        say(f"FAIL shift: exit {returncode} ({log_path})")
         return 1
     if errors:
         return 1
-    print("scan shift: PASS")
+    say("scan shift: PASS")
     return 0
+
+
+# The report repeats what is printed, so it names the netlist it read
+def main():
+    arguments = parse_arguments()
+    out = pathlib.Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    report = []
+
+    def say(line):
+        print(line, flush=True)
+        report.append(line)
+
+    try:
+        status = run(arguments, out, say)
+    finally:
+        (out / "report.txt").write_text("\n".join(report) + "\n")
+    return status
 
 
 if __name__ == "__main__":
