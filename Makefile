@@ -55,15 +55,18 @@ help:
 	@echo 'make picture          picture of the placed layout'
 	@echo 'make early            early sign-off of the placed DEF'
 	@echo 'make check-floorplan  floorplan and scan targets of the placed design'
+	@echo 'make check-scan-placed scan shift of the placed netlist'
 	@echo 'make equivalence      last netlist against the RTL'
 	@echo 'make signoff-design   sign-off of the design description alone'
 	@echo 'make signoff-bench    sign-off of design and bench'
+	@echo 'make signoff-coverage sign-off of design, bench and coverage'
 	@echo 'make mutants          mutant runs of the bench'
-	@echo 'make checks           reset, scan shift and gated-flop checks'
+	@echo 'make checks           reset check, scan shift and gated flops of the final netlist'
 	@echo 'make views            hand-off views of the final database'
 	@echo 'make clock-figures    clock insertion, skew and slew of the final database'
 	@echo 'make power-ratio      idle to full-load power of the final netlist'
-	@echo 'make signoff          every sign-off check and the checks above'
+	@echo 'make signoff          block to GDS, every sign-off check and the checks above'
+	@echo '                      (RECORD=1 writes runs/signoff.csv, SIGNOFF_JOBS=N pins cores)'
 	@echo 'make clean            remove build/'
 
 # ---------------------------------------------------------------------------
@@ -228,15 +231,26 @@ picture: $(LAST_DEF)
 	    || { tail -n 30 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Hand-off views and final figures
+# ---------------------------------------------------------------------------
+
+# Included here because the checks below name its netlist
+include flow/views.mk
+
+# ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------
 
+# Cores for a sign-off run; empty leaves the choice to the command
+SIGNOFF_JOBS ?=
+signoff_jobs  = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 .PHONY: early early-synth check-floorplan
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(CONFIG) --early $(PLACED_DEF) $(signoff_jobs) --out build/signoff_early
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) $(signoff_jobs) --out build/signoff_early_synth
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
@@ -280,12 +294,17 @@ equivalence: $(EQUIVALENCE_NETLIST)
 # Reset, scan and clock gate checks
 # ---------------------------------------------------------------------------
 
-CHECKS_DIR    = build/checks
-CHECK_NETLIST = $(CHECKS_DIR)/3_place.v
-CELL_MODELS   = $(PLATFORM_DIR)/verilog/stdcell
-MACRO_MODELS  = tests/models/fakeram_256x128.v
+# The netlist checks read the handed-off netlist, which the layout view
+# writes from the final database with the clock tree, hold cells and routed
+# ECO. The placed netlist is shifted as well, so a stitching fault shows
+# before routing
+CHECKS_DIR     = build/checks
+CHECK_NETLIST  = $(VIEWS_BASE).v
+PLACED_NETLIST = $(CHECKS_DIR)/3_place.v
+CELL_MODELS    = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS   = tests/models/fakeram_256x128.v
 
-.PHONY: checks check-reset check-scan check-gating
+.PHONY: checks check-reset check-scan check-scan-placed check-gating
 checks: check-reset check-scan check-gating
 
 # Both resets at their minimum lengths from an all-unknown start
@@ -294,17 +313,24 @@ check-reset:
 	    --bench tests/xcheck/dmrs_jce_xcheck_tb.sv --out $(CHECKS_DIR)/xcheck \
 	    $(RTL_FILES) $(BENCH_MODELS)
 
-$(CHECK_NETLIST): THREADS = $(CHECK_THREADS)
-$(CHECK_NETLIST): $(FLOW_DIR)/3_place.odb
+# Private, so that the thread count stays off the layout stages, whose
+# stamps hold it
+$(PLACED_NETLIST): private THREADS = $(CHECK_THREADS)
+$(PLACED_NETLIST): $(FLOW_DIR)/3_place.odb
 	@mkdir -p $(@D)
 	printf '%s\n' 'read_db $$::env(IN_DB)' 'write_verilog $$::env(OUT_NETLIST)' > $(CHECKS_DIR)/write_netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(PNR) $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_DIR)/write_netlist.log; exit 1; }
 
+scan_shift = $(PYTHON) scripts/check_scan_shift.py --netlist $(1) --cell-models $(CELL_MODELS) \
+    --models $(MACRO_MODELS) --bench tests/scan/dmrs_jce_scan_tb.sv \
+    --simulator '$(SCAN_SIMULATE)' --out $(2)
+
 check-scan: $(CHECK_NETLIST)
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --cell-models $(CELL_MODELS) \
-	    --models $(MACRO_MODELS) --bench tests/scan/dmrs_jce_scan_tb.sv \
-	    --simulator '$(SCAN_SIMULATE)' --out $(CHECKS_DIR)/scan
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_DIR)/scan)
+
+check-scan-placed: $(PLACED_NETLIST)
+	$(call scan_shift,$(PLACED_NETLIST),$(CHECKS_DIR)/scan_placed)
 
 check-gating: $(CHECK_NETLIST)
 	$(PYTHON) scripts/check_gated_flops.py --netlist $(CHECK_NETLIST) --target 90 \
@@ -314,31 +340,45 @@ check-gating: $(CHECK_NETLIST)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff-design signoff-bench mutants signoff
+.PHONY: signoff-design signoff-bench signoff-coverage mutants signoff
 signoff-design:
-	signoff run $(CONFIG) --only lock,design --out build/signoff_design
+	signoff run $(CONFIG) --only lock,design $(signoff_jobs) --out build/signoff_design
 
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench $(signoff_jobs) --out build/signoff_bench
+
+# Coverage needs only the sources. The bench is judged in the same run, so
+# CI needs no run of its own for it
+signoff-coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage $(signoff_jobs) --out build/signoff_coverage
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+	signoff run $(CONFIG) --only mutants $(signoff_jobs) --out build/signoff_mutants
 
-# The project's own checks run whatever the verdict, and either failure fails
-signoff: $(SYNTH_NETLIST)
-	status=0; \
-	signoff run $(CONFIG) --out build/signoff || status=1; \
-	$(MAKE) --no-print-directory checks clock-figures power-ratio || status=1; \
-	exit $$status
+# Files that the whole run reads, from the configuration's [files]
+SIGNOFF_FILES := $(if $(wildcard $(CONFIG)),$(shell $(PYTHON) -c 'import tomllib; \
+    print(" ".join(tomllib.load(open("$(CONFIG)", "rb"))["files"].values()))'))
+FINAL_DATABASE = $(FLOW_DIR)/$(finish_out).odb
+OWN_CHECKS     = checks clock-figures power-ratio views
+SIGNOFF_MISSES = build/signoff_misses.txt
+
+# A run with --record rewrites runs/signoff.csv and skips the comparison
+# with it, so only RECORD=1 records
+RECORD        ?=
+signoff_record = $(if $(filter 1,$(RECORD)),--record)
+
+# The project's own checks run whatever the verdict, and either failure
+# fails. The run has a line of its own, so 'make -n' only prints it
+signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST)
+	@test -n '$(SIGNOFF_FILES)' || { echo 'no [files] read from $(CONFIG)'; exit 1; }
+	@rm -f $(SIGNOFF_MISSES)
+	signoff run $(CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff \
+	    || echo 'signoff run failed' >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo 'own checks failed' >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Cleaning
-# ---------------------------------------------------------------------------
-# Hand-off views and final figures
-# ---------------------------------------------------------------------------
-
-include flow/views.mk
-
 # ---------------------------------------------------------------------------
 
 .PHONY: clean
