@@ -11,6 +11,13 @@ set_clock_uncertainty -hold  10 [get_clocks clk]
 set_clock_uncertainty 300 [get_clocks cfg_clk]
 
 # ---------------------------------------------------------------------------
+# Clock tree transition
+# ---------------------------------------------------------------------------
+
+# A tenth of the core clock period, on the trees of both clocks
+set_max_transition -clock_path 74 [all_clocks]
+
+# ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------
 

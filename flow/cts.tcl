@@ -155,6 +155,12 @@ foreach entry $macro_clocks {
     [$source getName] [expr {$best / double($dbu)}]]
 }
 
+# =============================================================================
+# Scan order
+# =============================================================================
+
+source [file join $flow_dir scan_order.tcl]
+
 # The tree is taken as built again, so that later repairs may still shift it
 # within the skew limit
 keep_clock_tree $clock_max_skew

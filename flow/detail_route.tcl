@@ -9,7 +9,7 @@ source [file join $flow_dir settings.tcl]
 # Design, modes and corners
 # =============================================================================
 
-load_clocked_database
+load_clocked_database {estimate_parasitics -placement}
 
 # =============================================================================
 # Detailed route

@@ -9,14 +9,47 @@ source [file join $flow_dir settings.tcl]
 # Design, modes and corners
 # =============================================================================
 
-load_clocked_database
+load_clocked_database extract_routed_parasitics
 
-extract_routed_parasitics
 sta::redirect_file_begin [report_file eco_before.txt]
 report_scene_slack
 report_tns -digits 1
 report_tns -min -digits 1
 sta::redirect_file_end
+
+# =============================================================================
+# Port hold margin
+# =============================================================================
+
+# Each port's hold budget moves by the margin that port paths keep on top of
+# the registers', in both modes, on the clock of its interface and scan chain
+proc indexed_ports {name first last} {
+  set ports {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend ports "$name\[$index\]"
+  }
+  return $ports
+}
+
+set last_core_chain [expr {$scan_chain_count - 2}]
+set config_chain    [expr {$scan_chain_count - 1}]
+set core_inputs    [concat {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast m_axis_tready} \
+                      [indexed_ports scan_in 0 $last_core_chain]]
+set core_outputs   [concat {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast} \
+                      [indexed_ports scan_out 0 $last_core_chain]]
+set config_inputs  [list cfg_req cfg_we {cfg_addr[*]} {cfg_wdata[*]} "scan_in\[$config_chain\]"]
+set config_outputs [list cfg_ack {cfg_rdata[*]} "scan_out\[$config_chain\]"]
+
+foreach mode {func shift} {
+  set_mode $mode
+  set core_outside   [at_mean_arrival $core_clock_port]
+  set config_outside [at_mean_arrival $config_clock_port]
+  set_input_delay  {*}$core_outside   -min -$hold_margin(ports) [get_ports $core_inputs]
+  set_output_delay {*}$core_outside   -min -$hold_margin(ports) [get_ports $core_outputs]
+  set_input_delay  {*}$config_outside -min -$hold_margin(ports) [get_ports $config_inputs]
+  set_output_delay {*}$config_outside -min -$hold_margin(ports) [get_ports $config_outputs]
+}
+set_mode func
 
 # =============================================================================
 # Late clocks behind input ports

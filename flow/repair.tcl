@@ -9,12 +9,13 @@ source [file join $flow_dir settings.tcl]
 # Design, modes and corners
 # =============================================================================
 
-load_clocked_database
-set_wire_rc -clock -layer $clock_wire_layer
+load_clocked_database {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 
-estimate_parasitics -placement
 sta::redirect_file_begin [report_file repair_before.txt]
 report_scene_slack
 report_tns -digits 1

@@ -119,10 +119,11 @@ set clock_pin_span       0.04
 # M8 and M9 the routed block dropped 5.3% (kit resistances, default activity),
 # most of it along M7 and M8 between their crossings; 5.4 um there, M7 at
 # 5.4 um and wider M5 straps (more cuts in each M2 to M5 stack) gave 1.95%.
-# M5 and M7 had the most free tracks at global route, M6 the least
+# M6 had the least free tracks at global route, and M8 runs the same way with
+# over five times its width, so M6 keeps every other strap
 set power_straps {
   M5  0.216   2.160   0.540
-  M6  0.288   5.400   1.350
+  M6  0.288  10.800   1.350
   M7  0.544   5.400   2.700
   M8  1.600   5.400   1.350
   M9  1.600   5.400   1.350
@@ -150,8 +151,9 @@ set placement_density    0.60
 # Channel ends held to a lower density in global placement (depth um, %).
 # The macros' write and control pins lie in the top quarter of their edges
 # and the read pins at the bottom, so bus registers crowded there and the
-# buses over the macros took 185 tracks over the kept capacity on M6
-set channel_top          {20.0 50}
+# buses over the macros took 185 tracks over the kept capacity on M6. At 50%
+# the top kept 7 tracks over beside the address and control pins, at 40% none
+set channel_top          {20.0 40}
 set channel_bottom       {16.0 40}
 
 # Scan: the last chain holds the configuration clock's flops
@@ -203,12 +205,15 @@ set hold_buffer_percent  40
 # between the estimate and the extracted fast corner. At global route a
 # margin of 5 ps took 4,009 buffers to move 112 ends from +0.2 ps, and 0
 # still padded ends that meet narrowly, so only misses are repaired there.
-# On route-10 sign-off read hold 3.5 ps below the routed ECO's extraction
-# (+0.04 ps against +3.5 ps at FF), and timing at a chip top can read a
-# block's inner hold a few ps worse, so the ECO keeps 8 ps
+# On extracted wires the flow reads register paths as sign-off does (+8.1 ps
+# at FF in both on route-11), so the ECO keeps 3 ps there. The port budgets
+# count from a register that each session picks near the mean clock arrival,
+# over both corners in the flow and at the fast corner alone in sign-off, so
+# port paths keep 3 ps more
 set hold_margin(repair)        5
 set hold_margin(global_route) -0.1
-set hold_margin(eco)           8
+set hold_margin(eco)           3
+set hold_margin(ports)         3
 
 # =============================================================================
 # Global route
@@ -353,12 +358,17 @@ proc load_stage_database {} {
 }
 
 # Behind the tree both modes are loaded at both corners, so that repairs see
-# the hold checks of the scan chains too, and port budgets follow the tree
-proc load_clocked_database {} {
+# the hold checks of the scan chains too, and port budgets follow the tree.
+# The port budgets count from a register near the mean clock arrival, picked
+# when the constraints are read, so the parasitics come first: read before
+# them, route-11 picked a register 3.4 ps later than sign-off did, and a
+# register port input met hold in the flow by 3.5 ps more than at sign-off
+proc load_clocked_database {parasitics} {
   global corner_names scene_names
   read_libraries
   read_db [stage_env IN_DB]
   apply_layer_settings
+  uplevel #0 $parasitics
   set ::clock_tree_built 1
   set shift_sdc [string map {_func.sdc _shift.sdc} [stage_env SDC]]
   read_sdc -mode func [stage_env SDC]
@@ -425,6 +435,85 @@ proc report_ir_drop {block report} {
     analyze_power_grid -net $net -corner slow -source_type FULL
   }
   sta::redirect_file_end
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {net} {
+  global clock_port_memo
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {[info exists clock_port_memo($name)]} {
+    return $clock_port_memo($name)
+  }
+  set result ""
+  set ports [$net getBTerms]
+  if {[llength $ports] > 0} {
+    set result [[lindex $ports 0] getName]
+  } else {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      set inst  [$driver getInst]
+      set clock [$inst findITerm CLK]
+      set inputs [signal_inputs $inst]
+      if {$clock ne "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+        set result [clock_port [$clock getNet]]
+      } elseif {[llength $inputs] == 1} {
+        set result [clock_port [[lindex $inputs 0] getNet]]
+      }
+    }
+  }
+  set clock_port_memo($name) $result
+  return $result
+}
+
+# A first synchronizer stage samples a port or another clock's flop directly
+proc samples_other_domain {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[is_flop_master [[$source getMaster] getName]]} {
+      return [expr {[clock_port [[$source findITerm CLK] getNet]] ne $domain}]
+    }
+    set inputs [signal_inputs $source]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc save_stage_database {} {
