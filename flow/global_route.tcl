@@ -31,7 +31,7 @@ sta::redirect_file_end
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(global_route)
 with_hold_cells {
   repair_timing -hold -hold_margin $hold_margin(global_route) -max_buffer_percent $hold_buffer_percent
 }
