@@ -114,20 +114,29 @@ proc sta_net {name} {
 # Insertion and skew of clk
 # =============================================================================
 
+proc sink_latencies {pins kinds} {
+  set found {}
+  foreach entry $pins {
+    lassign $entry name kind
+    if {$kind ni $kinds} {
+      continue
+    }
+    set pin [sta_pin $name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6} {
+      error "no clock arrival at $name"
+    }
+    lappend found [list $name $kind $early $late]
+  }
+  return $found
+}
+
 lassign [tree_pins $block $core_clock_port] core_pins core_nets
 set latency(register) {}
 set latency(macro) {}
-foreach entry $core_pins {
-  lassign $entry name kind
-  if {$kind ni {register macro}} {
-    continue
-  }
-  set pin [sta_pin $name]
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {$late eq "" || $early eq "" || abs($late) > 1e6} {
-    error "no clock arrival at $name"
-  }
+foreach entry [sink_latencies $core_pins {register macro}] {
+  lassign $entry name kind early late
   lappend latency($kind) [list $name $early $late]
 }
 
@@ -152,6 +161,11 @@ proc latency_figures {entries} {
 # =============================================================================
 
 lassign [tree_pins $block $config_clock_port] config_pins config_nets
+set latency(config) {}
+foreach entry [sink_latencies $config_pins {register}] {
+  lassign $entry name kind early late
+  lappend latency(config) [list $name $early $late]
+}
 set all_pins [concat $core_pins $config_pins]
 
 set worst [dict create]
@@ -200,12 +214,13 @@ foreach net_name [concat $core_nets $config_nets] {
 set handle [open $report w]
 puts $handle "corner $process ($corner), mode $mode, extracted wires, 5% OCV"
 puts $handle ""
-puts $handle "Insertion delay of clk (ps), from the early and late rising arrival at each"
-puts $handle "sink; the skew is the spread of the late arrivals"
+puts $handle "Insertion delay of clk at its registers and macros, and of cfg_clk at its"
+puts $handle "registers (ps), from the early and late rising arrival at each sink; the"
+puts $handle "skew is the spread of the late arrivals"
 puts $handle [format "%-10s %6s %9s %9s %9s %9s" sinks count earliest mean latest skew]
-foreach kind {register macro} {
+foreach kind {register macro config} {
   if {[llength $latency($kind)] == 0} {
-    error "no $kind clock pins on clk"
+    error "no $kind clock pins"
   }
   set figures($kind) [latency_figures $latency($kind)]
   dict with figures($kind) {
@@ -240,9 +255,10 @@ foreach violation [lsort -real -decreasing -index 1 $violations] {
 close $handle
 
 set core_figures $figures(register)
-puts [format "CLOCK %s %s insertion %.1f to %.1f ps, register skew %.1f ps, macro skew %.1f ps, worst tree slew %.1f ps, %d over the limit" \
+puts [format "CLOCK %s %s insertion %.1f to %.1f ps, register skew %.1f ps, macro skew %.1f ps, cfg_clk insertion %.1f to %.1f ps, worst tree slew %.1f ps, %d over the limit" \
   $process $mode [dict get $core_figures earliest] [dict get $core_figures latest] \
   [dict get $core_figures skew] [dict get $figures(macro) skew] \
+  [dict get $figures(config) earliest] [dict get $figures(config) latest] \
   [tcl::mathfunc::max {*}[lmap {kind item} $worst {lindex $item 1}]] [llength $violations]]
 if {$limited == 0} {
   error "no clock tree pin carries a slew limit"
