@@ -262,6 +262,9 @@ module dmrs_jce_tb;
   bit  source_flush = 1'b0;
   int  source_flush_to = 0;
   longint source_taken = 0;
+  int  tiles_closed = 0;
+  int  tiles_left = 0;
+  int  ready_low_cycles = 0;
 
   // DUT outputs change only at the rising edge, so the values seen at the
   // falling edge are those that the next rising edge samples.
@@ -277,6 +280,8 @@ module dmrs_jce_tb;
     if (source_fire) begin
       source_next++;
       source_taken++;
+      if (s_axis_tlast)
+        tiles_closed++;
       last_progress = cycle;
     end
 
@@ -295,6 +300,18 @@ module dmrs_jce_tb;
 
     if (core_held && s_axis_tready)
       fail("s_axis_tready is high while the core is in reset");
+
+    // s_axis_tready drops only for a write that meets a read, which takes a
+    // held tile and waits one cycle, or for a complete tile behind a held one
+    ready_low_cycles = s_axis_tready ? 0 : ready_low_cycles + 1;
+    if (monitor_on && rst_n && quiet_cycles > RESET_QUIET) begin
+      if (tiles_closed == tiles_left && ready_low_cycles > 0)
+        fail($sformatf("s_axis_tready is low with no complete tile held (%0d tiles closed and out)",
+                       tiles_closed));
+      else if (tiles_closed == tiles_left + 1 && ready_low_cycles > 1)
+        fail($sformatf("s_axis_tready is low for %0d cycles with one complete tile held",
+                       ready_low_cycles));
+    end
     source_fire = s_axis_tvalid && s_axis_tready;
   end
 
@@ -314,7 +331,8 @@ module dmrs_jce_tb;
     SINK_RANDOM,
     SINK_SWEEP,
     SINK_BURSTS,
-    SINK_HOLD
+    SINK_HOLD,
+    SINK_HOLD_LAST
   } sink_mode_t;
 
   sink_mode_t sink_mode = SINK_READY;
@@ -339,6 +357,9 @@ module dmrs_jce_tb;
       SINK_READY:  return 1'b1;
       SINK_HOLD:   return 1'b0;
       SINK_RANDOM: return $urandom_range(99, 0) < sink_percent;
+
+      // every beat but the last of a tile, which waits on offer
+      SINK_HOLD_LAST: return !(m_axis_tvalid && m_axis_tlast);
 
       // one low cycle after 0, 1, .. 15 high cycles in turn
       SINK_SWEEP: begin
@@ -437,6 +458,8 @@ module dmrs_jce_tb;
 
     if (monitor_on && m_axis_tvalid && m_axis_tready && !core_held)
       check_beat();
+    if (m_axis_tvalid && m_axis_tready && m_axis_tlast)
+      tiles_left++;
 
     held_valid = m_axis_tvalid && !m_axis_tready;
     held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
@@ -605,10 +628,13 @@ module dmrs_jce_tb;
     core_reset_fall_ns = $realtime;
   endtask
 
+  // Tiles cut by the reset count as neither closed nor out
   task automatic core_reset_rise();
     rst_n = 1'b1;
     core_reset_rise_ns = $realtime;
     reset_shadow();
+    tiles_closed = 0;
+    tiles_left = 0;
   endtask
 
   task automatic core_reset_pulse(input real length_ns);
@@ -772,8 +798,26 @@ module dmrs_jce_tb;
     wait_cycles(5000);
     check_read(ADDR_ID);
     check_read(ADDR_THRESHOLD);
+
+    // Tile 0 trickles in, so the memory often holds a lone write
+    source_gap_percent = 90;
     play_tiles(0, 0);
+    while (source_next < in_start[1])
+      @(negedge clk);
+    source_gap_percent = 0;
+
+    // TILES read while the last beat of tile 0 is on offer, then once it is taken
+    sink_mode = SINK_HOLD_LAST;
+    while (!(m_axis_tvalid && m_axis_tlast))
+      @(negedge clk);
+    wait_cycles(20);
+    check_read(ADDR_TILES);
+    if (expect_next >= out_start[1])
+      fail("the last beat of tile 0 left during the TILES read");
+    sink_mode = SINK_READY;
     wait_output_through(0);
+    wait_cycles(1);
+    check_read(ADDR_TILES, '0, 1'b1);
     wait_cycles(5000);
     check_read(ADDR_TILES);
     play_tiles(1, tile_count - 1);
