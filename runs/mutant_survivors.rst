@@ -81,7 +81,106 @@ No.    Mutant                                 Reason
                                               holds two entries (none in the eleven runs).
 =====  =====================================  ==================================================
 
-4 Not done
+4 Port-level attempts
+=====================
+
+4.1 Runs
+--------
+
+The check was run three more times alone, on 4 cores with the default draw.
+Each run gave the figures below, with the same eleven survivors as mutants-2.
+
+.. table:: Mutant runs of the second attempt
+
+   ===========  ==========================================  =======  ==============  ==============
+   Run          Bench                                       Time     All             Control
+   ===========  ==========================================  =======  ==============  ==============
+   mutants-3    unchanged since commit 661b990              560 s    25 of 30        14 of 20
+   mutants-4    draft, stall rule without the two-cycle     575 s    25 of 30        14 of 20
+                arm
+   mutants-5    as committed, with the tests of 4.2         561 s    25 of 30        14 of 20
+   ===========  ==========================================  =======  ==============  ==============
+
+.. code-block:: text
+
+   mutants-5
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   pass control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent)
+
+4.2 Tests added
+---------------
+
+The tests below were added to the testbench. Each checks an outcome that the
+dmrs_jce Interface Specification fixes, and each was seen to fail on a scratch
+copy of the RTL with the fault named in the table. The earlier bench passed
+all three faults.
+
+.. table:: Tests added to the testbench
+
+   ========================  ==========================================  ==================================
+   Test                      Check                                       Fails on
+   ========================  ==========================================  ==================================
+   Stall rule, every run     From 64 cycles after ``rst_n`` rises,       ``s_axis_tready`` registered as
+                             ``s_axis_tready`` is never low while no     "skid buffer empty", and a write
+                             tile whose last beat was taken is still     that meets a read waiting two
+                             waiting for its last output beat, and       cycles
+                             never low two cycles running while one
+                             such tile is held (dmrs_jce Interface
+                             Specification, Section 4.4)
+   TILES at a tile end,      A read whose ``cfg_ack`` rises while the    A tile counted when its last beat
+   idle run                  last beat of tile 0 is on offer returns     is presented rather than taken
+                             0, and a read whose ``cfg_req`` rises
+                             after that beat is taken returns 1
+   Trickled tile, idle run   Tile 0 arrives with 90% input gaps, so      (reaches a state, checks nothing
+                             the tile memory holds a lone write          of its own)
+                             (58 times in the idle run, none in any
+                             run of the earlier bench)
+   ========================  ==========================================  ==================================
+
+The Verilator runs of the bench take 3 s together (idle run 41,357 cycles, up
+from 26,493), and the workload run still gives a tile spacing of 6,255
+cycles.
+
+4.3 Outcome for each survivor
+-----------------------------
+
+Every survivor was also put in a scratch copy of the RTL by hand and run with
+a copy of the bench that printed every output port in every ``clk`` and
+``cfg_clk`` cycle. The traces were compared bit for bit with those of the
+unchanged RTL, and for every survivor the eleven runs gave identical traces.
+Survivor 21 was put in every lane and in both parts of the estimate, a wider
+change than the draw's. The further tests and their outcome for each survivor
+are listed below. All five stay,
+with the reasons of Section 2.
+
+=====  ==================================================  ==================================================
+No.    Port-level test tried                               Outcome
+=====  ==================================================  ==================================================
+2      Traces of the eleven runs, and of the core reset    Identical. The gains are rewritten before every
+       run from five random starting states                read, and the value before the first reset is
+                                                           not specified.
+12     A commit swept against the last beat of tile 0,     The outcome moved at one offset (20 cycles),
+       which was released 0 to 90 ``clk`` cycles after     where the commit applied to tile 0 with the
+       ``cfg_req`` rose, in steps of 2 (scratch), and      mutant and only to the next tile without it.
+       the TILES reads of 4.2                              There ``cfg_ack`` rises after the last beat is
+                                                           taken and ``cfg_req`` before the first output
+                                                           beat, so either outcome is allowed. The TILES
+                                                           reads pass on both, since the count only moves
+                                                           half a cycle earlier.
+20     Trickled tile and stall rule of 4.2, and scratch    The state is reached (58 times in the idle run,
+       traces of the sizes, windows and workload cases     396 and 410 times in the scratch runs at 90%),
+       at 50%, 90% and 97% input gaps                      and every trace is identical. The macro writes
+                                                           one cycle later, and ``s_axis_tready`` comes
+                                                           from the skid buffer on the ungated clock.
+21     Probe of the window averages of lane 0 in the       They span -32,764 to 32,762, against the bound
+       windows run (scratch)                               of 32,763, so the saturation arm is not reached.
+                                                           Beyond it lie only errored tiles, whose data are
+                                                           not specified. No test was kept.
+27     As for 2                                            Identical. State code 13 is never entered after
+                                                           a reset.
+=====  ==================================================  ==================================================
+
+5 Not done
 ==========
 
 The design and the draw were left as they are. The prover of the check ran
@@ -91,3 +190,10 @@ measured the reachable states used copies of the RTL with monitors inside and
 are not kept. Coverage of the unchanged bench was measured again in the same
 session: 99.27% of lines (1,224 of 1,233) and 97.59% of branches (527 of
 540).
+
+The commit sweep of 4.3 was not kept in the bench, because its only
+difference lies where the interface leaves the outcome free. No extreme-value
+case was added for survivor 21, since the windows run already sits one step
+below the bound. The scratch copies of the RTL, the trace bench and the probes
+of the second attempt are not kept either. Coverage was not measured again for
+the new bench, and the control survivors were not worked on.
