@@ -183,15 +183,15 @@ set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_max_slew       50
 set clock_max_skew       30
 
-# Each macro's own clock buffer hangs some levels above the leaf nearest its
-# pin, which clocks it ahead of its input registers and covers most of the
-# 50 ps of hold that its inputs need. At two levels 2,100 macro inputs missed
-# hold at the fast corner, at four 134 in route-10. In route-12 four levels
-# gave 14 to 41 ps of lead, and setup repair, which resizes the whole design,
-# left 1,969 write data inputs to pad, so the buffers hang five levels up
+# Each macro's own clock buffer hangs four levels above the leaf nearest its
+# pin, which clocks it 25 to 50 ps ahead of its input registers and covers
+# most of the 50 ps of hold that its inputs need. At two levels 2,100 macro
+# inputs missed hold at the fast corner, at four 134 in route-10. At five
+# levels (route-15) the wire from the upper tree net to the buffer beside the
+# macro reached 141 ps of transition, over the clock limit of 74 ps
 set macro_clock_pin      clk
 set macro_clock_buffer   BUFx6f_ASAP7_75t_L
-set macro_clock_levels   5
+set macro_clock_levels   4
 
 # =============================================================================
 # Repair
@@ -231,12 +231,12 @@ set setup_margin(global_route) 25
 # Capacity kept back for the detailed router, most on the pin layers. At 0.50
 # on M2 the channel tops took 318 tracks over the kept capacity after nine
 # rounds, and with these about 150 after six, all within the free tracks. At
-# 0.30 on M3 one gcell edge in a channel's write data stretch kept a track
-# over in route-14; 0.28 leaves none, with no area above 93% of what detailed
-# routing can fill
+# 0.35 on M2 and 0.30 on M3 single tracks stayed over in the channels' write
+# data stretches (route-14, route-16); 0.33 and 0.26 leave none, with no area
+# above 93% of what detailed routing can fill
 set routing_adjustments {
-  M2     0.35
-  M3     0.28
+  M2     0.33
+  M3     0.26
   M4-M7  0.25
 }
 
