@@ -161,6 +161,22 @@ foreach entry $macro_clocks {
 
 source [file join $flow_dir scan_order.tcl]
 
+# A tree net that feeds macro buffers carries their wires as well, up to
+# 110 um in route-17, where its BUFx6f driver let the clock edge reach 85 ps,
+# so its driver takes the root buffer's size
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set upsized 0
+foreach entry $macro_clocks {
+  set macro [lindex $entry 0]
+  set buffer [net_source [[$macro findITerm $macro_clock_pin] getNet]]
+  set driver [net_source [[$buffer findITerm A] getNet]]
+  if {$driver ne "NULL" && [[$driver getMaster] getName] ne $clock_root_buffer
+      && ![is_clock_gate_master [[$driver getMaster] getName]]} {
+    $driver swapMaster $root_master
+    incr upsized
+  }
+}
+
 # The tree is taken as built again, so that later repairs may still shift it
 # within the skew limit
 keep_clock_tree $clock_max_skew
@@ -205,6 +221,7 @@ foreach entry $macro_clocks {
   puts $report [format "  %-44s %8.1f ps %+8.1f ps" [$macro getName] $arrival [expr {$arrival - $register_mean}]]
 }
 puts $report [format "%-28s %10.1f ps" "register mean arrival" $register_mean]
+puts $report [format "%-28s %10d" "macro source drivers sized up" $upsized]
 puts $report [format "%-28s %10.1f ps  %s" "worst clock pin slew" $worst_slew $worst_pin]
 puts $report [format "%-28s %10.1f ps" "slew aim" $clock_max_slew]
 puts $report [format "%-28s %10.1f ps" "skew limit" $clock_max_skew]
