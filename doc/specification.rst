@@ -21,8 +21,7 @@ the lanes over two cycles. The lane count is a parameter whose legal values
 are 2 and 4, and Section 13 gives the reasons for 2.
 
 The ports, stream formats, registers and the outcome wherever requests meet
-are given in the dmrs_jce Interface Specification. This document gives the
-internal design, its numerics, the physical plan and the verification plan.
+are given in the dmrs_jce Interface Specification.
 
 2 Function
 ==========
@@ -396,7 +395,8 @@ recursion and schedule. Its main points are these.
   slot's filtered phase in Q1.11.
 
 The latency from ``corr_done`` to ``track_done`` is exactly 92 cycles for
-every slot count and window pattern, within the 96 cycles allowed. The gains
+every slot count and window pattern, within the turnaround budget of Section
+7. The gains
 are ready 151 cycles after ``tile_start``, well before the shortest
 correlation pass ends (384 reads of a one-slot tile, 768 cycles at 2 lanes).
 The tracker samples the settings at ``tile_start`` with the rest of the active
@@ -450,6 +450,16 @@ The two clocks are asynchronous. Their figures are listed below.
    ``clk``      ``shift``    10 ns        22 ps / 10 ps
    ``cfg_clk``  both         10 ns        0.3 ns / 0.3 ns
    ===========  ===========  ===========  ===========================
+
+The transition on every pin of both clock trees is at most 74 ps, a tenth
+of the core period, at every corner and in both modes. A slow edge widens
+the spread of the flops' clock-to-output delay and hold times, and the
+delay of a tree stage grows with the transition it receives. The tree is
+built to 50 ps at SS on the placement's wire estimate, which leaves 24 ps
+for what the routed wires add. Each tree driver whose net also feeds a macro
+clock buffer takes the root buffer's size, because those buffers add long
+wires to the net. On route-18 the worst tree pin is 64.1 ps at SS and 52.3 ps
+at FF (clock figures of route-18).
 
 Every signal that crosses between the clocks goes through a ``jce_sync``
 two-flop synchronizer. The register port passes the request, the write flag,
@@ -575,7 +585,18 @@ their functional periods. In ``shift`` ``scan_en`` is 1 and ``clk`` runs at
 10 ns. Scan is full scan with ASAP7 ``SDFH`` flops, swapped in after the
 floorplan and stitched by location after global placement. There are 16
 chains, and chain 15 holds the flops of the ``cfg_clk`` domain, so no chain
-mixes the two clocks. The scan ports have 2.5 ns each way in ``shift``.
+mixes the two clocks.
+
+Once the clock trees are built, each domain's flops are restitched in the
+order of its tree, so that neighbours on a chain hang on the same leaf
+wherever they can, and by location within a leaf. A link between flops on
+different clock gates carries the skew of their uncommon clock paths and the
+5% derate on them. On the tree of route-11 before repair, 1,772 scan inputs
+missed hold at FF in ``shift`` on the placement's estimate, and 3,861 had
+under 5 ps; restitched along the tree, 237 had under 5 ps, 149 of them on the
+``cfg_clk`` chain (Hold repair and scan order, Section 2). The ``cfg_clk`` chain cannot avoid hold padding, because its 0.3 ns hold
+uncertainty applies to every link, which therefore takes about 0.3 ns of
+delay cells at FF.
 
 9 Clock gating
 ==============
@@ -591,9 +612,8 @@ The ingest skid buffer, the synchronizers and the register request logic stay
 on the ungated clock, because they must capture a transfer that arrives
 without notice. At least 90% of the flops must sit behind a gate, and the
 standard-cell power at idle (clocks running, no tiles) must be at most 15% of
-the power at full load. Few flops are ungated. The skid buffer holds two
-beats of 142 bits, and the synchronizers and request logic add under a
-hundred, against thousands of datapath flops.
+the power at full load. The gated-flop check finds 98.96% of the 18,950
+flops behind a gate in route-11 (Sign-off at the fixed outline, Section 4).
 
 10 Floorplan
 ============
@@ -604,7 +624,9 @@ hundred, against thousands of datapath flops.
 The die is a 2:1 rectangle at 62% utilization, counting cells, taps and
 macros over the core, and the outline is fixed at RTL freeze from the placed
 cell area. The sixteen macros of 16.72 um by 84.0 um cover 22,472 um2. ASAP7
-blocks of this kind place at about 0.12 um2 per cell, so the 85,000 planned
+blocks of this kind were taken to place at about 0.12 um2 per cell (synth-2
+later measured 0.153 um2, First synthesis at full size, Section 2), so the
+85,000 planned
 cells take about 10,200 to 11,500 um2. The outline follows as listed below.
 
 .. table:: Outline from the placed cell area
@@ -658,7 +680,8 @@ pairs stand back to back.
 Each channel holds the input registers of its two macros (address, enable and
 write flag), one 128-bit write data register, one 128-bit stage of a read
 chain and its OR gates. That is about 280 scan flops of 0.36 um2 and 128 OR
-gates, about 115 um2 of the 600 um2 of a 7.1 um channel, so about four fifths
+gates, about 115 um2 of the 600 um2 of a 7.1 um channel (the channels were
+built 9.524 um wide, Layout flow in make, Section 2.1), so about four fifths
 of the channel is left for hold buffers, which the macro inputs need (about
 50 ps at every corner), and for taps. The channel rows are too short for the
 stock tap placement, so the flow places their taps by script.
@@ -702,11 +725,31 @@ drop onto the macros' M4 supply pins.
 Static IR drop is at most 3% of the supply on each rail, which is 18.9 mV at
 0.63 V. The block is one level, so the whole budget is its own. The
 macros are taken at 1.5 mW each, 24 mW for the sixteen, which is about 38 mA
-at 0.63 V. The cell power comes from the workload run's activity and is
-first measured after placement. Because the macros draw their current in the
-north half and the lanes in the band below the middle of the row, the straps
-over the row and over the lanes set the drop, and their pitch is chosen from
-the first analysis.
+at 0.63 V. The cell power comes from the workload run's activity. Because the
+macros draw their current in the north half and the lanes in the band below
+the middle of the row, the straps over the row and over the lanes set the
+drop. The straps are listed below, VDD and VSS interleaved evenly at each
+pitch, with pins along every M9 strap.
+
+.. table:: Power straps
+
+   =====  ===========  ==================  ==========================================
+   Layer  Width        Pitch of one net    Reason
+   =====  ===========  ==================  ==========================================
+   M5     0.216 um     2.16 um             Cuts of every M2 to M5 stack
+   M6     0.288 um     10.8 um             Every other strap left free for the buses
+   M7     0.544 um     5.4 um              Drop along M7 between M8 crossings
+   M8     1.600 um     5.4 um              Chip grid and lateral spread
+   M9     1.600 um     5.4 um              Pins of the chip grid
+   =====  ===========  ==================  ==========================================
+
+M6 had the fewest free tracks at global route, and with straps at 5.4 um it
+kept 5 to 13 tracks over the capacity held for detailed routing (route-11,
+grt-10). At 10.8 um the flow's own estimate at SS with the default activity,
+which is about twice the workload's power, reads 2.73% on route-18, against
+1.74% on route-11 (Hold repair and scan order, Section 5). Sign-off reads
+the drop from the workload's activity, which is the figure that this section
+limits.
 
 12 Timing budgets and Vt mix
 ============================
@@ -730,8 +773,9 @@ by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. The budgets are listed below.
    ``scan_*``                                  ``shift``  2.5 ns      about 7.5 ns
    ==========================================  =========  ==========  =========================
 
-Every input goes straight into a register and every output comes straight
-from one, so each port path is one flop and its wire.
+Every output comes from a register through its port buffer. Most inputs go
+straight into a register, while ``s_axis_tvalid`` and ``m_axis_tready`` pass
+the skid buffer and the output read logic first.
 
 The known long paths and their plan are listed below.
 
@@ -752,6 +796,16 @@ The known long paths and their plan are listed below.
      - Enables registered one cycle ahead.
    * - Read chain along the row
      - One register per channel, 128 wires between neighbours on M6.
+
+Hold is met at FF with the clocks' hold uncertainty, 10 ps on ``clk`` and
+0.3 ns on ``cfg_clk``. The routed repair keeps 3 ps of hold slack on register
+paths, where the flow extracts and times as sign-off does, and 6 ps on port
+paths, whose budgets count from a register that each timing session picks
+near the mean clock arrival, over both corners in the flow and at one corner
+in sign-off. The macros are clocked from their own buffers four tree levels
+above the nearest leaf, 26 to 44 ps ahead of the registers' mean at SS on
+route-18, which covers most of the 50 ps of hold that the memory's inputs
+need.
 
 Flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing
 needs it, and SLVT stays at or below 28% of the cells.
@@ -780,23 +834,25 @@ standard cells without taps and fill.
    Synthesized cells, current flow                                             76,809 (synth-5)
    Placed cells, before the clock tree           97,626 (synth-3 placed)       79,841 (place-7)
    Routed cells, with tree, hold and repair      113,519 (route-1)             95,777 (route-6)
-   Placed cells, final flow                                                    80,529 (route-11)
-   Routed cells, final flow                                                    98,207 (route-11)
+   Placed cells, final flow                                                    80,578 (route-18)
+   Routed cells, final flow                                                    91,648 (route-18)
    Lane cycles per full tile                     3,072                         6,144
    Tile spacing bound                            3,200                         6,272
    ============================================  ============================  ============================
 
 At 2 lanes, in place-7 and route-6, placement adds 3,032 cells to the
 synthesized count, and the clock tree, hold repair and timing repair add
-15,936 more. The routed block holds
-12,561 delay cells. The block stays flat, because sign-off fits about 110,000
+15,936 more. The routed block holds 12,561 delay cells. The block stays flat, because sign-off fits about 110,000
 synthesized cells in one ASAP7 level and a flat block keeps the lanes'
 one-cycle paths out of partition budgets.
 
-In the final flow (route-11) placement adds 3,720 cells to the synthesized
-count of synth-5, and the clock tree and repairs add 17,678 more. Of these,
-14,753 are delay cells, and 11,146 of them pad scan inputs for hold in
-shift mode.
+In the final flow (route-18) placement adds 3,769 cells to the synthesized
+count of synth-5, and the clock tree and repairs add 11,070 more, 91,648 in
+all. Of these, 7,189 are delay cells. Hold repair inserted 2,119 cells on
+scan inputs, 1,408 of them on the ``cfg_clk`` chain, 1,053 on ``cfg_clk``
+data paths and 1,986 on the macros' write data inputs (Hold repair and scan
+order, Sections 6 and 7). Route-11, whose chains were stitched before the
+tree, held 14,753 delay cells, and 11,293 inserted cells fed scan inputs.
 
 14 Verification plan
 ====================
@@ -872,7 +928,10 @@ simulation in which no control output is unknown after reset, the idle to
 full-load power ratio and the share of gated flops from the workload run's
 activity, and a check of the placed design against the floorplan and scan
 targets (utilization, keep-outs, pin sides, macro orientation, chains and
-routing layers). Each of them is shown to fail once on a bad input.
+routing layers). Each of them is shown to fail once on a bad input (First
+placement, Section 4; Clock gate test enables and flop Vt, Section 2.4;
+Reset, scan shift and gated-flop checks, Sections 2 to 5; Hand-off views,
+clock figures and idle power ratio, Sections 3 and 4).
 
 14.3 Sign-off
 -------------

@@ -22,7 +22,8 @@ capacity kept for detailed routing, and DRC the markers of the router's
 checker. Area counts standard cells and the sixteen macros together, as the
 synthesis library gives them (22,015 um2) for synthesis and as the layout
 gives them (22,472 um2, with taps) for placement. Columns that a stage does
-not reach are left empty.
+not reach are left empty, and so is the area of route-12 to route-16, whose
+databases were not kept.
 
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 Run                   Stage        WNS ps  TNS ps  Hold   Overflow DRC   Area um2  Record
@@ -57,6 +58,11 @@ route-11              finish       +27.0   0       +8.1   13       0     38,424 
 signoff-3             sign-off     +23.3   0       +4.2            0     38,229    Sign-off at the fixed outline
 signoff-4             sign-off     +33.2   0       +0.04           0     38,089    Sign-off at the fixed outline
 signoff-5             sign-off     +33.2   0       +5.1            0     38,424    Sign-off at the fixed outline
+route-12              finish       +11.7   0       +6.9   0        0               Hold repair and scan order
+route-13              finish       +13.0   0       +6.9   2        0               Hold repair and scan order
+route-14              finish       +40.7   0       +4.9   1        0               Hold repair and scan order
+route-15              finish       +37.1   0       +5.2   0        0               Hold repair and scan order
+route-16              finish       +39.6   0       +6.8   1        0               Hold repair and scan order
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
