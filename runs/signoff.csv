@@ -8,17 +8,16 @@ dmrs_jce,bench_tile_cycles,6255
 dmrs_jce,bench_tile_cycles_adversarial,6255
 dmrs_jce,bench_tile_cycles_antenna_fastest,6255
 dmrs_jce,bench_tile_cycles_time_order,6255
-dmrs_jce,cell_area_um2,15725.7
+dmrs_jce,cell_area_um2,15344.4
 dmrs_jce,core_area_um2,58974.9
-dmrs_jce,core_aspect,2.01262
 dmrs_jce,die_area_um2,60093.5
 dmrs_jce,excepted_endpoints,316
 dmrs_jce,exceptions,8
-dmrs_jce,hold_slack_ns,0.005053
+dmrs_jce,hold_slack_ns,0.004128
 dmrs_jce,max_delays_ns,0.7407
 dmrs_jce,period_ns,0.7407
-dmrs_jce,power_mw,124.48
-dmrs_jce,setup_slack_ns,0.033198
+dmrs_jce,power_mw,125.219
+dmrs_jce,setup_slack_ns,0.042231
 dmrs_jce,synth_cells,76793
 dmrs_jce,timed_endpoints,84458
-dmrs_jce,wire_length_um,704919
+dmrs_jce,wire_length_um,719570
