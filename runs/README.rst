@@ -63,6 +63,9 @@ route-13              finish       +13.0   0       +6.9   2        0            
 route-14              finish       +40.7   0       +4.9   1        0               Hold repair and scan order
 route-15              finish       +37.1   0       +5.2   0        0               Hold repair and scan order
 route-16              finish       +39.6   0       +6.8   1        0               Hold repair and scan order
+route-17              finish       +37.8   0       +7.2   0        0               Hold repair and scan order
+route-18              finish       +38.1   0       +6.0   1        0     38,042    Hold repair and scan order
+signoff-6             sign-off     +42.2   0       +4.1            0     37,816    Worst paths
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -80,3 +83,19 @@ synth-3               92,522   20,255      12.0     4
 synth-4               76,312   18,955      9.8      2
 synth-5               76,809   18,950      10.4     2
 ===================== ======== =========== ======== =====================
+
+3 Other runs
+============
+
+The runs below decided something without reaching a layout stage of their
+own, or checked one.
+
+===================== ==========================================================================
+Run                   Content and record
+===================== ==========================================================================
+grt-7 to grt-12       Global route trials of power straps, channel tops and kept shares (Hold
+                      repair and scan order, Sections 1 and 5)
+mutants-3 to 5        Mutant runs of the bench with port-level tests (Surviving mutants, Section 4)
+views-1, views-2      Checks of the hand-off views of route-11 and route-18 (Hand-off view check)
+release-1             ``signoff run --release`` on the clone of signoff-6, started after it
+===================== ==========================================================================
