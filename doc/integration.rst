@@ -12,8 +12,8 @@ Interface Specification, and the internal design in the dmrs_jce Block
 Specification. These notes give what the chip top must provide and what it
 receives.
 
-The figures come from the final layout of run route-11, from its whole
-sign-off run signoff-5 and from the view check views-1 on the same
+The figures come from the final layout of run route-18, from its whole
+sign-off run signoff-6 and from the view check views-2 on the same
 database. Each table names its run, and Section 12 lists where each figure
 is read, so that a new layout can refresh them. Paths through the memory
 macros rest on the typical-only ``fakeram_256x128`` timing view, so the
@@ -50,8 +50,8 @@ holds them equal to the views that it finds built. After a new final layout
 The Liberty files carry the block's clock insertion in clock tree path arcs
 of ``clk`` and ``cfg_clk``, which the timer counts only for propagated
 clocks. The top must time the block with propagated clocks and with its own
-OCV derates applied to the model as well. So timed, the models of views-1
-track flat timing of the block within 13 ps at SS and 7 ps at FF (Section
+OCV derates applied to the model as well. So timed, the models of views-2
+track flat timing of the block within 16 ps at SS and 8 ps at FF (Section
 7).
 
 3 Outline and pins
@@ -60,7 +60,7 @@ track flat timing of the block within 13 ps at SS and 7 ps at FF (Section
 The outline is listed below. The origin is the south-west corner of the
 die, and the sixteen memory macros stand in one row along the north edge.
 
-.. table:: Outline (route-11)
+.. table:: Outline (route-18)
 
    ======================  =========================
    Quantity                Value
@@ -72,10 +72,10 @@ die, and the sixteen memory macros stand in one row along the north edge.
    ======================  =========================
 
 Every signal pin is a 0.024 um by 0.084 um rectangle at the outline. The pin
-map of the LEF of views-1, which equals the DEF of route-11 pin for pin, is
+map of the LEF of views-2, which equals the DEF of route-18 pin for pin, is
 given below. Positions run along the edge from the south-west corner.
 
-.. table:: Pin map (views-1)
+.. table:: Pin map (views-2)
 
    =====  =====  =========================================  ====  ======================
    Edge   Layer  Ports                                      Pins  Position (um)
@@ -102,7 +102,7 @@ given below. Positions run along the edge from the south-west corner.
 The block's grid has M1 and M2 rails and straps on M5 to M9. Its supply pins
 are its M9 straps, and the chip grid lands on them over the whole outline.
 The straps on M8 and M9 are listed below, from the power grid settings of
-the layout flow (route-11).
+the layout flow (route-18).
 
 .. table:: Top straps
 
@@ -118,7 +118,11 @@ straps over an instance must be 1.6 um wide at 5.4 um for each net, VDD and
 VSS 2.7 um apart, and fall on these pins. With the chip's VSS straps at x = p
 modulo 5.4 um, an instance in R0 is placed at x = p - 2.43 um and a mirrored
 one (MY) at x = p - 4.05 um, modulo 5.4 um. The block's M8 straps are no
-pins, so the chip's M8 stops at the outline.
+pins, so the chip's M8 stops at the outline. The straps on M5 to M7 stay
+inside the block (dmrs_jce Block Specification, Section 11). The M6 straps
+now stand 10.8 um apart for each net in place of 5.4 um, which leaves tracks
+for the buses along the macro row and raises the block's own drop (Section
+11).
 
 5 Keep-outs
 ===========
@@ -149,24 +153,31 @@ lengths of the dmrs_jce Interface Specification, Section 3.4.
 
 The insertion delay from each clock pin to the register and macro clock
 pins is listed below. It was read on extracted wires with 5% OCV, with the
-clock pins driven by ``BUFx4_ASAP7_75t_L`` (a slew at the pin of 45.6 ps at
-SS and 23.3 ps at FF). The range runs from the earliest early arrival to the
-latest late arrival, and the skew is the spread of the late arrivals.
+clock pins driven by ``BUFx4_ASAP7_75t_L`` (a slew at the pin of 43.3 ps at
+SS and 22.0 ps at FF). The range runs from the earliest early arrival to the
+latest late arrival, and the skew is the spread of the late arrivals. The
+figures are equal in both modes.
 
-.. table:: Clock insertion (route-11 for clk, views-1 for cfg_clk)
+.. table:: Clock insertion (route-18)
 
    ===========  ==============  ======  ==============  =======  =======  ==============  =======  =======
    Clock        Sinks           Count   SS range (ps)   SS mean  SS skew  FF range (ps)   FF mean  FF skew
    ===========  ==============  ======  ==============  =======  =======  ==============  =======  =======
-   ``clk``      register clock  18,801  290.6 to 373.3  329.4    29.3     171.1 to 220.0  194.3    20.1
-   ``clk``      macro clock     16      240.4 to 295.4  267.0    18.6     141.1 to 172.9  157.3    11.1
-   ``cfg_clk``  register clock  149     97.4 to 124.5   109.9    7.7      57.0 to 72.5    64.6     4.8
+   ``clk``      register clock  18,801  274.1 to 348.6  307.0    25.3     159.5 to 210.4  180.8    23.9
+   ``clk``      macro clock     16      226.5 to 276.0  250.6    14.4     133.1 to 166.9  149.6    13.9
+   ``cfg_clk``  register clock  149     89.2 to 119.6   103.5    10.6     52.9 to 68.9    60.8     5.4
    ===========  ==============  ======  ==============  =======  =======  ==============  =======  =======
 
 The top balances its tree to the block's clock pins by these mean register
 insertions, which are also the points from which the port budgets count.
-The macros are clocked 62.3 ps (SS) and 37.0 ps (FF) ahead of the mean
+The macros are clocked 56.3 ps (SS) and 31.2 ps (FF) ahead of the mean
 register, which the block itself accounts for.
+
+The constraints of both modes hold every pin of both clock trees to a
+transition of 74 ps, a tenth of the core period. The limit covers the two
+clock pins as well, so the top must deliver each clock with a transition of
+at most 74 ps there. Inside the block the worst tree transition is 64.1 ps at
+SS and 52.3 ps at FF, with no pin over the limit (route-18).
 
 7 Port timing
 =============
@@ -197,31 +208,38 @@ edge. The register port carries the delay cells that the 300 ps hold
 uncertainty of ``cfg_clk`` needs, which makes its setup and clock to output
 long and its hold negative.
 
-.. table:: Port timing (Liberty of views-1, sign-off slack of signoff-5)
+.. table:: Port timing (Liberty of views-2, sign-off slack of signoff-6)
 
    ==========================  =====  =============================  ===========================  ==================  ==================
    Ports                       Count  Liberty, SS (ps)               Liberty, FF (ps)             Sign-off slack SS,  Sign-off slack FF,
                                                                                                   setup / hold (ps)   setup / hold (ps)
    ==========================  =====  =============================  ===========================  ==================  ==================
-   ``s_axis_*`` inputs         143    setup -27.2, hold 238.3        setup -21.8, hold 145.5      +77.3 / +35.3       +209.5 / +16.2
-   ``m_axis_tready``           1      setup -10.1, hold 219.0        setup -21.3, hold 142.2      +87.6 / +50.2       +237.3 / +17.3
-   ``s_axis_tready``           1      clock to output 505.5-531.9    clock to output 288.9-300.0  +172.3 / +181.8     +276.4 / +92.3
-   ``m_axis_*`` outputs        146    clock to output 401.3-507.3    clock to output 233.7-285.0  +234.8 / +83.4      +326.2 / +38.9
-   ``cfg_*`` inputs            42     setup 868.4, hold -451.9       setup 431.7, hold -247.3     +3,716 / +249.0     +4,202 / +5.1
-   ``cfg_ack``, ``cfg_rdata``  33     clock to output 752.7-1,067.6  clock to output 408.0-547.6  +3,712 / +306.6     +4,199 / +24.4
+   ``s_axis_*`` inputs         143    setup -12.2, hold 205.8        setup -27.6, hold 131.9      +86.4 / +47.2       +229.7 / +16.5
+   ``m_axis_tready``           1      setup 7.5, hold 193.2          setup -12.5, hold 124.0      +102.9 / +59.9      +245.4 / +23.8
+   ``s_axis_tready``           1      clock to output 473.2-498.5    clock to output 269.4-280.0  +184.0 / +170.4     +283.8 / +85.6
+   ``m_axis_*`` outputs        146    clock to output 388.1-490.6    clock to output 225.5-274.7  +227.2 / +88.3      +321.9 / +43.4
+   ``cfg_*`` inputs            42     setup 1,524.6, hold -458.6     setup 775.0, hold -250.7     +3,075 / +249.7     +3,866 / +4.1
+   ``cfg_ack``, ``cfg_rdata``  33     clock to output 725.1-1,229.7  clock to output 393.0-633.4  +3,535 / +286.3     +4,106 / +14.9
    ==========================  =====  =============================  ===========================  ==================  ==================
 
-The worst hold of the whole block is a port path: ``cfg_addr[3]`` into the
-register port meets hold at FF by 5.1 ps (signoff-5). Paths inside the block
-meet it by 6.2 ps on ``cfg_clk`` and 8.1 ps on ``clk``, each a scan path
-between neighbouring flops. Against flat timing of the block, the Liberty
-reads the hold of the ports up to 6.0 ps better at FF and 12.9 ps better at
-SS, and setup at the outputs up to 13.2 ps worse (views-1). A top that closes
-hold on the Liberty must therefore keep a hold margin of 6 ps at FF and
-13 ps at SS on every path into and out of the block, or confirm those paths
-in flat timing with the routed netlist and SPEF. Sign-off drove the clock
-pins as in Section 6, and the inner paths were not timed at other clock
-slews.
+The longest setup of the register port is that of ``cfg_req``. The other 41
+inputs of the port need at most 849.4 ps at SS and 419.0 ps at FF.
+
+The worst hold of the whole block is a port path: ``cfg_wdata[24]`` into the
+register port meets hold at FF by 4.1 ps (signoff-6). Paths inside the block
+meet it by 4.4 ps on ``cfg_clk`` and 7.7 ps on ``clk``, each a scan path
+between neighbouring flops. The routed ECO keeps 3 ps of hold margin on
+register paths and 6 ps on port paths, each against the register near the
+mean clock arrival that the flow picks. Sign-off picks its own such register
+at the fast corner, and reads ``cfg_wdata[24]`` 3.2 ps below the flow.
+
+Against flat timing of the block, the Liberty reads the hold of the ports up
+to 5.9 ps better at FF and 13.8 ps better at SS, and setup at the outputs up
+to 15.3 ps worse (views-2). A top that closes hold on the Liberty must
+therefore keep a hold margin of 6 ps at FF and 14 ps at SS on every path
+into and out of the block, or confirm those paths in flat timing with the
+routed netlist and SPEF. Sign-off drove the clock pins as in Section 6, and
+the inner paths were not timed at other clock slews.
 
 The paths between ``clk`` and ``cfg_clk`` inside the block go through
 synchronizers only. At the top, no path runs between the two clocks through
@@ -257,15 +275,20 @@ request is given in Section 8 of it.
 10 Scan
 =======
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched
-by location (dmrs_jce Interface Specification, Section 3.5). Chain 15 holds
-the ``cfg_clk`` domain and the other chains the ``clk`` domain, so no chain
-mixes the two clocks. ``scan_en`` is the scan enable of every flop and the
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``
+(dmrs_jce Interface Specification, Section 3.5). Chain 15 holds the
+``cfg_clk`` domain and the other chains the ``clk`` domain, so no chain
+mixes the two clocks. Once the clock tree is built, each domain is
+restitched in the order of its tree, and the ``clk`` order is cut into 15
+equal runs handed to the chains west to east (Hold repair and scan order,
+Section 2). The order of the flops on a chain therefore changes with every
+layout, and the test patterns must be generated from the delivered
+netlist. ``scan_en`` is the scan enable of every flop and the
 test enable of every clock gate, so all gates are open while it is high. It
 must be 0 in ``func``. In ``shift`` both clocks run at 10 ns, and the scan
 ports have 2.5 ns each way. The chain lengths are listed below.
 
-.. table:: Scan chains (route-11)
+.. table:: Scan chains (route-18)
 
    =======  ===========  ==============
    Chains   Clock        Flops a chain
@@ -284,31 +307,45 @@ running and no tile. The macros are counted by their typical-only view, so
 every figure is an estimate. Sign-off's own total at full load also takes
 each macro at 1.5 mW on top of its view.
 
-.. table:: Power of one instance (route-11, signoff-5)
+.. table:: Power of one instance (route-18, signoff-6)
 
    ==================================  ===========  ===========
    Figure                              TT           SS
    ==================================  ===========  ===========
-   Standard cells, full load           40.7 mW      35.5 mW
-   Standard cells, idle                1.32 mW      3.19 mW
+   Standard cells, full load           41.5 mW      36.4 mW
+   Standard cells, idle                1.42 mW      3.41 mW
    Macros by their view, full load     60.3 mW      60.3 mW
    Macros by their view, idle          2.07 mW      2.07 mW
-   Block, full load                    101.0 mW     95.7 mW
-   Block, idle                         3.39 mW      5.26 mW
-   Sign-off total, full load           124.5 mW     not run
-   Idle to full load, standard cells   3.24%        8.98%
+   Block, full load                    101.7 mW     96.6 mW
+   Block, idle                         3.48 mW      5.48 mW
+   Sign-off total, full load           125.2 mW     not run
+   Idle to full load, standard cells   3.41%        9.37%
    ==================================  ===========  ===========
 
-98.96% of the flops are behind a clock gate (route-11). The four instances
-of the chip draw 498 mW at full load by sign-off's total at TT, and 13.6 mW
-(TT) or 21.0 mW (SS) at idle.
+98.96% of the flops are behind a clock gate (route-18). The four instances
+of the chip draw 501 mW at full load by sign-off's total at TT, and 13.9 mW
+(TT) or 21.9 mW (SS) at idle.
 
-The block is held to a static IR drop of 3% of the supply per rail. Its own
-drop, from the M9 pins to the cells at the workload's power, is 0.30% of the
-supply (2.09 mV at the typical 0.70 V at which sign-off judges it,
-signoff-5), which leaves 2.70% to the chip grid down to those pins. The
-layout flow's own analysis, at the slow corner with default activity and
-260 mW, read 1.74% (route-11).
+The block is held to a static IR drop of 3% of the supply per rail. Two
+figures of its own drop exist, on different power, and they leave different
+shares of the 3% to the chip grid down to the M9 pins. They are listed below.
+
+.. table:: Static IR drop of the block
+
+   ==============================  ======  =============  ===============  ================  =========
+   Basis                           Power   Supply         Block, VDD/VSS   Left to the chip  Run
+   ==============================  ======  =============  ===============  ================  =========
+   Sign-off, workload's activity   125 mW  0.70 V (TT)    0.36% / 0.30%    2.64% / 2.70%     signoff-6
+   Layout flow, default activity   251 mW  0.63 V (SS)    2.73% / 2.36%    0.27% / 0.64%     route-18
+   ==============================  ======  =============  ===============  ================  =========
+
+Sign-off judges the drop on the workload's activity, 2.55 mV on VDD and
+2.08 mV on VSS, so on that basis the chip grid may drop 2.64% of the supply
+(18.5 mV at 0.70 V) on VDD down to the block's pins. The flow's estimate
+takes about twice the workload's power at the slow corner, with each macro
+at 1.5 mW. If the chip holds the limit on that basis, only 0.27% on VDD and
+0.64% on VSS are left to its grid. The flow's figure was 1.74% on route-11,
+before the M6 straps were thinned (Section 4).
 
 12 Sources of the figures
 =========================
@@ -322,15 +359,17 @@ is refreshed from the same source.
    Figures                          Section  Source
    ===============================  =======  =====================================================
    Outline, pin map                 3        LEF of ``make views``, checked against the final DEF
-   Straps on M8 and M9              4        Power grid settings of the layout flow, final DEF
-   Insertion and skew of clk        6        ``make clock-figures``
-   Insertion and skew of cfg_clk    6        Hand-off views against layout and sign-off, Section 4
+   Straps on M6, M8 and M9          4        Power grid settings of the layout flow, final DEF
+   Insertion, skew, tree slew       6        ``make clock-figures``, both clocks
    Port timing of the Liberty       7        Liberty of ``make views`` in a timing session as in
                                              Hand-off views against layout and sign-off, Section 3
    Sign-off port slack              7        Sign-off's slack of each port, functional mode
    Liberty against flat timing      2, 7     Hand-off views against layout and sign-off, Section 3
    Worst hold, inner hold           7        Sign-off's slack check (hold at FF)
-   Scan chains                      10       Scan stitching report of the layout flow
-   Power, idle ratio, gated share   11       ``make power-ratio``, sign-off's power figure
-   IR drop                          11       Sign-off's IR drop figure, layout flow's own report
+   Scan chains                      10       Scan order report of the clock tree stage,
+                                             ``make check-scan``
+   Power, idle ratio                11       ``make power-ratio``, sign-off's power figure
+   Gated share                      11       ``make check-gating``
+   IR drop                          11       Sign-off's IR drop of each rail, the layout flow's
+                                             report after its last stage
    ===============================  =======  =====================================================
