@@ -119,13 +119,90 @@ SS          97.4 to 124.5 ps    109.9 ps    7.7 ps
 FF          57.0 to 72.5 ps     64.6 ps     4.8 ps
 ==========  ==================  ==========  ==========
 
-5 Not checked
+5 Views of route-18 (views-2)
+=============================
+
+Run views-2 repeated the checks of sections 2 and 3 on the views of the
+final layout of route-18 (6_final.def with SHA-256 7f6fdf6e...), which is
+the layout that signoff-6 judged. The views were those that ``make views``
+had built in the main build folder. The fresh clone of signoff-6 rebuilt
+the same DEF, LEF, Liberty files, netlist and SPEF byte for byte, and its
+rebuilt check passed on the committed copies. The sessions ran from a
+scratch copy of the database and views, one thread each and two at a time.
+The flat sessions read the SPEF of signoff-6, and the comparison took
+sign-off's slack from the timing reports of signoff-6 at the same corner.
+
+The LEF is byte for byte the LEF of views-1, and the comparison with the DEF
+gave the same result as in section 2: 403 signal pins with equal names,
+directions and shapes, the same spans on each edge, 64 M9 pins of each
+supply net on the centres of the DEF's M9 stripes, and no M9 obstruction.
+
+The flat session with the SDC as it stands agrees with signoff-6 to 0.7 ps
+at the input ports at both corners, apart from the setup of
+``m_axis_tready`` at SS, which reads 6.9 ps lower. At the output ports it
+again reads lower, by the same amount in setup and in hold. The offsets are
+listed below.
+
+==========================  ==============  ==============
+Outputs                     SS (ps)         FF (ps)
+==========================  ==============  ==============
+``m_axis_*``                43.4 to 43.6    9.7 to 16.6
+``s_axis_tready``           32.8 to 33.0    25.1 to 25.2
+``scan_out[0:14]``          23.2 to 43.6    13.3 to 25.3
+``cfg_ack``, ``cfg_rdata``  14.8 to 15.0    0 to 8.4
+``scan_out[15]``            10.8            8.3
+==========================  ==============  ==============
+
+Signoff-6 counts the port budgets from ``u_smoother.out_data[22]`` (clk) and
+``u_cfg_port.core_wdata[5]`` (cfg_clk) at SS, and from
+``u_output.store[19][138]`` and ``u_cfg_port.cfg_rdata[20]`` at FF. Since
+the inputs agree, the reference register alone does not explain the
+offset, and its cause is still not found. The session stays on the safe side
+of sign-off.
+
+The differences of model slack minus flat slack (ps) are listed below,
+counted from the clock port in both sessions as in section 3. The reset
+inputs are left out again.
+
+=================  =======  ==============  ==============  ==============
+Ports              Check    Propagated,     Propagated      Propagated
+                            SS              and OCV, SS     and OCV, FF
+=================  =======  ==============  ==============  ==============
+``s_axis_*`` in    setup    -0.9 to +3.4    -1.8 to +2.4    -0.8 to +1.4
+``s_axis_*`` in    hold     -2.0 to +0.6    -2.9 to -0.4    -1.9 to -0.7
+``m_axis_*`` out   setup    +12.3 to +21.0  -12.8 to -3.0   -6.8 to -1.7
+``m_axis_*`` out   hold     +23.1 to +35.0  +1.8 to +11.4   +0.8 to +5.4
+``cfg_*`` in       setup    -15.9 to -1.4   -16.2 to -1.6   -7.4 to -0.8
+``cfg_*`` in       hold     +2.3 to +10.3   +2.0 to +10.0   +0.8 to +4.2
+``cfg_*`` out      setup    +35.5 to +51.7  -15.3 to -5.9   -7.5 to -2.6
+``cfg_*`` out      hold     +42.5 to +68.6  +5.1 to +13.8   +2.2 to +5.9
+=================  =======  ==============  ==============  ==============
+
+With the 5% OCV applied at the top, the models track flat timing to 16.2 ps
+at SS and 7.5 ps at FF. They are pessimistic in setup at the outputs and at
+``cfg_req`` (-16.2 ps at SS), and optimistic in hold by up to 13.8 ps at SS
+and 5.9 ps at FF, both at the register port outputs. Against views-1 the
+hold optimism grew by 0.9 ps at SS and fell by 0.1 ps at FF, so the hold
+margin that the dmrs_jce Integration Notes, Section 7, ask of the top is
+14 ps at SS and stays 6 ps at FF.
+
+The Liberty figures of each port group were read as in section 3, with the
+clock slew at the pins of route-18 (43.3 ps at SS and 22.0 ps at FF), and
+are given with signoff-6's slack in the dmrs_jce Integration Notes, Section
+7. The longest setup of the register port, 1,524.6 ps at SS, is that of
+``cfg_req``. In views-1 it was 868.4 ps, and the other 41 inputs now need at
+most 849.4 ps. The clock figures of make now give the insertion of
+``cfg_clk`` as well, so the session of section 4 was not repeated.
+
+6 Not checked
 =============
 
 The LEF was not read back by a router, and the chip grid was not connected
 to it. The GDS was not compared with the LEF. The models were checked in
 the functional mode alone, and the offset between the flat session and
-sign-off at the output ports is not explained. The paths through the macros
-rest on their typical-only timing view, so the arcs of both models that pass
-through it are estimates. The comparison scripts were run from a scratch
-folder and are not part of the project.
+sign-off at the output ports is not explained in either run. In views-2 the
+views were not rebuilt on other thread counts, and the model with ideal
+clocks was not run. The paths through the macros rest on their typical-only
+timing view, so the arcs of both models that pass through it are estimates.
+The comparison scripts were run from a scratch folder and are not part of
+the project.
