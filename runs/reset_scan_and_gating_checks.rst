@@ -31,6 +31,13 @@ netlist checks do not rebuild it while its database is unchanged. The runs
 here were made with ``make -o build/flow/3_place.odb``, because the RTL in the
 work tree had moved on from the placed database.
 
+Since then ``make check-scan`` and ``make check-gating`` read the handed-off
+netlist (build/views/dmrs_jce.v), which the layout view writes from the
+final database with the clock tree, the hold cells and the routed ECO.
+``make check-scan-placed`` still shifts the placed netlist, so a stitching
+fault shows before routing. The run on the final layout of route-18 is
+given in section 6.
+
 2 Four-state reset
 ==================
 
@@ -179,11 +186,71 @@ A netlist copy in which the buffer on ``scan_out[0]`` was fed from another
 chain's flop failed the trace (chain 0 reached ``scan_in[10]``, and the
 flops of chain 10 stood on two chains), with exit 1.
 
-6 Not checked
+6 Checks on the handed-off netlist of route-18
+==============================================
+
+The three checks ran on two threads after ``make views`` on the final layout
+of route-18. The reset check on the RTL gave the same figures as in section
+2 and passed. The netlist checks read build/views/dmrs_jce.v, with 234,213
+cells and 18,950 flops. The trace found every flop on a chain, and every
+chain shifted without a mismatch, as listed below.
+
+======= ======= ========== ========= ========== ===========
+Chain   Flops   Inverting  Buffers   Compared   Mismatches
+======= ======= ========== ========= ========== ===========
+0       1,253   yes        67        1,319      0
+1       1,254   no         45        1,318      0
+2       1,254   no         134       1,318      0
+3       1,253   yes        96        1,319      0
+4       1,253   yes        36        1,319      0
+5       1,253   yes        60        1,319      0
+6       1,254   no         83        1,318      0
+7       1,253   yes        74        1,319      0
+8       1,253   yes        45        1,319      0
+9       1,254   no         48        1,318      0
+10      1,253   yes        97        1,319      0
+11      1,253   yes        85        1,319      0
+12      1,254   no         50        1,318      0
+13      1,254   no         90        1,318      0
+14      1,253   yes        96        1,319      0
+15      149     yes        1,435     2,423      0
+======= ======= ========== ========= ========== ===========
+
+The chains were restitched along the clock tree once it was built, and
+their lengths equal those of the scan order report of the clock tree stage.
+The buffer column now counts the hold cells as well, 2,541
+on all scan paths. Chain 15 carries 1,435 of them, which the 300 ps hold
+uncertainty of ``cfg_clk`` puts on its links. The shift ran with the 20 ps
+delay on each flop output.
+
+For the broken input, a copy of the handed-off netlist in a scratch folder
+had the scan input of ``u_registers.tiles[14]`` tied to 0. The trace failed
+(chain 5 ends on a constant after 1,050 flops, and 203 flops are on no
+chain), chain 5 gave 772 mismatches in 1,522 compared bits and the others
+none, and the check ended with exit 1.
+
+The gated-flop check on the same netlist counted the flops below.
+
+=========== ========= =======
+Clock       Gated     Free
+=========== ========= =======
+``clk``     18,681    120
+``cfg_clk`` 72        77
+=========== ========= =======
+
+This gives 18,753 of 18,950 flops, 98.96%, and the check passed. The free
+flops are the register file (90), the register port (75), the reset
+distribution (18), the nine gate enable registers and the ingest skid
+buffer (5).
+
+7 Not checked
 =============
 
-In this run the scan and gated-flop checks ran on the placed netlist only,
-not on a netlist with its clock tree or on the routed one. Both later ran on
-the layout of route-11 (Sign-off at the fixed outline, Section 4). The scan
-check shifts and does not capture. The reset check ran with one ``cfg_clk``
-phase, and Verilator was not used for any of the three.
+``make check-scan-placed`` was not run on the placed netlist of route-18.
+On the handed-off netlist the scan check was not run without the flop
+output delay, and the broken input of the gated-flop check was not
+repeated. The scan check shifts and does not
+capture. The reset check ran with one ``cfg_clk`` phase, and with
+``cfg_rst_n`` low for 20 ns, below the 44.5 ns minimum of the dmrs_jce
+Interface Specification, Section 3.4. Verilator was not used for any of the
+three.
