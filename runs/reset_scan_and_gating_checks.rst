@@ -56,7 +56,7 @@ cycle of its clock, midway through the cycle. These are ``s_axis_tready``,
 cycles, reads ``ID``, sends one legal one-slot tile of 384 beats and waits
 for its output.
 
-The results are listed below.
+The results of that first run are listed below.
 
 =================================== ==========================
 Figure                              Result
@@ -92,6 +92,17 @@ its release. The check samples from the release of both resets, as the
 power-up case needs, and is not run with ``cfg_rst_n`` alone. The fix of
 finding D10 later cleared the port straight from the synchronizer, and the
 specification now allows the first three edges only.
+
+The bench now holds ``cfg_rst_n`` low for 44.5 ns by default, the minimum of
+the dmrs_jce Interface Specification, Section 3.4, and ``rst_n`` for 45.9 ns
+as before. That run (checks-reset-2, ``make check-reset`` on the RTL of
+release 1.0, two threads, 2.6 s) passed with the same figures as the table
+above: 6,741 samples on ``clk``, 500 on ``cfg_clk``, no unknown control
+sample, no unknown data on a valid beat, ``ID`` read 0x4A434501 and 193
+output beats with one ``tlast``. In the same session ``rst_n`` low for 20 ns
+failed again (242,832 unknown control samples, ``ID`` read 0, exit 1), and
+``cfg_rst_n`` low for 20 ns and for 8 ns with ``rst_n`` at 45.9 ns passed,
+since the core reset waits for the configuration side's answer.
 
 3 Scan shift
 ============
@@ -250,7 +261,6 @@ buffer (5).
 On the handed-off netlist the scan check was not run without the flop
 output delay, and the broken input of the gated-flop check was not
 repeated. The scan check shifts and does not
-capture. The reset check ran with one ``cfg_clk`` phase, and with
-``cfg_rst_n`` low for 20 ns, below the 44.5 ns minimum of the dmrs_jce
-Interface Specification, Section 3.4. Verilator was not used for any of the
+capture. The reset check ran with one ``cfg_clk`` phase, with both resets
+falling at time 0, and not with ``cfg_rst_n`` alone. Verilator was not used for any of the
 three.

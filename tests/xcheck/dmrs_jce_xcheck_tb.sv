@@ -24,9 +24,9 @@ module dmrs_jce_xcheck_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4A434501;
 
-  // Minimum reset lengths in func mode: rst_n 8 T + 4 C, cfg_rst_n 2 C
+  // Minimum reset lengths in func mode: rst_n 8 T + 4 C, cfg_rst_n 4 C + 6 T
   real core_reset_ns = 45.9;
-  real cfg_reset_ns  = 20.0;
+  real cfg_reset_ns  = 44.5;
 
   // -------------------------------------------------------------------------
   // Clocks
