@@ -92,7 +92,9 @@ start. The core reset clears every core register, which has the effects below.
   in half 0. Memory contents are not cleared, so words that a later tile does
   not write hold values that are not specified.
 * ``s_axis_tready`` is low from the start of the core reset until after it
-  ends.
+  ends. In simulation of the RTL it rises at the sixth ``clk`` edge after
+  ``rst_n`` rises, so the first beat can be accepted at the seventh. A rise of
+  ``rst_n`` close to a ``clk`` edge can add one cycle in the synchronizer.
 * ``m_axis_tvalid`` is low from the start of the core reset until the next
   tile's first output beat. A beat that was presented but not accepted is
   withdrawn.
@@ -101,6 +103,10 @@ start. The core reset clears every core register, which has the effects below.
 * A register access that has not been acknowledged when the core reset starts
   is held by the configuration side and completed after the core reset ends
   (Section 8). ``cfg_ack`` never rises while the core reset is in progress.
+  In simulation of the RTL, an access held through the reset, or one whose
+  ``cfg_req`` rises in the first ``cfg_clk`` cycle after ``rst_n`` rises,
+  received ``cfg_ack`` at the eighth or ninth ``cfg_clk`` edge after
+  ``rst_n`` rises, depending on the phase of the two clocks.
 
 The configuration side itself is not reset by ``rst_n``.
 
@@ -157,10 +163,28 @@ that of ``cfg_clk``.
                                               44.5 ns (100 ns in ``shift``)
    ==============================  =========  ======================================
 
-A shorter pulse on ``rst_n`` may have no effect, because the core reset starts
-only when the configuration side has answered. After ``rst_n`` rises the units
-leave reset 6 ``clk`` cycles later, and the register port then completes a
-held access.
+The core reset starts only when the configuration side has answered the
+request (Section 3.2). A pulse on ``rst_n`` shorter than the minimum therefore
+has one of two outcomes, and never resets part of the core. If ``rst_n``, as
+seen through its synchronizer, is still low at a ``clk`` edge at which the
+answer has arrived, the whole core reset runs as for a pulse of the minimum
+length, because a single cycle of the reset root passes through the
+distribution tree and the forced gate enables to every register. Otherwise
+the core is not reset. While ``cfg_rst_n`` is asserted the answer is already
+present, so any pulse that the synchronizer takes starts the core reset. In
+simulation of the RTL with ``cfg_rst_n`` high, over ten phases of the pulse,
+pulses up to 22.5 ns never reset the core, pulses of 23 ns to 31 ns reset it
+at some phases and not at others, and pulses of 31.5 ns or more always reset
+it.
+
+A pulse that does not reset the core can still block the register port for
+a few ``cfg_clk`` cycles, and an access in progress can then be performed a
+second time when the port unblocks. In simulation of the RTL, a 20 ns pulse
+during a register write left the core unreset in all of 120 trials and made it
+perform the write twice in 114 of them. ``cfg_ack`` rises once. A repeated
+write applies the same data again, which changes nothing except on
+``ERROR``, where the second clear also clears a bit set between the two. A
+repeated read returns the value of its second performance.
 
 The length of ``cfg_rst_n`` lets an access that the reset drops finish on both
 sides of the crossing before the reset ends. The ``cfg_clk`` synchronizer
@@ -240,14 +264,24 @@ accepted.
 ----------------
 
 ``s_axis_tready`` is driven from a register behind a two-entry skid buffer.
-It goes low for the reasons below, and for no other.
+Outside a core reset it falls at the edge that fills the second entry and
+rises at the edge after which an entry is free again. It therefore stays high
+while the buffer holds at most one beat, even when the block cannot write, so
+the buffer takes up to two beats before ``s_axis_tready`` falls. The beat at
+the head of the buffer waits for the reasons below, and for no other.
 
-* A write meets a read of the same memory macro and waits one cycle
+* Its write meets a read of the same memory macro and waits one cycle
   (Section 8). This can drop ``s_axis_tready`` for single cycles.
-* The tile is complete and the other memory half still holds a tile whose
-  combining pass has not finished. ``s_axis_tready`` stays low until that half
-  is free.
-* The core is in reset (Section 3.2).
+* It belongs to a new tile while both memory halves still hold tiles. It waits
+  until the older tile's combining pass has issued its last read.
+* It is a tile's last beat, and the previous tile's last beat has not yet been
+  written or that tile has not yet been taken for processing. This lasts a
+  few cycles after the previous tile's last beat, so it is seen only after a
+  tile of very few beats. In simulation of the RTL, one-beat tiles offered back
+  to back held the second tile's last beat for 3 cycles.
+
+``s_axis_tready`` is also low throughout a core reset (Section 3.2),
+whatever the buffer holds.
 
 4.4 Errors
 ----------
@@ -263,6 +297,14 @@ the ``ERROR`` register (Section 6) and marks the tile as errored.
    Beat count            The tile's beat count differs from 384 n        0
    Subcarrier            sc is not a multiple of four, or sc >= 48       1
    ====================  ==============================================  ===========
+
+Both faults are evaluated when the tile's last beat is written, so the bits
+of a tile are set together at one ``clk`` edge, even when the faulty beat came
+earlier. In simulation of the RTL that edge is the fourth after the edge that
+accepts the last beat, when the beat does not wait (Section 4.3). A last beat
+that waits in the skid buffer or for its write sets them later by as many
+cycles. A tile cut off by a core reset before its last beat is written sets no
+bit. A clear that meets a set is given in Section 8.
 
 The beat counter saturates, so a tile of any length above 1,536 beats also
 sets the beat count error. A beat with a subcarrier error is still counted and
@@ -469,14 +511,23 @@ in progress at a time.
    For a read, ``cfg_rdata`` holds the register value while ``cfg_ack`` is
    high. On a write its value is not specified.
 3. The master lowers ``cfg_req``.
-4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` for the
-   next access once it has seen ``cfg_ack`` low.
+4. The block lowers ``cfg_ack`` at the first rising edge of ``cfg_clk`` that
+   samples ``cfg_req`` low, also during a core reset. The master may raise
+   ``cfg_req`` for the next access once it has seen ``cfg_ack`` low.
+
+A low level of ``cfg_req`` that no rising edge of ``cfg_clk`` samples is not
+seen. ``cfg_ack`` then stays high, and a request raised again is taken as the
+same access, which is not performed again. A new access starts only after
+``cfg_req`` has been sampled low and ``cfg_ack`` has fallen.
 
 The request, write flag, address and write data cross into ``clk`` through
 two-flop synchronizers, with the data held stable under the request level,
 and the acknowledge and read data cross back the same way. The latency is
-therefore a few cycles of each clock and is not fixed. The master must not
-assume a latency.
+therefore a few cycles of each clock and is not fixed. In simulation of the
+RTL, with the port idle and no reset, ``cfg_ack`` rose at the fifth
+``cfg_clk`` edge, counting the edge that first samples ``cfg_req`` high as the
+first. Each synchronizer can add a cycle of its clock in silicon, so the
+master must not assume a latency.
 
 The same four phases run across the crossing. The configuration side raises
 its request level only while the synchronized acknowledge is low, and the
@@ -503,9 +554,12 @@ below, with the outcome. Where the order is free, any order listed is correct.
        cycle.
    * - A commit meets a correlation start
      - The commit applies from the next tile (Section 6.3).
-   * - An error is set in the cycle in which a W1C write clears the same bit
-     - The set wins and the bit stays 1. Other bits of the same write are
-       cleared as usual.
+   * - A W1C write to ``ERROR`` meets a fault that sets the same bit
+     - The write takes effect at one ``clk`` edge between the rise of
+       ``cfg_req`` and the rise of ``cfg_ack``. A bit set at that edge or
+       later reads 1 afterwards, because the set wins, and a bit set before
+       it is cleared. The order is free at the ports. Other bits of the same
+       write are cleared as usual.
    * - A core reset meets a register access
      - An access acknowledged before ``rst_n`` falls was performed before the
        reset. For an access in progress when ``rst_n`` falls, the order is
@@ -517,8 +571,9 @@ below, with the outcome. Where the order is free, any order listed is correct.
        read returns the value after the reset). ``cfg_ack`` never rises
        during the core reset.
    * - A core reset meets the return phase of an acknowledged access
-     - ``cfg_ack`` falls after ``cfg_req`` falls. Its fall may be delayed
-       until the core reset ends.
+     - ``cfg_ack`` falls at the first ``cfg_clk`` edge that samples
+       ``cfg_req`` low, as outside a reset (Section 7). A next access is held
+       until the core reset has ended.
    * - A configuration reset meets an access
      - An access acknowledged within the first 3 ``cfg_clk`` edges after
        ``cfg_rst_n`` falls was performed exactly once. Any other access in
@@ -532,7 +587,8 @@ below, with the outcome. Where the order is free, any order listed is correct.
      - The access is performed exactly once and takes its own acknowledge.
        No acknowledge of an access dropped by the reset is seen.
    * - A beat is offered in the first cycle after ``rst_n`` is released
-     - It is accepted when ``s_axis_tready`` rises and opens a new tile.
+     - It is accepted when ``s_axis_tready`` rises (Section 3.2) and opens a
+       new tile.
    * - Output backpressure meets slot information beats
      - The slot information beats wait. Each tile's slot information is
        loaded at the start of its combining pass, and the next tile's
