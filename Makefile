@@ -48,7 +48,8 @@ FORCE:
 
 .PHONY: help
 help:
-	@echo 'make test             model self-test, unit tests and the bench'
+	@echo 'make test             model self-test, unit tests, the bench and port timing'
+	@echo 'make port-timing      reset, handshake and error timing at the ports'
 	@echo 'make synth            netlist and cell counts in build/synth'
 	@echo 'make floorplan        first layout stage (also scan_swap, place)'
 	@echo 'make flow             every layout stage'
@@ -75,8 +76,8 @@ help:
 
 BENCH_DIR = build/bench
 
-.PHONY: test model-test unit-test bench
-test: model-test unit-test bench
+.PHONY: test model-test unit-test bench port-timing
+test: model-test unit-test bench port-timing
 
 model-test:
 	$(PYTHON) -m model.selftest
@@ -128,6 +129,26 @@ bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The timing figures that the interface specification gives from simulation.
+# The run passes only on exit 0 with PASS as its last line, so a crash, a
+# missing file or the wall-clock limit fails it
+PORT_TIMING_DIR    = build/checks/port_timing
+PORT_TIMING_TB     = tests/interface/dmrs_jce_port_timing_tb.sv
+PORT_TIMING_WALL_S = 300
+
+port-timing:
+	@mkdir -p $(PORT_TIMING_DIR)
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(addprefix -v ,$(BENCH_MODELS)) \
+	    $(RTL_FILES) $(PORT_TIMING_TB) > $(PORT_TIMING_DIR)/files.f
+	@status=0; \
+	timeout $(PORT_TIMING_WALL_S) $(SIMULATE) -f $(PORT_TIMING_DIR)/files.f \
+	    --top dmrs_jce_port_timing_tb --seed $(SIM_SEED) > $(PORT_TIMING_DIR)/run.log 2>&1 \
+	    || status=$$?; \
+	grep -E ' (ok|DIFFERS)$$|^stuck' $(PORT_TIMING_DIR)/run.log || true; \
+	last=$$(grep -v '^\s*$$' $(PORT_TIMING_DIR)/run.log | tail -n 1); \
+	echo "port-timing: $$last, exit $$status ($(PORT_TIMING_DIR)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$last" = "PASS" ]
 
 # ---------------------------------------------------------------------------
 # Synthesis

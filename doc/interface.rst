@@ -92,9 +92,10 @@ start. The core reset clears every core register, which has the effects below.
   in half 0. Memory contents are not cleared, so words that a later tile does
   not write hold values that are not specified.
 * ``s_axis_tready`` is low from the start of the core reset until after it
-  ends. In simulation of the RTL it rises at the sixth ``clk`` edge after
-  ``rst_n`` rises, so the first beat can be accepted at the seventh. A rise of
-  ``rst_n`` close to a ``clk`` edge can add one cycle in the synchronizer.
+  ends. In simulation of the RTL (port-timing-1, 40 phases of the release)
+  it rises at the sixth ``clk`` edge after ``rst_n`` rises, and a beat offered
+  from the release is accepted at the seventh. A rise of ``rst_n`` close to a
+  ``clk`` edge can add one cycle in the synchronizer.
 * ``m_axis_tvalid`` is low from the start of the core reset until the next
   tile's first output beat. A beat that was presented but not accepted is
   withdrawn.
@@ -103,10 +104,11 @@ start. The core reset clears every core register, which has the effects below.
 * A register access that has not been acknowledged when the core reset starts
   is held by the configuration side and completed after the core reset ends
   (Section 8). ``cfg_ack`` never rises while the core reset is in progress.
-  In simulation of the RTL, an access held through the reset, or one whose
-  ``cfg_req`` rises in the first ``cfg_clk`` cycle after ``rst_n`` rises,
-  received ``cfg_ack`` at the eighth or ninth ``cfg_clk`` edge after
-  ``rst_n`` rises, depending on the phase of the two clocks.
+  In simulation of the RTL (port-timing-1, 40 phases each), an access held
+  through the reset, or one whose ``cfg_req`` rises in the first ``cfg_clk``
+  cycle after ``rst_n`` rises, received ``cfg_ack`` at the eighth or ninth
+  ``cfg_clk`` edge after ``rst_n`` rises, depending on the phase of the two
+  clocks.
 
 The configuration side itself is not reset by ``rst_n``.
 
@@ -172,17 +174,21 @@ length, because a single cycle of the reset root passes through the
 distribution tree and the forced gate enables to every register. Otherwise
 the core is not reset. While ``cfg_rst_n`` is asserted the answer is already
 present, so any pulse that the synchronizer takes starts the core reset. In
-simulation of the RTL with ``cfg_rst_n`` high, over ten phases of the pulse,
-pulses up to 22.5 ns never reset the core, pulses of 23 ns to 31 ns reset it
-at some phases and not at others, and pulses of 31.5 ns or more always reset
-it.
+simulation of the RTL with ``cfg_rst_n`` high (port-timing-1), pulses of
+0.5 ns to 50 ns in steps of 0.5 ns were each applied at 40 phases of the two
+clocks. Pulses up to 22 ns never reset the core, pulses of 22.5 ns to 32.5 ns
+reset it at some phases and not at others, and pulses of 33 ns or more always
+reset it. None of the 4,000 pulses reset part of the core.
 
 A pulse that does not reset the core can still block the register port for
 a few ``cfg_clk`` cycles, and an access in progress can then be performed a
-second time when the port unblocks. In simulation of the RTL, a 20 ns pulse
-during a register write left the core unreset in all of 120 trials and made it
-perform the write twice in 114 of them. ``cfg_ack`` rises once. A repeated
-write applies the same data again, which changes nothing except on
+second time when the port unblocks. In simulation of the RTL (port-timing-1),
+a 20 ns pulse was started 0 ns to 29.75 ns after ``cfg_req`` rose for a
+write, in 120 trials 0.25 ns apart. It reset the core in none of them, and
+the write was performed twice in 69. These were every trial whose pulse
+started up to 16.75 ns after the request, in which the port blocks before it
+raises ``cfg_ack``, and none from 17.5 ns on. ``cfg_ack`` rises once. A
+repeated write applies the same data again, which changes nothing except on
 ``ERROR``, where the second clear also clears a bit set between the two. A
 repeated read returns the value of its second performance.
 
@@ -277,8 +283,10 @@ the head of the buffer waits for the reasons below, and for no other.
 * It is a tile's last beat, and the previous tile's last beat has not yet been
   written or that tile has not yet been taken for processing. This lasts a
   few cycles after the previous tile's last beat, so it is seen only after a
-  tile of very few beats. In simulation of the RTL, one-beat tiles offered back
-  to back held the second tile's last beat for 3 cycles.
+  tile of very few beats. In simulation of the RTL (port-timing-1), one-beat
+  tiles offered back to back held the second tile's last beat for 3 cycles,
+  so ``s_axis_tready`` was low for 3 cycles after the third tile's beat was
+  accepted.
 
 ``s_axis_tready`` is also low throughout a core reset (Section 3.2),
 whatever the buffer holds.
@@ -300,11 +308,13 @@ the ``ERROR`` register (Section 6) and marks the tile as errored.
 
 Both faults are evaluated when the tile's last beat is written, so the bits
 of a tile are set together at one ``clk`` edge, even when the faulty beat came
-earlier. In simulation of the RTL that edge is the fourth after the edge that
-accepts the last beat, when the beat does not wait (Section 4.3). A last beat
-that waits in the skid buffer or for its write sets them later by as many
-cycles. A tile cut off by a core reset before its last beat is written sets no
-bit. A clear that meets a set is given in Section 8.
+earlier. In simulation of the RTL (port-timing-1) that edge is the fourth
+after the edge that accepts the last beat, when the beat does not wait
+(Section 4.3). A last beat that waits in the skid buffer or for its write
+sets them later by as many cycles, and the second of two one-beat tiles
+offered back to back sets its bits at the seventh edge. A tile cut off by a
+core reset before its last beat is written sets no bit. A clear that meets a
+set is given in Section 8.
 
 The beat counter saturates, so a tile of any length above 1,536 beats also
 sets the beat count error. A beat with a subcarrier error is still counted and
@@ -524,10 +534,10 @@ The request, write flag, address and write data cross into ``clk`` through
 two-flop synchronizers, with the data held stable under the request level,
 and the acknowledge and read data cross back the same way. The latency is
 therefore a few cycles of each clock and is not fixed. In simulation of the
-RTL, with the port idle and no reset, ``cfg_ack`` rose at the fifth
-``cfg_clk`` edge, counting the edge that first samples ``cfg_req`` high as the
-first. Each synchronizer can add a cycle of its clock in silicon, so the
-master must not assume a latency.
+RTL (port-timing-1, 40 phases), with the port idle and no reset, ``cfg_ack``
+rose at the fifth ``cfg_clk`` edge, counting the edge that first samples
+``cfg_req`` high as the first. Each synchronizer can add a cycle of its
+clock in silicon, so the master must not assume a latency.
 
 The same four phases run across the crossing. The configuration side raises
 its request level only while the synchronized acknowledge is low, and the
