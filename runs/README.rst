@@ -100,4 +100,7 @@ views-1, views-2      Checks of the hand-off views of route-11 and route-18 (Han
 release-1             ``signoff run --release`` on the clone of signoff-6 (9b418ca, -j 8, 62 min):
                       SIGNOFF FAIL, 29 passed, failed only mutants (25 of 30), which the
                       release bars allow no pending row for
+port-timing-1         ``make port-timing`` on 584e2c8 (8.5 s): the 22 port timing figures of the
+                      interface specification agree and the run passes, and two broken RTL
+                      copies fail it (Port timing probes)
 ===================== ==========================================================================
