@@ -66,6 +66,8 @@ route-16              finish       +39.6   0       +6.8   1        0            
 route-17              finish       +37.8   0       +7.2   0        0               Hold repair and scan order
 route-18              finish       +38.1   0       +6.0   1        0     38,042    Hold repair and scan order
 signoff-6             sign-off     +42.2   0       +4.1            0     37,816    Worst paths
+signoff-7             sign-off     +42.2   0       +4.1            0     37,816    Release run and rebuild from
+                                                                                   a clean checkout
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -99,7 +101,15 @@ mutants-3 to 5        Mutant runs of the bench with port-level tests (Surviving 
 views-1, views-2      Checks of the hand-off views of route-11 and route-18 (Hand-off view check)
 release-1             ``signoff run --release`` on the clone of signoff-6 (9b418ca, -j 8, 62 min):
                       SIGNOFF FAIL, 29 passed, failed only mutants (25 of 30), which the
-                      release bars allow no pending row for
+                      release bars allow no pending row for (Release run and rebuild from a
+                      clean checkout)
+mutants-6             Mutant check alone with a longer time-out in a scratch copy of the
+                      configuration, stopped once the proofs showed their fixed CPU limit
+                      (Release run and rebuild from a clean checkout, Section 2)
+drc-2 to drc-5        DRC check alone on the GDS of route-18 with draws 2 to 5 of the windows
+                      (Release run and rebuild from a clean checkout, Section 3)
+checks-reset-2        ``make check-reset`` with ``cfg_rst_n`` held for its 44.5 ns minimum
+                      (Reset, scan shift and gated-flop checks, Section 2)
 port-timing-1         ``make port-timing`` on 584e2c8 (8.5 s): the 22 port timing figures of the
                       interface specification agree and the run passes, and two broken RTL
                       copies fail it (Port timing probes)
