@@ -922,6 +922,13 @@ most once and that the next access is performed once with its own
 acknowledge. Its runner plants faults in a copy of the RTL, among them a
 configuration reset through a register tree, and expects each to fail.
 
+The port timing testbench measures the reset, handshake and error timing
+that the dmrs_jce Interface Specification states from simulation (the rise
+of ``s_axis_tready`` and of ``cfg_ack`` after ``rst_n``, the acknowledge
+latency, the short ``rst_n`` pulse bands, the ``ERROR`` set edge and the
+hold of back-to-back one-beat tiles) and fails on any figure that differs
+(Port timing probes).
+
 Short scripts of the project cover what the sign-off command does not
 measure: a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, the idle to
@@ -941,7 +948,8 @@ mutants, and checks equivalence, clock-domain crossings, setup and hold in
 both modes at the slow and fast corners with extracted parasitics and 5% OCV,
 port budgets, slew, capacitance and fanout, placement, routing, antennas, the
 power grid and static IR drop, DRC and LVS. CI runs the design and testbench
-checks and the flow through detailed routing on every change. The design is
+checks, the mutants and the flow to its final stage with the scripts of
+Section 14.2 on every change. The design is
 signed off when one full run from a clean checkout passes at every level
 together with the scripts of Section 14.2. Until then each miss stands in the
 sign-off pending list with its figure.
