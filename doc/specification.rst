@@ -948,8 +948,9 @@ mutants, and checks equivalence, clock-domain crossings, setup and hold in
 both modes at the slow and fast corners with extracted parasitics and 5% OCV,
 port budgets, slew, capacitance and fanout, placement, routing, antennas, the
 power grid and static IR drop, DRC and LVS. CI runs the design and testbench
-checks, the mutants and the flow to its final stage with the scripts of
-Section 14.2 on every change. The design is
+checks, the mutants, the port timing testbench and the flow to its final
+stage with the reset, scan shift, gated-flop and floorplan checks on every
+change. The design is
 signed off when one full run from a clean checkout passes at every level
 together with the scripts of Section 14.2. Until then each miss stands in the
 sign-off pending list with its figure.
