@@ -22,9 +22,9 @@ column names the testbench run (workload, orders, adversarial, sizes,
 backpressure, idle, core_reset, cfg_reset, reset_min, windows, registers),
 the unit testbench, the check or the implementation run that covers the
 fault. Every testbench run passed in the bench check of the whole sign-off
-run signoff-5 (Sign-off at the fixed outline, Section 1), and the project's
-own checks passed on route-11, the layout of that run (Sign-off at the fixed
-outline, Section 4).
+run signoff-6 (Release run and rebuild from a clean checkout, Section 1),
+and the project's own checks passed on route-18, the layout of that run
+(Reset, scan shift and gated-flop checks, Section 6).
 
 2 Findings
 ==========
@@ -208,7 +208,7 @@ The findings of both reviews and the later ones are listed below.
        judged the spacing against 3,200 and left that goal open.
      - synth-3 placed (First synthesis at full size, Section 5), place-5
        (Placement at two lanes), workload (``FIGURE tile_cycles`` 6,255 in
-       every arrival order, signoff-5)
+       every arrival order, signoff-6)
    * - D10
      - A configuration reset of the then specified 20 ns during a write let
        the dropped write's acknowledge reach ``cfg_ack`` after the reset had

@@ -231,7 +231,8 @@ meet it by 4.4 ps on ``cfg_clk`` and 7.7 ps on ``clk``, each a scan path
 between neighbouring flops. The routed ECO keeps 3 ps of hold margin on
 register paths and 6 ps on port paths, each against the register near the
 mean clock arrival that the flow picks. Sign-off picks its own such register
-at the fast corner, and reads ``cfg_wdata[24]`` 3.2 ps below the flow.
+at the fast corner, and reads ``cfg_wdata[24]`` 1.9 ps below the flow
+(Worst paths, Section 3).
 
 Against flat timing of the block, the Liberty reads the hold of the ports up
 to 5.9 ps better at FF and 13.8 ps better at SS, and setup at the outputs up
@@ -364,7 +365,8 @@ is refreshed from the same source.
    Port timing of the Liberty       7        Liberty of ``make views`` in a timing session as in
                                              Hand-off views against layout and sign-off, Section 3
    Sign-off port slack              7        Sign-off's slack of each port, functional mode
-   Liberty against flat timing      2, 7     Hand-off views against layout and sign-off, Section 3
+   Liberty against flat timing      2, 7     Hand-off views against layout and sign-off, Sections
+                                             3 and 5
    Worst hold, inner hold           7        Sign-off's slack check (hold at FF)
    Scan chains                      10       Scan order report of the clock tree stage,
                                              ``make check-scan``

@@ -459,7 +459,7 @@ built to 50 ps at SS on the placement's wire estimate, which leaves 24 ps
 for what the routed wires add. Each tree driver whose net also feeds a macro
 clock buffer takes the root buffer's size, because those buffers add long
 wires to the net. On route-18 the worst tree pin is 64.1 ps at SS and 52.3 ps
-at FF (clock figures of route-18).
+at FF (Reset, scan shift and gated-flop checks, Section 6).
 
 Every signal that crosses between the clocks goes through a ``jce_sync``
 two-flop synchronizer. The register port passes the request, the write flag,
@@ -613,7 +613,8 @@ on the ungated clock, because they must capture a transfer that arrives
 without notice. At least 90% of the flops must sit behind a gate, and the
 standard-cell power at idle (clocks running, no tiles) must be at most 15% of
 the power at full load. The gated-flop check finds 98.96% of the 18,950
-flops behind a gate in route-11 (Sign-off at the fixed outline, Section 4).
+flops behind a gate in route-18 (Reset, scan shift and gated-flop checks,
+Section 6).
 
 10 Floorplan
 ============
@@ -803,9 +804,11 @@ paths, where the flow extracts and times as sign-off does, and 6 ps on port
 paths, whose budgets count from a register that each timing session picks
 near the mean clock arrival, over both corners in the flow and at one corner
 in sign-off. The macros are clocked from their own buffers four tree levels
-above the nearest leaf, 26 to 44 ps ahead of the registers' mean at SS on
-route-18, which covers most of the 50 ps of hold that the memory's inputs
-need.
+above the nearest leaf. On route-18 their mean clock arrival at SS is 56.3 ps
+ahead of the registers' mean (Reset, scan shift and gated-flop checks,
+Section 6), which covers most of the 50 ps of hold that the memory's inputs
+need. Delay cells pad the write data inputs where it does not (Hold repair
+and scan order, Section 7).
 
 Flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing
 needs it, and SLVT stays at or below 28% of the cells.

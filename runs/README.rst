@@ -98,7 +98,8 @@ Run                   Content and record
 grt-7 to grt-12       Global route trials of power straps, channel tops and kept shares (Hold
                       repair and scan order, Sections 1 and 5)
 mutants-3 to 5        Mutant runs of the bench with port-level tests (Surviving mutants, Section 4)
-views-1, views-2      Checks of the hand-off views of route-11 and route-18 (Hand-off view check)
+views-1, views-2      Checks of the hand-off views of route-11 and route-18 (Hand-off views
+                      against layout and sign-off)
 release-1             ``signoff run --release`` on the clone of signoff-6 (9b418ca, -j 8, 62 min):
                       SIGNOFF FAIL, 29 passed, failed only mutants (25 of 30), which the
                       release bars allow no pending row for (Release run and rebuild from a

@@ -2,9 +2,9 @@
 .. flow_in_make.rst  Whole layout flow in make, macro row and power grid
 .. ---------------------------------------------------------------------------
 
-=========================================
-Layout flow in make, macro row and grid
-=========================================
+===================
+Layout flow in make
+===================
 
 1 Runs
 ======

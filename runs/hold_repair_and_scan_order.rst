@@ -156,7 +156,8 @@ no marker in any of these runs. The last track is not fixed at a cause.
 The grid change costs drop. The flow's own estimate at SS with the default
 activity (255 mW, macros at 1.5 mW each) rose from 1.74% on route-11 to
 2.73% on route-18, mostly along the M5 straps, which now run twice as far to
-an M6 strap. Wider M5 straps took the placement's estimate back from 1.31% to
+an M6 strap. On route-18 the estimate takes 251 mW and gives 2.73% on VDD and
+2.36% on VSS. Wider M5 straps took the placement's estimate back from 1.31% to
 1.02% but left 22 tracks over at global route (grt-11).
 
 6 Results

@@ -196,4 +196,5 @@ difference lies where the interface leaves the outcome free. No extreme-value
 case was added for survivor 21, since the windows run already sits one step
 below the bound. The scratch copies of the RTL, the trace bench and the probes
 of the second attempt are not kept either. Coverage was not measured again for
-the new bench, and the control survivors were not worked on.
+the new bench in this attempt (signoff-6 later gave the same figures, Worst
+paths, Section 4), and the control survivors were not worked on.

@@ -254,6 +254,32 @@ flops are the register file (90), the register port (75), the reset
 distribution (18), the nine gate enable registers and the ingest skid
 buffer (5).
 
+The clock figures and the power ratio ran in the same session on the same
+layout. Both passed, and their lines are given below. Shift mode gave the
+same clock figures as func at both corners.
+
+.. code-block:: text
+
+   CLOCK SS func insertion 274.1 to 348.6 ps, register skew 25.3 ps, macro skew 14.4 ps,
+         cfg_clk insertion 89.2 to 119.6 ps, worst tree slew 64.1 ps, 0 over the limit
+   CLOCK FF func insertion 159.5 to 210.4 ps, register skew 23.9 ps, macro skew 13.9 ps,
+         cfg_clk insertion 52.9 to 68.9 ps, worst tree slew 52.3 ps, 0 over the limit
+   PASS power slow: idle 3.408 mW, full 36.359 mW, ratio 9.37% (limit 15%)
+   PASS power typical: idle 1.415 mW, full 41.456 mW, ratio 3.41% (limit 15%)
+
+The mean insertions of the clock figures are listed below. The macro mean
+lies 56.3 ps (SS) and 31.2 ps (FF) before the register mean. The macros take
+60.27 mW at full load and 2.07 mW at idle by their view at both corners,
+which the ratio leaves out.
+
+==========================  ==========  ==========  ==========
+Sinks                       Count       SS (ps)     FF (ps)
+==========================  ==========  ==========  ==========
+``clk`` register clock      18,801      307.0       180.8
+``clk`` macro clock         16          250.6       149.6
+``cfg_clk`` register clock  149         103.5       60.8
+==========================  ==========  ==========  ==========
+
 7 Not checked
 =============
 

@@ -37,7 +37,8 @@ run folder (signoff.csv).
 The tile spacing goal still held the four-lane bound of 3,200 cycles in
 these runs. It has since been restated to the two-lane bound of 6,272
 cycles, which the measured 6,255 meets, and its row has left the pending
-list. No whole sign-off run has been made with the restated goal.
+list. The whole runs of release 1.0 judged the restated goal and passed it
+(Release run and rebuild from a clean checkout, Section 1).
 
 2 Figures
 =========

@@ -52,17 +52,17 @@ register stage in the multipliers would take more, but the RTL is frozen.
 The five worst hold paths at FF are listed below. Both modes report the same
 five, since ``scan_en`` leaves these paths as they are.
 
-=====  =====================================  =========================================
-Slack  Startpoint                             Endpoint
-=====  =====================================  =========================================
-+4.1   port ``cfg_wdata[24]``                 ``u_cfg_port.core_wdata[24]``
-+4.4   ``u_cfg_port.cfg_rdata[23]``           ``u_cfg_port.cfg_rdata[21]`` (scan link)
-+4.9   ``u_cfg_port.u_sync_core.sync_out[8]`` ``u_cfg_port.u_sync_core.sync_out[32]``
+=====  ========================================  =========================================
+Slack  Startpoint                                Endpoint
+=====  ========================================  =========================================
++4.1   port ``cfg_wdata[24]``                    ``u_cfg_port.core_wdata[24]``
++4.4   ``u_cfg_port.cfg_rdata[23]``              ``u_cfg_port.cfg_rdata[21]`` (scan link)
++4.9   ``u_cfg_port.u_sync_core.sync_out[8]``    ``u_cfg_port.u_sync_core.sync_out[32]``
        (scan link)
-+5.8   ``u_cfg_port.u_sync_core.capture[29]`` ``u_cfg_port.u_sync_core.capture[20]``
++5.8   ``u_cfg_port.u_sync_core.capture[29]``    ``u_cfg_port.u_sync_core.capture[20]``
        (scan link)
-+6.2   ``u_cfg_port.core_wdata[27]``          ``u_cfg_port.core_wdata[23]`` (scan link)
-=====  =====================================  =========================================
++6.2   ``u_cfg_port.core_wdata[27]``             ``u_cfg_port.core_wdata[23]`` (scan link)
+=====  ========================================  =========================================
 
 All five are ``cfg_clk`` paths, which carry 0.3 ns of hold uncertainty and
 about ten delay cells each. The worst is a register port input, which the
@@ -70,3 +70,33 @@ routed repair padded to 6 ps of its own reading; sign-off reads it 1.9 ps
 lower (6.0 ps in the flow's report of route-18). The worst ``clk`` paths hold
 by 7.7 ps, on scan links of the output store. None of the five is on a
 macro pin.
+
+4 Figures
+=========
+
+The main figures of signoff-6 are listed below, as its report gives them.
+Signoff-7 gave the same values. Slack is in ps, on sign-off's own extraction
+with 5% OCV and the uncertainties of the constraints, and both modes give
+the same hold slack at each corner. Power is at TT over the workload's
+full-load window. Paths through the macros, the power and the IR drop rest
+on the typical-only macro view and are estimates.
+
+=====================================  ===================================
+Figure                                 signoff-6
+=====================================  ===================================
+Setup slack, func SS / TT / FF         +42.2 / +181.2 / +229.7
+Setup slack, shift SS                  +362.8
+Hold slack, SS / TT / FF               +27.0 / +13.9 / +4.1
+Total negative slack                   0
+Cells in the final layout              91,648
+Utilization, final layout              64.51%
+Wire length (um)                       719,570
+Router markers                         0
+DRC, beyond stock rule classes         0
+Power at TT (mW)                       125.2
+IR drop, VDD / VSS                     0.36% (2.55 mV) / 0.30% (2.08 mV)
+Register skew (ps)                     24.0
+Tile spacing (cycles)                  6,255 in every arrival order
+Coverage, lines / branches             99.27% / 97.59%
+Mutants, all / control                 25 of 30, 14 of 20
+=====================================  ===================================
