@@ -107,7 +107,7 @@ release-1             ``signoff run --release`` on the clone of signoff-6 (9b418
 mutants-6             Mutant check alone with a longer time-out in a scratch copy of the
                       configuration, stopped once the proofs showed their fixed CPU limit
                       (Release run and rebuild from a clean checkout, Section 2)
-drc-2 to drc-5        DRC check alone on the GDS of route-18 with draws 2 to 5 of the windows
+drc-2 to drc-8        DRC check alone on the GDS of route-18 with draws 2 to 8 of the windows
                       (Release run and rebuild from a clean checkout, Section 3)
 checks-reset-2        ``make check-reset`` with ``cfg_rst_n`` held for its 44.5 ns minimum
                       (Reset, scan shift and gated-flop checks, Section 2)

@@ -125,13 +125,19 @@ windows.
    drc-3       ``--seed 3``           126       251                0
    drc-4       ``--seed 4``           126       279                0
    drc-5       ``--seed 5``           126       294                0
+   drc-6       ``--seed 6``           126       312                0
+   drc-7       ``--seed 7``           126       324                0
+   drc-8       ``--seed 8``           126       335                0
    ==========  =====================  ========  =================  ================
 
 Each run passed its 3 items. The markers in the 13 to 15 rules that stock
-blocks also break (242,540 to 244,954 a run) are not judged by sign-off and
+blocks also break (241,678 to 245,149 a run) are not judged by sign-off and
 were not read here. The draws overlap more than independent draws of a fifth
 would, so further draws add fewer windows each time. Drc-2 took 84 min on
-2 cores beside signoff-7, and drc-3 to drc-5 took 40 min each on 4 cores.
+2 cores beside signoff-7, and drc-3 to drc-8 took 40 to 43 min each on 4
+cores, three at a time. About a third of the die lies under the macros, whose
+windows hold only their LEF pins and the wires above them, and the draws
+may favour windows with standard cells.
 
 4 CI
 ====
