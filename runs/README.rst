@@ -109,6 +109,8 @@ mutants-6             Mutant check alone with a longer time-out in a scratch cop
                       (Release run and rebuild from a clean checkout, Section 2)
 drc-2 to drc-8        DRC check alone on the GDS of route-18 with draws 2 to 8 of the windows
                       (Release run and rebuild from a clean checkout, Section 3)
+ci-2                  ``.ci/run`` in a fresh clone of 05fa220 with an empty ``HOME``: passed in
+                      1,031 s (Release run and rebuild from a clean checkout, Section 4)
 checks-reset-2        ``make check-reset`` with ``cfg_rst_n`` held for its 44.5 ns minimum
                       (Reset, scan shift and gated-flop checks, Section 2)
 port-timing-1         ``make port-timing`` on 584e2c8 (8.5 s): the 22 port timing figures of the

@@ -149,9 +149,18 @@ sign-off, the own checks and the equivalence of the last netlist. The port
 timing test, added to the tests after that commit, runs in under 10 s
 (port-timing-1).
 
+The same script was run again on commit 05fa220 in a fresh clone on this
+machine, with an empty ``HOME`` and an emptied environment apart from
+``PATH`` (ci-2). It passed in 1,031 s, the port timing test included, and
+ended with the line below.
+
+.. code-block:: text
+
+   ci: every step passed
+
 5 Not checked
 =============
 
 Release-1 was not repeated on a later commit. The DRC windows that no run
 drew were not checked by sign-off's deck, and no full-die run of the deck
-was made. The CI time was measured once.
+was made.
