@@ -135,9 +135,10 @@ blocks also break (241,678 to 245,149 a run) are not judged by sign-off and
 were not read here. The draws overlap more than independent draws of a fifth
 would, so further draws add fewer windows each time. Drc-2 took 84 min on
 2 cores beside signoff-7, and drc-3 to drc-8 took 40 to 43 min each on 4
-cores, three at a time. About a third of the die lies under the macros, whose
-windows hold only their LEF pins and the wires above them, and the draws
-may favour windows with standard cells.
+cores, three at a time. Of the 630 windows, 252 have their centre over a
+macro, where the GDS holds only the macro's LEF pins and the wires above it.
+Of the other 378 windows, about 304 were checked, and of those over the
+macros about 31.
 
 4 CI
 ====
