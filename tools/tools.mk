@@ -53,6 +53,9 @@ POPPY     = poppy
 SIMULATE  = $(POPPY) sim --threads 1
 SIM_SEED ?= 1
 
+# Compile a file list and run one top: $(call simulate_top,FILE_LIST,TOP)
+simulate_top = $(SIMULATE) -f $(1) --top $(2) --seed $(SIM_SEED)
+
 # The reset and scan checks run in four states on two threads; the netlist
 # runs without the timing paths and checks of its cell models
 CHECK_THREADS   ?= 2
