@@ -118,7 +118,7 @@ bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	while IFS= read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	    log=$(BENCH_DIR)/$$name.log; \
-	    if $(SIMULATE) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	    if $(call simulate_top,$(BENCH_DIR)/files.f,$(BENCH_TOP)) \
 	           $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
 	       && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] \
 	       && ! grep -q 'BENCH FAIL' $$log; then \
@@ -142,8 +142,8 @@ port-timing:
 	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(addprefix -v ,$(BENCH_MODELS)) \
 	    $(RTL_FILES) $(PORT_TIMING_TB) > $(PORT_TIMING_DIR)/files.f
 	@status=0; \
-	timeout $(PORT_TIMING_WALL_S) $(SIMULATE) -f $(PORT_TIMING_DIR)/files.f \
-	    --top dmrs_jce_port_timing_tb --seed $(SIM_SEED) > $(PORT_TIMING_DIR)/run.log 2>&1 \
+	timeout $(PORT_TIMING_WALL_S) $(call simulate_top,$(PORT_TIMING_DIR)/files.f,dmrs_jce_port_timing_tb) \
+	    > $(PORT_TIMING_DIR)/run.log 2>&1 \
 	    || status=$$?; \
 	grep -E ' (ok|DIFFERS)$$|^stuck' $(PORT_TIMING_DIR)/run.log || true; \
 	last=$$(grep -v '^\s*$$' $(PORT_TIMING_DIR)/run.log | tail -n 1); \

@@ -81,4 +81,4 @@ bench-verilator: $(BENCH_VERILATOR)
 bench-simulator:
 	@mkdir -p $(BENCH_BUILD)/simulator
 	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/simulator/files.f
-	$(call bench_runs,$(SIMULATE) -f $(BENCH_BUILD)/simulator/files.f --top $(BENCH_TB) --seed $(SIM_SEED),$(BENCH_BUILD)/simulator/runs)
+	$(call bench_runs,$(call simulate_top,$(BENCH_BUILD)/simulator/files.f,$(BENCH_TB)),$(BENCH_BUILD)/simulator/runs)
