@@ -16,6 +16,12 @@ specification was written, and D10 by the cfg_reset run of the testbench.
 Section 3 works these three through. D9 records the lane count set after the
 first synthesis and placement, the case that R10 foresaw.
 
+Revision 1.1 changes the design, so its plan, the dmrs_jce Saturation Status
+ECO Plan (ECO Plan below), was reviewed in the same way against the
+requirements, both specifications, the Tracker Numerics, the RTL and the
+reference model. That third review gave findings E1 to E12, and the plan was
+changed for each of them.
+
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
 column names the testbench run (workload, orders, adversarial, sizes,
@@ -25,11 +31,14 @@ fault. Every testbench run passed in the bench check of the whole sign-off
 run signoff-6 (Release run and rebuild from a clean checkout, Section 1),
 and the project's own checks passed on route-18, the layout of that run
 (Reset, scan shift and gated-flop checks, Section 6).
+For E1 to E12 the last column names the tests and runs of revision 1.1,
+and their results are not recorded here. A case that none of them covers is
+marked as not covered.
 
 2 Findings
 ==========
 
-The findings of both reviews and the later ones are listed below.
+The findings of the three reviews and the later ones are listed below.
 
 .. list-table:: Findings of the design reviews
    :header-rows: 1
@@ -225,6 +234,155 @@ The findings of both reviews and the later ones are listed below.
        request level after its reset.
      - cfg_reset, control testbench (reset in each ``cfg_clk`` cycle of a
        write and of a read)
+   * - E1
+     - The plan counted only results that a tile uses, while the gain
+       recursion computes all three positions and the covariance update
+       after the third at every tile start, and the detectors fired on all
+       of them. A 2-slot tile with KALMAN_Q_PHASE, KALMAN_R and
+       KALMAN_Q_STEP at 0 and KALMAN_P_STEP at 0x01000000 gives 0/0 at the
+       second position, which the tile never uses, so the detector set
+       ``GAIN`` where the rule set nothing.
+     - serious
+     - Every step of the gain recursion counts for every tile, whatever its
+       slot count and windows, and the model's mask does the same (ECO
+       Plan, Section 3.1).
+     - saturation run of the testbench, detector unit tests
+   * - E2
+     - The power of a 1-slot tile enters no denominator, so the rule
+       discarded it, but the detector still set ``POWER`` (one estimate at
+       32767 + 32767j).
+     - moderate
+     - The powers of every slot below n count, n = 1 included (ECO Plan,
+       Section 3.1).
+     - saturation run of the testbench, detector unit tests
+   * - E3
+     - The table of narrowings without a bit claimed to be complete but
+       missed the lag product sum (33 bits), the derotation sum (29 bits),
+       D(s) (25 bits) and the CORDIC x and y (32 bits).
+     - moderate
+     - The four rows were added with their bounds (Block Specification,
+       Section 4.5).
+     - not covered
+   * - E4
+     - The rule needed an exact result outside the range, which 0/0 does not
+       have. Read strictly, the all-zero ``RHO`` example set nothing, and
+       ``GAIN`` was unreachable, because b' <= a' <= a' + R bounds every gain
+       at 2^15 except for 0/0.
+     - moderate
+     - The divider saturates on its own condition, a dividend shifted right
+       by 17 bits at or above the divisor (zero included) or a rounding
+       increment that reaches bit 17, and rho and the gains follow it (ECO
+       Plan, Section 3.1).
+     - detector unit tests, saturation run of the testbench
+   * - E5
+     - The events joined the register file's ``busy``, which drives its
+       clock gate enable. After a core reset, a tile of 384 beats all in
+       slot 1 reads unwritten slot 0 words, the lag and power flags go
+       unknown in four-state simulation, and so do the gate enable and the
+       clock of ``ERROR``, ``TILES`` and the settings. The nine flag paths
+       also reached the gate enables near the clock root, the tightest
+       timing of the block.
+     - serious
+     - The event flops and sticky bits are on the ungated ``clk``, and
+       neither the flags nor the events join ``busy`` (ECO Plan, Section 4).
+     - ECO sign-off run eco-signoff-1 (timing). The tile over unwritten
+       words in four-state simulation is not covered.
+   * - E6
+     - The reset of the new flops was not stated. A one-cycle core reset
+       from a short ``rst_n`` pulse forces the gates open, and a flag
+       without reset takes its input from before the reset, so a saturating
+       smoother output (c0 = c1 = c2 = 511) cut off by a 25 ns pulse sets
+       ``SMOOTHED`` two edges after the reset ends.
+     - moderate
+     - Every new flop takes its unit's synchronous core reset (ECO Plan,
+       Section 4).
+     - four-state reset check on the ECO netlist. A one-cycle core reset
+       during a saturating output is not covered.
+   * - E7
+     - New cells were placed near their loads, so a flag clocked from its
+       unit's leaf could hang on a long stub. The clock pin slew of the
+       changed leaves against the 74 ps limit and their skew went unchecked,
+       new flops entered the nearest chain regardless of the tree order,
+       which exposes shift hold at FF, and the netlist step kept every old
+       scan input although each inserted flop's successor takes a new one.
+     - serious
+     - Each flag is placed beside the flops it checks and clocked from the
+       nearest leaf of its unit, and each event flop and sticky bit from
+       the nearest ungated leaf, with no new buffer or gate. Each new flop
+       enters its clock's chain ahead of the nearest chain flop, preferably
+       on the same leaf. Slew at both corners in both modes, shift hold at
+       FF and leaf skew are checked on the final layout, and the scan shift
+       simulation reads the chains from the final netlist (ECO Plan,
+       Section 8).
+     - ECO layout run eco-1, ECO sign-off run eco-signoff-1, scan shift
+       check on the ECO netlist
+   * - E8
+     - The ECO flow lacked steps. Resynthesis can regroup the fine gates and
+       rename or merge registers while only scan masters were mapped, the
+       detector cones load routed flops in locked cells, and equivalence,
+       the patch, an own sign-off configuration with a frozen table, DRC,
+       LVS, antenna, IR drop, the gated-flop share, idle power and the
+       four-state reset check were not named.
+     - serious
+     - Only the cones of new and changed registers are copied, every other
+       register keeps its cone and fine gate, and the copy stops on a
+       register of revision 1.0 that is gone or a new register behind a new
+       gate. The layout of revision 1.1 has its own sign-off configuration
+       with all of the checks above on its final netlist. The added load on
+       locked cells is left to the repair on the touched paths (ECO Plan,
+       Section 9).
+     - ECO layout run eco-1, ECO sign-off run eco-signoff-1, four-state
+       reset check on the ECO netlist, scan shift check on the ECO netlist
+   * - E9
+     - The bits of an errored tile had no bound in time, so a clear after
+       the tile could not be known to leave a clean state. With tiles back
+       to back the next tile's correlation and gain recursion set bits
+       before the current tile's last output beat, the earliest bound was
+       the first input beat rather than the ``s_axis_tlast`` beat, and the
+       reset tests on ``SATURATION`` were missing.
+     - moderate
+     - An errored tile's bits are set by the edge that accepts its last
+       output beat, a read acknowledged before the ``s_axis_tlast`` beat
+       returns none of the tile's bits, and the order with the next tile is
+       free (ECO Plan, Section 6). The reset tests were not added to the
+       plan's tests.
+     - saturation run of the testbench. A core reset during a tile with
+       events in flight, an access in the first cycle after each reset, a
+       configuration reset in each ``cfg_clk`` cycle of a W1C write to
+       ``SATURATION`` and a short ``rst_n`` pulse that repeats that write
+       are not covered.
+   * - E10
+     - The plan said that nothing else in the register map changes, which
+       left the Interface Specification without the new ``ID``, the
+       ``SATURATION`` row, the rows of Section 8 for a clear and a read that
+       meet a set, and the repeated W1C write of Section 3.4.
+     - moderate
+     - The Interface Specification gives both revisions in its register map,
+       the bits and port rules in Section 6.4, the two rows in Section 8 and
+       the repeated W1C write in Section 3.4.
+     - saturation run of the testbench (reset value and W1C clear). The
+       ``ID`` of revision 1.1 and the repeated W1C write are not covered.
+   * - E11
+     - Four examples of the bit table were loose. An innovation of
+       2^30 + 16,383 with a gain of 0xFFFF does not saturate ``FILTER``,
+       ``DEROTATED`` saturates at a magnitude of 32,768 (slot 0 all 16384,
+       slot 1 all -32768), the ``LAG`` example saturates both powers, and
+       the ``RHO`` example gave no tile.
+     - moderate
+     - The examples were corrected, with a tile for each (Block
+       Specification, Section 4.5).
+     - saturation run of the testbench, detector unit tests
+   * - E12
+     - The rule that every bit of a tile is set by the edge that accepts its
+       last output beat holds with one flop each for flag, event and sticky
+       bit, two edges ahead of that beat at n = 1, but the plan gave neither
+       the stage count nor the flop count, and a detector read "either
+       lane", which is wrong at 4 lanes.
+     - moderate
+     - The stages are E0 (flag), E1 (event) and E2 (sticky bit), the 27 new
+       flops are counted per unit, and the detectors read "any lane" (ECO
+       Plan, Sections 4 and 8).
+     - saturation run of the testbench (read after the last output beat)
 
 3 Worked cases
 ==============

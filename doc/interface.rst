@@ -17,6 +17,10 @@ values of the joint estimates and of the slot information are those of the
 bit-exact reference model of the project, whose formats and rounding points
 are given in the dmrs_jce Block Specification, Section 4.
 
+Two revisions are specified. Revision 1.1 adds the ``SATURATION`` register
+(Section 6.4) and a new ``ID`` value, and is otherwise the same as revision
+1.0 at every port and register.
+
 2 Ports
 =======
 
@@ -189,8 +193,10 @@ the write was performed twice in 69. These were every trial whose pulse
 started up to 16.75 ns after the request, in which the port blocks before it
 raises ``cfg_ack``, and none from 17.5 ns on. ``cfg_ack`` rises once. A
 repeated write applies the same data again, which changes nothing except on
-``ERROR``, where the second clear also clears a bit set between the two. A
-repeated read returns the value of its second performance.
+``ERROR``, where the second clear also clears a bit set between the two. In
+revision 1.1 a repeated W1C write to ``SATURATION`` clears its bits in the
+same way, including a bit set between the two performances. A repeated read
+returns the value of its second performance.
 
 The length of ``cfg_rst_n`` lets an access that the reset drops finish on both
 sides of the crossing before the reset ends. The ``cfg_clk`` synchronizer
@@ -439,33 +445,38 @@ Section 4.2 and W equal to the number of its slot information beats with bit
 ----------------
 
 Registers are 32 bits wide and addressed by word on ``cfg_addr``. They are
-listed below. Reads of an unmapped address and of ``COMMIT`` return 0, writes
-to an unmapped address and to a read-only register are ignored, and bits not
+listed below, and the last column gives the revisions that have each row.
+Reads of an unmapped address and of ``COMMIT`` return 0, writes to an
+unmapped address and to a read-only register are ignored, and bits not
 listed read 0 and ignore writes.
 
 .. table:: Register map
 
-   ========  ==================  ===========  ============  ==================================================
-   Address   Name                Access       Reset value   Content
-   ========  ==================  ===========  ============  ==================================================
-   0x00      ``ID``              RO           0x4A434501    Block identifier
-   0x01      ``STATUS``          RO           0x00000000    [0] a tile is held by the sequencer,
+   ========  ==================  ===========  ============  ==================================================  ========
+   Address   Name                Access       Reset value   Content                                             Rev.
+   ========  ==================  ===========  ============  ==================================================  ========
+   0x00      ``ID``              RO           0x4A434501    Block identifier                                    1.0
+   0x00      ``ID``              RO           0x4A434502    Block identifier                                    1.1
+   0x01      ``STATUS``          RO           0x00000000    [0] a tile is held by the sequencer,                1.0, 1.1
                                                             [1] a complete tile is waiting for the sequencer
-   0x02      ``ERROR``           W1C          0x00000000    [0] beat count error, [1] subcarrier error
-   0x03      ``TILES``           RO           0x00000000    Tiles completed, counted when the last slot
+   0x02      ``ERROR``           W1C          0x00000000    [0] beat count error, [1] subcarrier error          1.0, 1.1
+   0x03      ``TILES``           RO           0x00000000    Tiles completed, counted when the last slot         1.0, 1.1
                                                             information beat is accepted, wraps at 2^32
-   0x04      ``THRESHOLD``       RW, staged   0x00002000    [15:0] rho threshold, unsigned Q1.15
-   0x05      ``SMOOTHER``        RW, staged   0x033198CD    [9:0] c0, [19:10] c1, [29:20] c2, each signed Q1.9
-   0x06      ``KALMAN_Q_PHASE``  RW, staged   0x00000400    Phase process noise, UQ16.16
-   0x07      ``KALMAN_Q_STEP``   RW, staged   0x00000100    Phase step process noise, UQ16.16
-   0x08      ``KALMAN_R``        RW, staged   0x00010000    Measurement noise, UQ16.16
-   0x09      ``KALMAN_P_STEP``   RW, staged   0x01000000    Phase step variance at a window start, UQ16.16
-   0x0F      ``COMMIT``          WO           none          A write of any value commits the staged set
-   ========  ==================  ===========  ============  ==================================================
+   0x04      ``THRESHOLD``       RW, staged   0x00002000    [15:0] rho threshold, unsigned Q1.15                1.0, 1.1
+   0x05      ``SMOOTHER``        RW, staged   0x033198CD    [9:0] c0, [19:10] c1, [29:20] c2, each signed Q1.9  1.0, 1.1
+   0x06      ``KALMAN_Q_PHASE``  RW, staged   0x00000400    Phase process noise, UQ16.16                        1.0, 1.1
+   0x07      ``KALMAN_Q_STEP``   RW, staged   0x00000100    Phase step process noise, UQ16.16                   1.0, 1.1
+   0x08      ``KALMAN_R``        RW, staged   0x00010000    Measurement noise, UQ16.16                          1.0, 1.1
+   0x09      ``KALMAN_P_STEP``   RW, staged   0x01000000    Phase step variance at a window start, UQ16.16      1.0, 1.1
+   0x0A      ``SATURATION``      W1C          0x00000000    [8:0] sticky saturation bits (Section 6.4)          1.1
+   0x0F      ``COMMIT``          WO           none          A write of any value commits the staged set         1.0, 1.1
+   ========  ==================  ===========  ============  ==================================================  ========
 
 The reset value of ``SMOOTHER`` holds c0 = 205, c1 = 102 and c2 = 51, whose
 weighted sum c0 + 2 c1 + 2 c2 = 511 keeps the gain just below one. A write of 1
-to an ``ERROR`` bit clears it, and a write of 0 leaves it.
+to an ``ERROR`` or ``SATURATION`` bit clears it, and a write of 0 leaves it.
+Revision 1.0 has no register at 0x0A, so a read there returns 0 and a write
+is ignored, as at any other unmapped address.
 
 6.2 Kalman noise registers
 --------------------------
@@ -507,6 +518,100 @@ start applies from the next tile. At the ports this gives the rule below.
 * A commit whose ``cfg_req`` rises after the tile's first output beat is
   presented on ``m_axis_tvalid`` does not apply to that tile.
 * A commit between the two may apply to that tile or only to the next.
+
+6.4 Saturation status (revision 1.1)
+------------------------------------
+
+``SATURATION`` tells the software which narrowings of the datapath and of the
+tracker saturated since it last cleared them, so that it can tell when the
+front-end gain ahead of the block clipped a tile's estimates. Each bit is
+sticky. It is set when its narrowing saturates in a tile and stays set until
+a W1C write or a core reset clears it. The bits are listed below in
+data-flow order.
+
+.. table:: Bits of ``SATURATION``
+
+   ====  ==================  ================================================================
+   Bit   Name                Narrowing
+   ====  ==================  ================================================================
+   0     ``LAG``             Lag product of a lane, re or im, signed 12 bits
+   1     ``POWER``           Power of a lane, signed 12 bits
+   2     ``RHO``             rho(s), saturated at 0xFFFF
+   3     ``COVARIANCE``      A sum of the gain recursion saturated at 2^32-1, or a
+                             difference clamped at 0
+   4     ``GAIN``            A Kalman gain, saturated at 0xFFFF
+   5     ``FILTER``          Phase or step update of the Kalman filter, signed 32 bits
+   6     ``COS_SIN``         cos or sin of a slot, signed Q1.11
+   7     ``DEROTATED``       Derotated estimate, re or im, signed 16 bits
+   8     ``SMOOTHED``        Smoothed estimate, re or im, signed 16 bits
+   ====  ==================  ================================================================
+
+A narrowing saturates when its exact result, rounded half away from zero, lies
+outside the range of its format, so that the end value of the range is
+returned in its place. A result that equals the end value without clipping
+does not saturate. The divisions of rho(s) and of the Kalman gains saturate on
+the divider's own condition, which includes a zero divisor, so a 0/0 division
+sets ``RHO`` or ``GAIN``. No other narrowing of the block can saturate in a
+legal tile, whatever the staged registers hold. The exact condition of the
+divider and the bounds of those narrowings are given in the dmrs_jce Block
+Specification, Section 4.5.
+
+Only the values that a tile computes for its own n slots count, as listed
+below. Values that the block computes for slots n and above set nothing, and
+neither do the lag products of slot 0, which enter no correlation.
+
+* The lag products of slots 1 to n - 1 and the powers of slots 0 to n - 1,
+  also for n = 1.
+* rho(s), the phase and step updates and the cos/sin pair of slots 1 to
+  n - 1.
+* Every step of the gain recursion, that is the gains and covariance sums of
+  all three update positions and the covariance update after the third. The
+  recursion runs at every tile start, so it counts in full whatever n and the
+  windows are.
+* Every derotated term and every smoothed estimate of the tile.
+
+Two bits are never set alone. ``LAG`` implies ``POWER``, and ``FILTER``
+implies ``GAIN``, so a tile that sets ``LAG`` or ``FILTER`` also sets the
+other bit of its pair. ``COS_SIN`` reports the full scale of the phase format
+rather than the front-end gain. A phase of 0 gives a cos of 2048 before
+saturation, which returns 2047, so a tile of two or more slots sets
+``COS_SIN`` whenever a window opens after slot 0 or a filtered phase of a
+later slot lies within about 1.3 degrees of 0, and also when a sine comes
+close to +90 degrees. The software may ignore this bit.
+
+At the ports the bits follow the rules below.
+
+* A bit is set in the core a few ``clk`` edges after its narrowing, while the
+  tile is processed, and not at the tile's end. Every bit of a tile is set by
+  the ``clk`` edge that accepts the tile's last output beat, so a read whose
+  ``cfg_req`` rises after that edge returns every bit that the tile set.
+* A read whose ``cfg_ack`` rises before a tile's ``s_axis_tlast`` beat is
+  accepted returns none of that tile's bits, because processing starts only
+  once the tile is stored (Section 4.2).
+* A read between these two points may or may not return bits of the tile.
+  When tiles follow back to back, the next tile's correlation and gain
+  recursion can set bits before the current tile's last output beat is
+  accepted, so a read after that beat may also return bits of the next tile.
+  The order is free, and a testbench must not assume one. The bits of one
+  tile alone are seen by a read whose ``cfg_req`` rises after the tile's last
+  output beat is accepted and whose ``cfg_ack`` rises before the next tile's
+  ``s_axis_tlast`` beat is accepted, when the bits were clear before the
+  tile.
+* A W1C write that meets a set of the same bit, and a read that meets a set,
+  have the outcomes given in Section 8.
+* A core reset clears every bit. A tile cut off by the reset sets no bit
+  after the reset ends. A configuration reset leaves the bits unchanged. A
+  short ``rst_n`` pulse can perform a W1C write to ``SATURATION`` twice
+  (Section 3.4).
+* An errored tile (Section 4.4) may set any bit. Its values are not
+  specified (Section 5.5), so which bits it sets is not specified either,
+  and a testbench must not expect any particular set. The same holds for a
+  tile whose values are not specified for another reason (Section 4.4). Such
+  a tile's bits are set by the edge that accepts its last output beat, as for
+  any other tile, so a clear whose ``cfg_req`` rises after that edge leaves
+  none of them.
+* In four-state simulation a tile that reads memory words that no tile has
+  written can leave bits unknown until they are cleared.
 
 7 Register port handshake
 =========================
@@ -570,6 +675,12 @@ below, with the outcome. Where the order is free, any order listed is correct.
        later reads 1 afterwards, because the set wins, and a bit set before
        it is cleared. The order is free at the ports. Other bits of the same
        write are cleared as usual.
+   * - A W1C write to ``SATURATION`` meets a saturation that sets the same
+       bit (revision 1.1)
+     - As for ``ERROR``. The write takes effect at one ``clk`` edge between
+       the rise of ``cfg_req`` and the rise of ``cfg_ack``. A bit set at that
+       edge or later reads 1 afterwards, and a bit set before it is cleared.
+       The order is free at the ports.
    * - A core reset meets a register access
      - An access acknowledged before ``rst_n`` falls was performed before the
        reset. For an access in progress when ``rst_n`` falls, the order is
@@ -608,6 +719,9 @@ below, with the outcome. Where the order is free, any order listed is correct.
      - The read returns the value before or after the change. The order is
        free.
    * - An ``ERROR`` read meets a fault
+     - The read returns the bit before or after it is set. The order is free.
+   * - A ``SATURATION`` read meets a saturation that sets a bit (revision
+       1.1)
      - The read returns the bit before or after it is set. The order is free.
 
 A core reset and a configuration reset may overlap in any way. Each has the

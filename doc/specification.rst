@@ -21,7 +21,10 @@ the lanes over two cycles. The lane count is a parameter whose legal values
 are 2 and 4, and Section 13 gives the reasons for 2.
 
 The ports, stream formats, registers and the outcome wherever requests meet
-are given in the dmrs_jce Interface Specification.
+are given in the dmrs_jce Interface Specification. Revision 1.1 adds the
+``SATURATION`` register (Section 4.5) and is built as a functional ECO on the
+routed layout of revision 1.0, as the dmrs_jce Saturation Status ECO Plan
+describes.
 
 2 Function
 ==========
@@ -108,6 +111,9 @@ which the data passes through them.
 Every unit has a ``busy`` output that is high while it has work or a pipeline
 draining, and that level drives the unit's coarse clock gate. Every unit
 takes the synchronous active-high reset of its domain from ``jce_reset``.
+In revision 1.1 the correlator (two), the tracker (five), the combiner (one)
+and the smoother (one) also drive saturation flags, one-cycle events that
+``u_registers`` collects into ``SATURATION`` (Section 4.5).
 
 The sequencer is the only unit that waits. Ingest hands a half over with
 ``tile_valid``, its slot count and its error flag. The sequencer accepts it,
@@ -230,6 +236,134 @@ is at most 2,048 in magnitude, so the sum stays below 1,536 x 2,048 =
 3,145,728, under 2^22. The 40-bit accumulators keep 17 bits of headroom, so
 saturation cannot occur within one tile. The saturation arms are built because
 the requirements ask for saturation at every narrowing.
+
+4.5 Saturation status (revision 1.1)
+------------------------------------
+
+Revision 1.1 records in ``SATURATION`` which narrowings saturated (dmrs_jce
+Interface Specification, Section 6.4). A narrowing saturates when its exact
+result, rounded as Section 4.1 gives, lies outside the range of its format, so
+that the end value is returned in its place. A result that equals the end
+value without clipping does not saturate. The divider of rho(s) and of the
+gains (dmrs_jce Tracker Numerics, Section 4) saturates when its dividend
+shifted right by 17 bits is at or above the divisor, a zero divisor included,
+or when its rounding increment reaches bit 17. A 0/0 division therefore
+saturates. Only the values that a tile computes for its own slots count
+(Interface Specification, Section 6.4), and the gain recursion counts in full
+for every tile, because it runs at every tile start (dmrs_jce Saturation
+Status ECO Plan, Section 3.1).
+
+Every narrowing of Section 4.2 and of the tracker (Tracker Numerics, Section
+2) either has a bit or is bounded so that no legal tile saturates it, for
+every value of the staged registers. The narrowings with a bit are listed
+below, each with a tile that sets it.
+
+.. table:: Narrowings with a bit in ``SATURATION``
+
+   ====  ==============  ==========================================  ==============================================
+   Bit   Name            Narrowing                                   Reached by, for example
+   ====  ==============  ==========================================  ==============================================
+   0     ``LAG``         Lag product per lane, sat12, of a product   Two slots at -32768 - 32768j on one element,
+                         that enters C(s)                            which saturates both powers too
+   1     ``POWER``       Power per lane, sat12                       An element with ar^2 + ai^2 >= 2047.5 2^20
+   2     ``RHO``         rho(s) of a slot pair below n, 0xFFFF       Slot 0 all 724, slot 1 all 800 (P(0) = 0,
+                                                                     P(1) = C(1) = 1,536 give rho(1) = 2),
+                                                                     or an all-zero tile of 2 or more slots (0/0)
+   3     ``COVARIANCE``  Gain recursion sum at 2^32-1, or a          KALMAN_Q_PHASE = 0xFFFFFFFF
+                         difference clamped at 0
+   4     ``GAIN``        Kalman gain, 0xFFFF                         KALMAN_R, KALMAN_Q_PHASE and KALMAN_P_STEP all
+                                                                     0, so that a' + R = 0
+   5     ``FILTER``      Phase or step update, sat32, of a slot      A gain of 0xFFFF with an innovation of at
+                         below n                                     least 2^30 + 16,384 or at most
+                                                                     -(2^30 + 16,385)
+   6     ``COS_SIN``     cos or sin, Q1.11 sat12, of a slot below n  A filtered phase within about 1.3 degrees of
+                                                                     0, as at every window start after slot 0, or
+                                                                     a sine at +90 degrees
+   7     ``DEROTATED``   Derotated estimate, re or im, sat16         Slot 0 all 16384, slot 1 all -32768, where cos
+                                                                     -2048 and sin 25 turn -32768 into +32768
+   8     ``SMOOTHED``    Smoothed estimate, re or im, sat16          Taps whose gain is above one, for example
+                                                                     c0 = c1 = c2 = 511
+   ====  ==============  ==========================================  ==============================================
+
+``LAG`` implies ``POWER``. By the Cauchy-Schwarz inequality a lag product of
+2047.5 2^20 or more in magnitude needs one of its two powers at that value or
+above, and both of its slots are below n. ``FILTER`` implies ``GAIN``. A gain
+that did not saturate is at most 2^15 (b' <= a' <= a' + R), so its product
+with a 32-bit innovation, divided by 2^15, stays within 32 bits. ``COS_SIN``
+reports the full scale of the phase format rather than the front-end gain,
+because the rotation of phase 0 gives 2048 2^18 before rounding, which
+saturates to 2047.
+
+The narrowings without a bit are listed below with the bound that keeps every
+legal tile inside their range.
+
+.. table:: Narrowings without a bit
+
+   ===============================  ===================================================================
+   Narrowing                        Bound
+   ===============================  ===================================================================
+   Lag product sum, 33 bits         -2,147,418,112 to 2^31
+   Cross-lane sum, 13 bits          Exact width (Section 4.3)
+   C(s) and P(s), 40 bits           Below 2^22 within a tile (Section 4.4)
+   Narrowed C, 24 bits              abs(C) below 2^22, far inside 2^23
+   Narrowed P, 0 to 2^24-1          At most 1,536 x 2,047 = 3,144,192, and never negative
+   Denominator D(s), 25 bits        At most 2 (2^24 - 1), the exact width
+   CORDIC x and y, 32 bits          Below K sqrt(2) 2^22 2^6 < 2^29.3 in vectoring, near 2^29 at the
+                                    end of rotation
+   Double magnitude, 31 bits        Below 2^29.6, since x is below 2^29.3
+   Derotation sum, 29 bits          At most 2^27 in magnitude (Section 4.3)
+   Window sum, 19 bits              Exact width (Section 4.3)
+   Joint estimate, sat16            The first slot of every window is derotated by cos 2047 and sin 0,
+                                    so the average lies within -32,764 to 32,763 for every L
+   Smoother pre-add, product, sum   Exact widths of 17, 27 and 29 bits (Section 4.3)
+   ===============================  ===================================================================
+
+Sums of angles wrap modulo one turn by definition and are not narrowings.
+
+Each detector takes the saturation condition of its narrowing in the cycle in
+which the narrowing's result is registered, qualified by the valid flag of
+that stage and by the slot rule above, and registers it in a flag flop of its
+unit. The detectors are listed below (dmrs_jce Saturation Status ECO Plan,
+Section 4).
+
+.. table:: Saturation detectors
+
+   ========  ==============  ===========================================================================
+   Bit       Unit            Flag
+   ========  ==============  ===========================================================================
+   0, 1      u_correlator    Rounded lag product (re or im) or power of any lane out of range, lag
+                             products of slots 1 and up only
+   2         u_tracker       Divider saturation of a rho division, read in the window decision cycle
+                             of a slot below n
+   3         u_tracker       Carry out of a saturating sum of the gain recursion, or the sign of a
+                             clamped difference
+   4         u_tracker       Divider saturation of a gain division
+   5         u_tracker       Out-of-range product in the phase or step update of a slot below n
+   6         u_tracker       Out-of-range rounded cos or sin of a slot below n
+   7         u_combiner      Out-of-range rounded derotated term (re or im) of any lane
+   8         u_smoother      Out-of-range rounded output (any estimate, re or im)
+   ========  ==============  ===========================================================================
+
+A flag is a one-cycle event. It is written in every cycle of its unit's
+clock and never under an enable, so synthesis gives it no clock gate of its
+own, and it is low once its unit is idle. In ``u_registers`` each flag is
+taken into an event flop and then into its sticky bit, both on the ungated
+``clk``. Neither the flags nor the events join the register file's ``busy``,
+because a flag can be unknown in four-state simulation when a tile reads
+memory words that no tile wrote, and it must not reach a clock gate's enable.
+Every new flop takes its unit's synchronous core reset, so a core reset of
+one cycle leaves no flag behind. At two lanes the change adds 27 ``SDFH``
+scan flops: two flags in the correlator, five in the tracker, one each in the
+combiner and the smoother, nine event flops and nine sticky bits. Their
+placement, clock leaves and scan order are given in the dmrs_jce Saturation
+Status ECO Plan, Sections 8 and 9.
+
+A narrowing registered at edge E0 sets its flag at E0, its event at E1 and
+its sticky bit at E2. The last narrowing of a tile is the smoother's last
+output. When it is registered at E0, its estimate beat is accepted at E3 at
+the earliest and the tile's first information beat at E4, so every bit of a
+tile is set at least two edges before the tile's last output beat is
+accepted. The flags of the correlator and the tracker come far earlier.
 
 5 Memory and passes
 ===================
@@ -912,6 +1046,17 @@ runs are listed below.
    * - registers
      - Staged writes during a tile, commit timing, readback, W1C, unmapped
        addresses.
+
+Revision 1.1 adds the saturation run of the testbench, in which the
+reference model gives the ``SATURATION`` bits of each tile as a 9-bit mask
+from the same arithmetic as its outputs. The run sets each bit with a tile
+that sets it alone (``LAG`` together with ``POWER``, and ``FILTER`` together
+with ``GAIN``), sends a tile that sets none, and checks a W1C clear, the
+reset value and the reads at the tile boundaries of the dmrs_jce Interface
+Specification, Section 6.4. Detector unit tests cover each detector of
+Section 4.5. Each test that sets a bit is also run once on the RTL of
+revision 1.0, where it must fail (dmrs_jce Saturation Status ECO Plan,
+Section 7).
 
 14.2 Other checks
 -----------------
