@@ -68,6 +68,11 @@ help:
 	@echo 'make power-ratio      idle to full-load power of the final netlist'
 	@echo 'make signoff          block to GDS, every sign-off check and the checks above'
 	@echo '                      (RECORD=1 writes runs/signoff.csv, SIGNOFF_JOBS=N pins cores)'
+	@echo 'make eco-test         tests of the patched sources of revision 1.1'
+	@echo 'make eco-flow         revision 1.1 as an ECO on the final database, to GDS'
+	@echo 'make eco-checks       reset check, scan shift and gated flops of the ECO'
+	@echo 'make eco-equivalence  netlist of the ECO against the patched RTL'
+	@echo 'make eco-signoff      sign-off of revision 1.1 and its own checks'
 	@echo 'make clean            remove build/'
 
 # ---------------------------------------------------------------------------
@@ -258,6 +263,10 @@ picture: $(LAST_DEF)
 # Included here because the checks below name its netlist
 include flow/views.mk
 
+# Revision 1.1, built as a functional ECO on the final database. The copy of
+# the sources that the ECO patches has no eco/ of its own
+include $(wildcard eco/eco.mk)
+
 # ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------
@@ -389,13 +398,16 @@ RECORD        ?=
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
 # The project's own checks run whatever the verdict, and either failure
-# fails. The run has a line of its own, so 'make -n' only prints it
+# fails. Revision 1.0 is signed off first, then the ECO of revision 1.1 is
+# built on its final database and signed off. The runs have lines of their
+# own, so 'make -n' only prints them
 signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST)
 	@test -n '$(SIGNOFF_FILES)' || { echo 'no [files] read from $(CONFIG)'; exit 1; }
 	@rm -f $(SIGNOFF_MISSES)
 	signoff run $(CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff \
 	    || echo 'signoff run failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo 'own checks failed' >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-signoff || echo 'sign-off of $(ECO_NAME) failed' >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ---------------------------------------------------------------------------
