@@ -157,10 +157,11 @@ eco-netlist: $(ECO_FLOW)/7_1_eco.odb
 eco-route: $(ECO_FLOW)/7_2_eco.odb
 eco-flow: $(ECO_FLOW)/8_final.odb
 
+# The new cells marked over the cells and macros of the final layout
 eco-picture: $(ECO_FLOW)/8_final.def
 	@mkdir -p $(ECO_FLOW)/logs
 	DEF=$< PICTURE=$(ECO_FLOW)/layout.png \
-	    $(PICTURE) flow/picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
+	    $(PICTURE) eco/picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
 	    || { tail -n 30 $(ECO_FLOW)/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
