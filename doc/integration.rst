@@ -375,3 +375,37 @@ is refreshed from the same source.
    IR drop                          11       Sign-off's IR drop of each rail, the layout flow's
                                              report after its last stage
    ===============================  =======  =====================================================
+
+13 Revision 1.1
+===============
+
+Revision 1.1 adds the ``SATURATION`` register at word address 0x0A and reads
+0x4A434502 from ``ID`` (dmrs_jce Interface Specification, Sections 6.1 and
+6.4). Software that checks ``ID`` must accept both values. Nothing else
+changes at the ports, and a driver written for 1.0 works unchanged, since
+0x0A read 0 and ignored writes in 1.0.
+
+Revision 1.1 is a functional ECO on the routed layout of 1.0. Its LEF is the
+LEF of 1.0, byte for byte, so the outline, pins, keep-outs and grid of
+Sections 3 to 5 hold unchanged, and only the timing views and the netlist
+are new (handoff/eco1). The largest change of each kind of arc between the
+timing models of 1.1 and 1.0 is listed below, read from the committed views
+of both revisions, those of 1.1 from the ECO run eco-1.
+
+.. table:: Timing model of revision 1.1 against 1.0
+
+   ==============================================  =============  =============
+   Arc                                             Change at SS   Change at FF
+   ==============================================  =============  =============
+   Minimum period of ``clk``                       9.84 ps        under 0.1 ps
+   Minimum pulse width of ``clk``                  6.07 ps        0.20 ps
+   Clock tree path of ``clk``                      up to 3.13 ps  up to 0.78 ps
+   Setup and hold of ``scan_in[5]``                up to 8.73 ps  up to 4.26 ps
+   Setup of ``rst_n``                              5.34 ps        2.51 ps
+   Setup and hold of other inputs                  under 0.6 ps   under 0.3 ps
+   Clock to output, every output                   under 0.9 ps   under 1.1 ps
+   ==============================================  =============  =============
+
+The 27 new flops add one flop to some scan chains, whose lengths the scan
+shift check reads from the final netlist. The chip's scan patterns must be
+generated from the netlist of 1.1.

@@ -68,6 +68,10 @@ route-18              finish       +38.1   0       +6.0   1        0     38,042 
 signoff-6             sign-off     +42.2   0       +4.1            0     37,816    Worst paths
 signoff-7             sign-off     +42.2   0       +4.1            0     37,816    Release run and rebuild from
                                                                                    a clean checkout
+eco-t1 to eco-t5      global route +28.6   0              0                        Saturation status ECO,
+                                                                                   Section 2 (eco-t5)
+eco-1                 finish       +28.6   0       +6.0   0        0     38,066    Saturation status ECO
+eco-timing-1          sign-off     +36.9   0       +4.1            0               Saturation status ECO
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -84,7 +88,12 @@ synth-2               91,807   20,255      10.9     4
 synth-3               92,522   20,255      12.0     4
 synth-4               76,312   18,955      9.8      2
 synth-5               76,809   18,950      10.4     2
+synth-eco1            76,047   18,977      10.2     2
 ===================== ======== =========== ======== =====================
+
+synth-eco1 is the patched RTL of revision 1.1 with the frozen settings. Its
+netlist is not laid out whole: the cones of its new and changed registers go
+into the netlist of synth-5 (Saturation status ECO, Section 1).
 
 3 Other runs
 ============
@@ -116,4 +125,7 @@ checks-reset-2        ``make check-reset`` with ``cfg_rst_n`` held for its 44.5 
 port-timing-1         ``make port-timing`` on 584e2c8 (8.5 s): the 22 port timing figures of the
                       interface specification agree and the run passes, and two broken RTL
                       copies fail it (Port timing probes)
+eco-frozen-2          Frozen check alone on eco-1 (Saturation status ECO, Section 4)
+eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan
+eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 5)
 ===================== ==========================================================================

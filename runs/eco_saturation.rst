@@ -1,0 +1,156 @@
+..
+   ---------------------------------------------------------------------------
+   eco_saturation.rst  Runs of the saturation status ECO, revision 1.1
+   ---------------------------------------------------------------------------
+
+====================================
+Saturation status ECO (revision 1.1)
+====================================
+
+1 Change
+========
+
+Revision 1.1 adds the ``SATURATION`` register (dmrs_jce Interface
+Specification, Section 6.4) as a functional ECO on the final database of
+release 1.0 (route-18). The patches in eco/ change nine RTL files, the model,
+the testbench, the case generator and the unit tests. Synthesis of the
+patched RTL with the frozen settings of 1.0 gives 27 new registers, and every
+one of the 18,950 registers of 1.0 keeps its name. The read data register
+``core_rdata`` changes in bits 0 to 8, the only register of 1.0 whose
+function changes (eco/changed_registers.txt).
+
+Synthesis maps unchanged logic differently once any part of the design
+changes, so the patched netlist is not taken as a whole. Taken whole, with
+the scan structure of the database added, the layout tool rebuilt parts of
+the combiner's arithmetic (871 cells out, 1,288 in) and moved the 32
+``TILES`` flops onto five new clock gates. The cones of the 27 new and 9
+changed registers were therefore copied from the patched netlist into the
+netlist of 1.0 (1,390 cells, of which the layout tool found all but 194 to
+be equal to logic already placed), as the dmrs_jce Saturation Status ECO
+Plan, Section 9 describes.
+
+2 Placement and clock of the new cells
+======================================
+
+The netlist stage was run five times on the same patched netlist before the
+flow was fixed, each judged at global route with the layout tool's estimates
+(setup at the slow corner and hold at the fast corner of the functional
+mode, register paths of ``clk``; the start database reads +38.1 ps and
++8.25 ps there). The trials are listed below.
+
+========= =================================================== ========= ========= ============
+Trial     Placement and clock leaves of the new flops          Setup ps  Hold ps   Repair cells
+========= =================================================== ========= ========= ============
+eco-t1    As the netlist step left them, repair to 0 ps        +2.8      not read  114
+eco-t2    Mean of connected pins, nearest leaf buffer          -0.6      not read  80
+eco-t3    Mean of connected pins, leaf of the nearest flop     +0.9      not read  39
+eco-t4    As eco-t3, slew repair, setup repair to 25 ps        +37.5     +0.55     62
+eco-t5    As eco-t4, new flops spread over the leaves          +28.6     +8.25     27
+========= =================================================== ========= ========= ============
+
+In eco-t2 the flag of the correlator was clocked 92 ps ahead of the
+registers that feed it, because the leaf buffer nearest to it drives an
+early branch. Taking the leaf of the nearest flop of the same branch
+(eco-t3) put the capture clock among its neighbours. In eco-t4 the nearest
+leaf of the ungated ``clk`` took 15 of the 18 new flops of ``u_registers``,
+and its later arrival cost 7.7 ps of hold on paths that the change did not
+touch. Counting each new flop already on a leaf as 20 um of distance
+(eco-t5) left at most two on a leaf and the hold of the start database as
+it was. The eco-t5 settings are those of eco/netlist.tcl.
+
+The worst setup path of eco-t3 ran from the smoother's rounding
+register through a gate of 1.0 that the new cone loads, with 264 ps of
+transition at 19 loads. The slew repair and the setup margin of 25 ps buffer
+those nets, and reach only nets of new cells (every cell of the start
+database is held unchanged during repair).
+
+3 ECO layout run
+================
+
+eco-1 is ``make eco-flow`` with the eco-t5 settings, which runs the netlist
+stage, the detailed routing stage and the last stage of 1.0 (row fill, final
+checks, GDS) on the ECO's database. Its figures are listed below.
+
+======================================== ==============
+Figure                                   eco-1
+======================================== ==============
+Cells added by the netlist               194
+Cells added by repair                    27
+Cells removed                            33
+Start cells moved or resized             0
+Nets routed again                        532
+Setup after the netlist, global route    -51.6 ps
+Setup after clocks and scan              +0.9 ps
+Setup after repair, global route         +28.6 ps
+Overflow at global route                 0
+Setup, slow corner, routed               +28.6 ps
+Hold, fast corner, routed                +6.0 ps
+Router markers, wiring faults            0, 0
+Worst clock pin slew                     48.7 ps
+Misses of the last stage                 none
+Run time (8 threads)                     3 min
+======================================== ==============
+
+4 Frozen check
+==============
+
+The frozen check of sign-off compares the final DEF of the ECO with that of
+release 1.0 (ports, pins, pin order, outline, placement and clock tree).
+eco-frozen-2 (``--only frozen``) passed 7 of 7 items with cells_added 221,
+cells_removed 33, cells_resized 0, cells_moved 0 and nets_rerouted 607. The
+33 removed cells are the old read multiplexer of ``core_rdata`` bits 0 to 8
+and one buffer of it, and the 27 changes to the clock tree are the new
+flops, all listed under ``except`` with their reason. Fill does not count
+in the check, and the rows were filled again after the change.
+
+The goals of the ECO's configuration come from the size of the change: 194
+cells from the netlist, so at most 300 cells added with repair, no start cell
+moved, and at most 900 nets rerouted (three for each cell allowed).
+
+5 Checks of the ECO's layout before sign-off
+============================================
+
+The checks listed below ran on the layout of eco-1 before the whole
+sign-off run.
+
+.. table:: Checks of eco-1
+
+   ==============  ==================================================  ==========================================
+   Run             Check                                               Result
+   ==============  ==================================================  ==========================================
+   eco-timing-1    Sign-off ``--only slack,electrical,clocks,frozen``  slack 36 of 36, electrical 13 of 13,
+                                                                       clocks 16 of 16 passed; frozen failed on
+                                                                       an exception list that named the fill
+   eco-frozen-2    Sign-off ``--only frozen``                          7 of 7 passed
+   eco-equiv-1     ``make eco-equivalence``                            EQUIVALENT, 1.6 min on 3 threads
+   eco-checks-1    ``make eco-checks``                                 four-state reset PASS (ID 4a434502),
+                                                                       scan shift PASS on 16 chains of 149 to
+                                                                       1,270 flops (18,977 flops), gated flops
+                                                                       98.87%
+   ==============  ==================================================  ==========================================
+
+The slack of eco-timing-1 by mode and corner is listed below against that of
+release 1.0 (signoff-6).
+
+.. table:: Sign-off slack of eco-timing-1 against signoff-6
+
+   ==================  ============  ============
+   Slack               eco-timing-1  signoff-6
+   ==================  ============  ============
+   Setup, func, SS     +36.9 ps      +42.2 ps
+   Setup, func, TT     +181.9 ps     +181.2 ps
+   Setup, func, FF     +230.3 ps     +229.7 ps
+   Setup, shift, SS    +366.1 ps     +362.8 ps
+   Hold, FF            +4.1 ps       +4.1 ps
+   Hold, TT            +13.9 ps      +13.9 ps
+   Hold, SS            +27.0 ps      +27.0 ps
+   Clock skew          31.1 ps       24.0 ps
+   ==================  ============  ============
+
+The setup slack at SS fell by 5.3 ps on the new detector paths, and hold is
+unchanged. The skew rose by 7.1 ps because the new flops load the leaves
+that they joined; no limit applies to it, and the clock check passed.
+
+The scan chains grew by 0 to 17 flops each (chain 5, which runs through the
+register file, took 17), and the scan shift simulation read their lengths
+from the final netlist.
