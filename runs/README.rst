@@ -69,7 +69,7 @@ signoff-6             sign-off     +42.2   0       +4.1            0     37,816 
 signoff-7             sign-off     +42.2   0       +4.1            0     37,816    Release run and rebuild from
                                                                                    a clean checkout
 eco-t1 to eco-t5      global route +28.6   0              0                        Saturation status ECO,
-                                                                                   Section 2 (eco-t5)
+                                                                                   Section 3 (eco-t5)
 eco-1                 finish       +28.6   0       +6.0   0        0     38,066    Saturation status ECO
 eco-timing-1          sign-off     +36.9   0       +4.1            0               Saturation status ECO
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
@@ -125,7 +125,12 @@ checks-reset-2        ``make check-reset`` with ``cfg_rst_n`` held for its 44.5 
 port-timing-1         ``make port-timing`` on 584e2c8 (8.5 s): the 22 port timing figures of the
                       interface specification agree and the run passes, and two broken RTL
                       copies fail it (Port timing probes)
-eco-frozen-2          Frozen check alone on eco-1 (Saturation status ECO, Section 4)
+eco-tests-1,          Tests of the patched sources, the saturation run on the RTL of 1.0, the
+eco-bench-1.0,        runs in Verilator, and planted faults in the detectors and the model
+eco-bench-v,          (Saturation status ECO, Section 2)
+eco-units-1,
+eco-model-1
+eco-frozen-2          Frozen check alone on eco-1 (Saturation status ECO, Section 5)
 eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan
-eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 5)
+eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 6)
 ===================== ==========================================================================

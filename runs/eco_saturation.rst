@@ -29,7 +29,52 @@ netlist of 1.0 (1,390 cells, of which the layout tool found all but 194 to
 be equal to logic already placed), as the dmrs_jce Saturation Status ECO
 Plan, Section 9 describes.
 
-2 Placement and clock of the new cells
+2 Tests of the patched sources
+==============================
+
+The patched sources pass their tests, and the tests that set a bit fail on
+the RTL of 1.0. The runs are listed below.
+
+.. table:: Test runs of revision 1.1
+
+   ===============  ==============================================  ==============================================
+   Run              Command and sources                             Result
+   ===============  ==============================================  ==============================================
+   eco-tests-1      make test on a copy of the sources with the     PASS in 13.4 min: model self-test, unit tests,
+                    patches of 7c805b5 applied and the cases        12 of 12 testbench runs, port timing
+                    generated
+   eco-bench-1.0    The testbench run saturation on the RTL of 1.0  FAIL, 95 errors: every case fails under its
+                                                                    own name, on ID and on the first SATURATION
+                                                                    read after its first tile (LAG case: 003
+                                                                    expected, 0 read)
+   eco-bench-v      The twelve testbench runs in Verilator on the   12 of 12 PASS, 5.9 s in all
+                    patched RTL
+   eco-units-1      Detector unit tests with planted faults         23 of 24 faults caught
+                    (--plant)
+   eco-model-1      Model self-test on 22 broken copies of the      22 of 22 fail
+                    model
+   ===============  ==============================================  ==============================================
+
+The ``saturation`` run plays ten cases in one simulation, since sign-off
+allows twelve runs. Each case runs three tiles that set its bits (``LAG``
+with ``POWER``, ``FILTER`` with ``GAIN``, every other bit alone), a read
+during a tile, a read after it with the next tile in its passes, a W1C clear
+of the other bits and of each bit in turn, a read with a tile one beat short
+of its last, clears back to back across a tile (the outcome is free and both
+were seen), a tile that sets no bit, and core and configuration resets. The
+tenth case sets no bit at all.
+
+The listed misses are these. The unit test of the covariance detector does
+not catch the removal of its clamp arm: no settings out of about 500,000
+drawn at random make a difference of the gain recursion clamp at 0 without a
+carry in the same recursion, so that arm may be unreachable. The testbench
+cannot tell a set that wins over a clear in the same cycle from one that
+loses, since the ports leave that order free. It checks that a bit is set
+before a read that starts after the tile's last output beat, not the exact
+edge. No run reads ``SATURATION`` after an errored tile that reads unwritten
+memory, nor after a repeated W1C write of a short ``rst_n`` pulse.
+
+3 Placement and clock of the new cells
 ======================================
 
 The netlist stage was run five times on the same patched netlist before the
@@ -64,7 +109,7 @@ transition at 19 loads. The slew repair and the setup margin of 25 ps buffer
 those nets, and reach only nets of new cells (every cell of the start
 database is held unchanged during repair).
 
-3 ECO layout run
+4 ECO layout run
 ================
 
 eco-1 is ``make eco-flow`` with the eco-t5 settings, which runs the netlist
@@ -91,7 +136,7 @@ Misses of the last stage                 none
 Run time (8 threads)                     3 min
 ======================================== ==============
 
-4 Frozen check
+5 Frozen check
 ==============
 
 The frozen check of sign-off compares the final DEF of the ECO with that of
@@ -107,7 +152,7 @@ The goals of the ECO's configuration come from the size of the change: 194
 cells from the netlist, so at most 300 cells added with repair, no start cell
 moved, and at most 900 nets rerouted (three for each cell allowed).
 
-5 Checks of the ECO's layout before sign-off
+6 Checks of the ECO's layout before sign-off
 ============================================
 
 The checks listed below ran on the layout of eco-1 before the whole
