@@ -246,7 +246,8 @@ The findings of the three reviews and the later ones are listed below.
      - Every step of the gain recursion counts for every tile, whatever its
        slot count and windows, and the model's mask does the same (ECO
        Plan, Section 3.1).
-     - saturation run of the testbench, detector unit tests
+     - saturation run of the testbench (eco-tests-1), detector unit tests
+       (eco-units-1)
    * - E2
      - The power of a 1-slot tile enters no denominator, so the rule
        discarded it, but the detector still set ``POWER`` (one estimate at
@@ -254,7 +255,8 @@ The findings of the three reviews and the later ones are listed below.
      - moderate
      - The powers of every slot below n count, n = 1 included (ECO Plan,
        Section 3.1).
-     - saturation run of the testbench, detector unit tests
+     - saturation run of the testbench (eco-tests-1), detector unit tests
+       (eco-units-1)
    * - E3
      - The table of narrowings without a bit claimed to be complete but
        missed the lag product sum (33 bits), the derotation sum (29 bits),
@@ -273,7 +275,7 @@ The findings of the three reviews and the later ones are listed below.
        by 17 bits at or above the divisor (zero included) or a rounding
        increment that reaches bit 17, and rho and the gains follow it (ECO
        Plan, Section 3.1).
-     - detector unit tests, saturation run of the testbench
+     - detector unit tests (eco-units-1), saturation run of the testbench
    * - E5
      - The events joined the register file's ``busy``, which drives its
        clock gate enable. After a core reset, a tile of 384 beats all in
@@ -296,7 +298,7 @@ The findings of the three reviews and the later ones are listed below.
      - moderate
      - Every new flop takes its unit's synchronous core reset (ECO Plan,
        Section 4).
-     - four-state reset check on the ECO netlist. A one-cycle core reset
+     - four-state reset check on the ECO netlist (eco-checks-1). A one-cycle core reset
        during a saturating output is not covered.
    * - E7
      - New cells were placed near their loads, so a flag clocked from its
@@ -315,7 +317,7 @@ The findings of the three reviews and the later ones are listed below.
        simulation reads the chains from the final netlist (ECO Plan,
        Section 8).
      - ECO layout run eco-1, ECO sign-off run eco-signoff-1, scan shift
-       check on the ECO netlist
+       check on the ECO netlist (eco-checks-1)
    * - E8
      - The ECO flow lacked steps. Resynthesis can regroup the fine gates and
        rename or merge registers while only scan masters were mapped, the
@@ -333,6 +335,7 @@ The findings of the three reviews and the later ones are listed below.
        Section 9).
      - ECO layout run eco-1, ECO sign-off run eco-signoff-1, four-state
        reset check on the ECO netlist, scan shift check on the ECO netlist
+       (eco-checks-1)
    * - E9
      - The bits of an errored tile had no bound in time, so a clear after
        the tile could not be known to leave a clean state. With tiles back
@@ -346,7 +349,7 @@ The findings of the three reviews and the later ones are listed below.
        returns none of the tile's bits, and the order with the next tile is
        free (ECO Plan, Section 6). The reset tests were not added to the
        plan's tests.
-     - saturation run of the testbench. A core reset during a tile with
+     - saturation run of the testbench (eco-tests-1). A core reset during a tile with
        events in flight, an access in the first cycle after each reset, a
        configuration reset in each ``cfg_clk`` cycle of a W1C write to
        ``SATURATION`` and a short ``rst_n`` pulse that repeats that write
@@ -360,8 +363,8 @@ The findings of the three reviews and the later ones are listed below.
      - The Interface Specification gives both revisions in its register map,
        the bits and port rules in Section 6.4, the two rows in Section 8 and
        the repeated W1C write in Section 3.4.
-     - saturation run of the testbench (reset value and W1C clear). The
-       ``ID`` of revision 1.1 and the repeated W1C write are not covered.
+     - saturation run of the testbench (``ID``, reset value and W1C clear,
+       eco-tests-1). The repeated W1C write is not covered.
    * - E11
      - Four examples of the bit table were loose. An innovation of
        2^30 + 16,383 with a gain of 0xFFFF does not saturate ``FILTER``,
@@ -371,7 +374,8 @@ The findings of the three reviews and the later ones are listed below.
      - moderate
      - The examples were corrected, with a tile for each (Block
        Specification, Section 4.5).
-     - saturation run of the testbench, detector unit tests
+     - saturation run of the testbench (eco-tests-1), detector unit tests
+       (eco-units-1)
    * - E12
      - The rule that every bit of a tile is set by the edge that accepts its
        last output beat holds with one flop each for flag, event and sticky
@@ -382,7 +386,8 @@ The findings of the three reviews and the later ones are listed below.
      - The stages are E0 (flag), E1 (event) and E2 (sticky bit), the 27 new
        flops are counted per unit, and the detectors read "any lane" (ECO
        Plan, Sections 4 and 8).
-     - saturation run of the testbench (read after the last output beat)
+     - saturation run of the testbench (read after the last output beat,
+       eco-tests-1)
 
 3 Worked cases
 ==============
