@@ -131,6 +131,8 @@ eco-bench-v,          (Saturation status ECO, Section 2)
 eco-units-1,
 eco-model-1
 eco-frozen-2          Frozen check alone on eco-1 (Saturation status ECO, Section 5)
+eco-mutants-1         Mutant check alone on the patched design (-j 3, 15 min): 25 of 30 and 14
+                      of 20 caught, as in 1.0 (Saturation status ECO, Section 6)
 eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan
 eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 6)
 ===================== ==========================================================================

@@ -196,6 +196,17 @@ The setup slack at SS fell by 5.3 ps on the new detector paths, and hold is
 unchanged. The skew rose by 7.1 ps because the new flops load the leaves
 that they joined; no limit applies to it, and the clock check passed.
 
+eco-mutants-1 (``--only mutants -j 3`` on the same sources) caught 25 of
+the 30 mutants drawn over all modules (85% needed) and 14 of the 20 in
+control logic (70% needed), the counts of release 1.0. The five survivors of
+the first draw are those of 1.0 at their new line numbers, with the reasons
+of Surviving mutants: the tracker gain reset value, the register file's
+clock inversion, the tile memory busy term, the combiner saturation value
+and the tracker state compare of the unused code 13. One mutant of the draw
+fell in the new logic, the reset of the covariance flag, and the registers
+run caught it. The row ``dmrs_jce-eco1:mutants:all`` in signoff/pending
+gives these reasons.
+
 The scan chains grew by 0 to 17 flops each (chain 5, which runs through the
 register file, took 17), and the scan shift simulation read their lengths
 from the final netlist.
