@@ -406,6 +406,14 @@ of both revisions, those of 1.1 from the ECO run eco-1.
    Clock to output, every output                   under 0.9 ps   under 1.1 ps
    ==============================================  =============  =============
 
-The 27 new flops add one flop to some scan chains, whose lengths the scan
-shift check reads from the final netlist. The chip's scan patterns must be
-generated from the netlist of 1.1.
+The power of the block over the workload at TT is 125.3 mW in revision 1.1
+against 125.2 mW in 1.0, with 2.33 mW of leakage against 2.33 mW, and the
+idle share of the full-load standard-cell power is 9.51% at SS and 3.56% at
+TT against 9.37% and 3.41% (eco-signoff-1 and its power ratio check, against
+signoff-8). The static IR drop stays at 0.36%. These figures rest on the
+typical-only macro view and are estimates.
+
+The 27 new flops join the scan chains, which grow by 0 to 17 flops each
+(chain 5 to 1,270 flops), and the scan shift check reads their lengths from
+the final netlist. The chip's scan patterns must be generated from the
+netlist of 1.1.

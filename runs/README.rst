@@ -72,6 +72,10 @@ eco-t1 to eco-t5      global route +28.6   0              0                     
                                                                                    Section 3 (eco-t5)
 eco-1                 finish       +28.6   0       +6.0   0        0     38,066    Saturation status ECO
 eco-timing-1          sign-off     +36.9   0       +4.1            0               Saturation status ECO
+signoff-8             sign-off     +42.2   0       +4.1            0     37,816    Saturation status ECO,
+                                                                                   Section 7 (1.0, clean clone)
+eco-signoff-1         sign-off     +36.9   0       +4.1            0     37,840    Saturation status ECO,
+                                                                                   Section 7 (1.1, same run)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -133,6 +137,8 @@ eco-model-1
 eco-frozen-2          Frozen check alone on eco-1 (Saturation status ECO, Section 5)
 eco-mutants-1         Mutant check alone on the patched design (-j 3, 15 min): 25 of 30 and 14
                       of 20 caught, as in 1.0 (Saturation status ECO, Section 6)
+eco-mutants-2         The same at a3e5c26, with the pending row of dmrs_jce-eco1 (-j 4, 12 min):
+                      OPEN (Saturation status ECO, Section 7)
 eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan
 eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 6)
 ===================== ==========================================================================

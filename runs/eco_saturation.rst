@@ -210,3 +210,57 @@ gives these reasons.
 The scan chains grew by 0 to 17 flops each (chain 5, which runs through the
 register file, took 17), and the scan shift simulation read their lengths
 from the final netlist.
+
+7 Sign-off from a clean checkout
+================================
+
+signoff-8 is ``make signoff RECORD=1 SIGNOFF_JOBS=12`` in a fresh clone of
+commit 0c164ef with an empty build/ and an empty ``HOME`` (2 h 21 min in
+all). It built release 1.0 from synthesis to GDS, whose final DEF equals
+that of route-18 byte for byte, and signed it off: SIGNOFF OPEN, 28 passed,
+open only the mutant bar, with the figures of signoff-6, and every own check
+passed. It then built the ECO on that database (eco-signoff-1, the second
+half of the same run), whose final DEF equals that of eco-1 byte for byte,
+signed it off and ran its own checks. The sign-off of revision 1.1 ended
+SIGNOFF FAIL with 29 checks passed and only the mutant bar failed: at
+0c164ef the pending list had no row for the configuration dmrs_jce-eco1,
+and the row of dmrs_jce does not reach it, because a row's name covers the
+variants of its own configuration file only. The row was added in a3e5c26
+(Section 6), which the sign-off of 1.1 needs to end OPEN. ``make signoff``
+exited 2 on that miss. The figures of both halves are listed below.
+
+.. table:: Figures of signoff-8 (release 1.0) and eco-signoff-1 (revision 1.1)
+
+   ========================================  ====================  ====================
+   Figure                                    1.0 (signoff-8)       1.1 (eco-signoff-1)
+   ========================================  ====================  ====================
+   Setup, func, SS / TT / FF                 +42.2 / +181.2 /      +36.9 / +181.9 /
+                                             +229.7 ps             +230.3 ps
+   Setup, shift, SS                          +362.8 ps             +366.1 ps
+   Hold, FF / TT / SS, both modes            +4.1 / +13.9 /        +4.1 / +13.9 /
+                                             +27.0 ps              +27.0 ps
+   Clock skew (sign-off)                     24.0 ps               31.1 ps
+   Placed cells, utilization                 91,648, 64.51%        91,836, 64.55%
+   Synthesized cells                         76,793                76,031
+   Static IR drop with the workload          0.36%                 0.36%
+   Power at TT over the workload             125.2 mW              125.3 mW
+   Tile spacing                              6,255 cycles          6,255 cycles
+   Coverage, lines and branches              99.27%, 97.59%        99.31%, 97.67%
+   DRC markers, router markers               0, 0                  0, 0
+   Mutants, all and control                  25 of 30, 14 of 20    25 of 30, 14 of 20
+   Frozen check                              not configured        7 of 7 passed
+   Goals                                     7 of 7                10 of 10
+   Verdict                                   SIGNOFF OPEN          SIGNOFF FAIL (no row)
+   ========================================  ====================  ====================
+
+The own checks of revision 1.1 in the same run all passed: the four-state
+reset with ``cfg_rst_n`` at its minimum, the scan shift through all 16
+chains of the final netlist, 98.87% of the flops behind a clock gate, the
+clock figures (register skew 24.8 ps at SS and 23.5 ps at FF, worst tree
+slew 64.1 ps at SS and 52.3 ps at FF, none over the limit), and the idle to
+full-load power of 9.51% at SS and 3.56% at TT (1.0: 9.37% and 3.41%).
+The runs/signoff.csv of the clone, with the rows of both configurations, is
+the committed one. eco-mutants-2, the mutant check alone on the same
+sources at a3e5c26 with the row for dmrs_jce-eco1 in the pending list,
+ended OPEN with the same 25 of 30 and 14 of 20. DRC checked the same 126 of the 630 windows as in each
+run of 1.0, the sign-off's own draw.

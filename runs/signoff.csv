@@ -21,3 +21,25 @@ dmrs_jce,setup_slack_ns,0.042231
 dmrs_jce,synth_cells,76793
 dmrs_jce,timed_endpoints,84458
 dmrs_jce,wire_length_um,719570
+dmrs_jce-eco1,bench_cycles,43873
+dmrs_jce-eco1,bench_idle_end_ns,32275
+dmrs_jce-eco1,bench_idle_start_ns,29312
+dmrs_jce-eco1,bench_load_end_ns,29163
+dmrs_jce-eco1,bench_load_start_ns,10631
+dmrs_jce-eco1,bench_tile_cycles,6255
+dmrs_jce-eco1,bench_tile_cycles_adversarial,6255
+dmrs_jce-eco1,bench_tile_cycles_antenna_fastest,6255
+dmrs_jce-eco1,bench_tile_cycles_time_order,6255
+dmrs_jce-eco1,cell_area_um2,15368.3
+dmrs_jce-eco1,core_area_um2,58974.9
+dmrs_jce-eco1,die_area_um2,60093.5
+dmrs_jce-eco1,excepted_endpoints,316
+dmrs_jce-eco1,exceptions,8
+dmrs_jce-eco1,hold_slack_ns,0.004128
+dmrs_jce-eco1,max_delays_ns,0.7407
+dmrs_jce-eco1,period_ns,0.7407
+dmrs_jce-eco1,power_mw,125.309
+dmrs_jce-eco1,setup_slack_ns,0.036933
+dmrs_jce-eco1,synth_cells,76031
+dmrs_jce-eco1,timed_endpoints,84566
+dmrs_jce-eco1,wire_length_um,723079
