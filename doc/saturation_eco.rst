@@ -262,11 +262,13 @@ one in the combiner and one in the smoother, and nine events and nine
 sticky bits, 27 flops in all. Each is an ``SDFH`` scan flop with its scan
 enable on ``scan_en``.
 
-* A flag is placed beside the flops whose values it checks, and its clock
-  pin joins the leaf of its unit's branch whose buffer lies nearest. An
-  event flop or sticky bit joins the nearest leaf of the ungated ``clk``
-  tree. No new clock buffer or clock gate is added, so the clock tree check
-  sees only new sinks on existing leaves.
+* Each new cell starts at the mean of the pins that it connects to and is
+  legalized into free sites there. A new flop's clock pin joins the leaf of
+  the nearest flop of revision 1.0 below the same root (its unit's clock
+  gate, or the ``clk`` port for the event flops and sticky bits), with each
+  new flop already on a leaf counted as 20 um more distance, so that they
+  spread over the leaves. No new clock buffer or clock gate is added, so
+  the clock tree check sees only new sinks on existing leaves.
 * Each new flop enters the ``clk`` scan chain ahead of the nearest chain
   flop of the same clock, preferring one on the same leaf, and takes that
   flop's scan input, so the chain count and the scan ports stay as they
@@ -296,14 +298,16 @@ enable on ``scan_en``.
 4. The routed database takes on that netlist. Cells whose function still
    serves stay with their wires, the copied cones come in as new cells,
    and gates that no longer drive anything are removed.
-5. Fill around each new cell is removed, the new cells are legalized with
-   every other cell locked, the new flops' clock pins join their leaves and
-   the new flops are stitched (Section 8).
+5. Fill leaves the rows, every other cell is locked, and the new cells are
+   legalized near the mean of their pins. The new flops' clock pins join
+   their leaves and the new flops are stitched (Section 8).
 6. Global routing is incremental, and the change is judged there (overflow,
-   setup and hold at both corners in both modes). Setup and hold misses
-   are repaired on the touched paths, and only the nets whose pins changed
-   are routed again in detail, followed by repair on extracted wires, fill,
-   and the database, DEF, GDS and views of revision 1.1.
+   setup and hold at both corners in both modes). Repair reaches only the
+   nets of new cells and the stitched scan inputs: slew and load, setup to a
+   margin of 25 ps, then hold misses. Only the nets whose pins changed are
+   routed again in detail, followed by repair on extracted wires of the same
+   nets, fill of the rows, and the database, DEF, GDS and views of revision
+   1.1.
 7. The layout of revision 1.1 is signed off under its own configuration:
    equivalence with the patched netlist and the RTL check against the
    patched RTL, a frozen check against the final database of revision 1.0
