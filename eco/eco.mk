@@ -46,7 +46,8 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha256
 
 # The design file of the ECO names the copy's sources from the project root,
 # where sign-off runs, and its bench reads the copy's cases from there. The
-# specification is the project's own, which covers both revisions
+# specification and the constraints are the project's own, which serve both
+# revisions, so that the design's constraints are those of the modes
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_BENCH  = $(ECO_DIR)/bench
 
@@ -62,7 +63,6 @@ design["bench"]["inc"] = root(design["bench"]["inc"] or [])
 design["bench"]["data"] = root(design["bench"]["data"] or [])
 design["model"] = prefix + "/" + design["model"]
 design["flow"]["config"] = prefix + "/" + design["flow"]["config"]
-design["flow"]["sdc"] = root(design["flow"]["sdc"])
 json.dump(design, open(target, "w"), indent=2)
 endef
 export eco_design_script
