@@ -139,6 +139,11 @@ eco-mutants-1         Mutant check alone on the patched design (-j 3, 15 min): 2
                       of 20 caught, as in 1.0 (Saturation status ECO, Section 6)
 eco-mutants-2         The same at a3e5c26, with the pending row of dmrs_jce-eco1 (-j 4, 12 min):
                       OPEN (Saturation status ECO, Section 7)
+release-2             ``signoff run --release`` of dmrs_jce-eco1 on the clone of signoff-8
+                      (0c164ef, -j 14, 47 min): SIGNOFF FAIL, 30 passed, failed only mutants
+                      (Saturation status ECO, Section 8)
+eco-design-2          Design check alone at 86f4f8f: passed without the note of release-2 on
+                      the constraints (Saturation status ECO, Section 8)
 eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan
 eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 6)
 ===================== ==========================================================================

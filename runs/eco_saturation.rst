@@ -264,3 +264,20 @@ the committed one. eco-mutants-2, the mutant check alone on the same
 sources at a3e5c26 with the row for dmrs_jce-eco1 in the pending list,
 ended OPEN with the same 25 of 30 and 14 of 20. DRC checked the same 126 of the 630 windows as in each
 run of 1.0, the sign-off's own draw.
+
+8 Release run of revision 1.1
+=============================
+
+release-2 is ``signoff run signoff/dmrs_jce-eco1.toml --release -j 14`` on
+the clone and build of signoff-8 (commit 0c164ef, 47 min). It ended SIGNOFF
+FAIL with 30 checks passed and only the mutant bar failed (25 of 30 caught,
+85% needed; 14 of 20 in control logic, met), which the release bars allow no
+pending row for. The record check passed 24 of 24 items against the figures
+that signoff-8 wrote, so the release run reproduced them. Release 1.1 is
+therefore not signed off.
+
+The design check of release-2 noted that the design file of 1.1 named the
+copy's functional constraints rather than those of the sign-off modes. They
+are the same file, since the ECO does not patch the constraints, and the
+design file names the project's own since commit 86f4f8f; the design check
+alone (eco-design-2) then passes without the note.
