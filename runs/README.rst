@@ -142,6 +142,9 @@ eco-mutants-2         The same at a3e5c26, with the pending row of dmrs_jce-eco1
 release-2             ``signoff run --release`` of dmrs_jce-eco1 on the clone of signoff-8
                       (0c164ef, -j 14, 47 min): SIGNOFF FAIL, 30 passed, failed only mutants
                       (Saturation status ECO, Section 8)
+ci-3                  ``.ci/run`` in a fresh clone of 8b9b7d0 with an empty ``HOME``: passed in
+                      822 s, the ECO to GDS with its checks included (Saturation status ECO,
+                      Section 9)
 eco-design-2          Design check alone at 86f4f8f: passed without the note of release-2 on
                       the constraints (Saturation status ECO, Section 8)
 eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan

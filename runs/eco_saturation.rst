@@ -281,3 +281,16 @@ copy's functional constraints rather than those of the sign-off modes. They
 are the same file, since the ECO does not patch the constraints, and the
 design file names the project's own since commit 86f4f8f; the design check
 alone (eco-design-2) then passes without the note.
+
+9 CI
+====
+
+ci-3 is ``.ci/run`` in a fresh clone of 8b9b7d0 with an emptied environment
+and an empty ``HOME``. Every step passed in 822 s: the tests of 1.0 (11 of 11
+testbench runs) and of the patched sources (12 of 12, the saturation run
+included, port timing PASS) in background jobs of their own, the source
+sign-off with coverage and mutants, the flow of 1.0 to GDS with its checks
+and equivalence, then the ECO of 1.1 to GDS, its four-state reset, scan
+shift and gated-flop checks, and its equivalence with the patched RTL
+(EQUIVALENT). The ECO steps took 3 min 12 s of the run, so CI runs the
+ECO's layout through detailed routing and fill.
