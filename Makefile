@@ -267,6 +267,9 @@ include flow/views.mk
 # the sources that the ECO patches has no eco/ of its own
 include $(wildcard eco/eco.mk)
 
+# Release 1.2, the patched design laid out again from synthesis for power
+include $(wildcard r12/r12.mk)
+
 # ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------

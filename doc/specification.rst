@@ -1102,3 +1102,129 @@ change. The design is
 signed off when one full run from a clean checkout passes at every level
 together with the scripts of Section 14.2. Until then each miss stands in the
 sign-off pending list with its figure.
+
+15 Power and area recovery (release 1.2)
+========================================
+
+15.1 Aim
+--------
+
+Release 1.2 lays revision 1.1 out again from synthesis so that the block
+draws less power and holds fewer cells, with the pins, the abstract and the
+function of revisions 1.0 and 1.1. The RTL, the constraints and the
+testbench are those of revision 1.1, and only the settings and scripts of
+the layout differ. Releases 1.0 and 1.1 keep their own settings and are
+rebuilt unchanged beside it.
+
+15.2 Causes
+-----------
+
+The records of release 1.0 name the following causes of the spent power and
+area (Hold repair and scan order, Sections 4, 5 and 7; First synthesis,
+Section 3).
+
+.. list-table:: Causes and their share in release 1.0
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Cause
+   * - 7,189 delay cells (7.8%)
+     - 2,461 pad ``cfg_clk`` data paths and scan links against the 0.3 ns
+       hold uncertainty of that clock, and 1,986 pad the macros' write data
+       inputs, whose drivers setup repair made faster than the 50 ps hold
+       time of the macro view allows.
+   * - Clock tree power, 16.5 mW of 41.5 mW at TT
+     - The tree builder starts each gated net with the root buffer, so a
+       ``BUFx16f`` stands behind each of the 2,122 clock gates and draws
+       1.9 mW. The ``BUFx12f`` leaf drivers draw 7.1 mW, most of it the
+       registers' clock pins.
+   * - Sizing
+     - Setup repair behind the tree resized 21,287 cells, most of them on
+       paths that met, and 21,490 buffers and inverters draw 4.2 mW.
+   * - Leakage at SS
+     - The cells are LVT and SLVT only. The 15.8% of SLVT cells give 38% of
+       the cells' leakage at SS, and no cell with spare slack is moved to a
+       slower flavour.
+   * - Default-activity drop of 2.73%
+     - M6 keeps every other strap, so the M5 straps run twice as far to an
+       M6 strap, and the clock tree, which toggles at full rate in the
+       estimate, draws most of its 251 mW.
+
+The breakdown of power by cell class comes from the final database of
+route-18 priced with the workload's full-load activity at TT (power
+breakdown run pwr-1).
+
+15.3 Strategy
+-------------
+
+The recovery keeps the floorplan, the macro row, the pins, the scan
+structure and the constraints of release 1.0, and changes the steps listed
+below.
+
+.. list-table:: Recovery steps
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Area
+     - Step
+   * - Threshold voltage
+     - RVT joins LVT and SLVT in every step behind synthesis. After each
+       setup repair the spare slack above a setup margin goes to power
+       (smaller cells, slower flavours), before hold repair, so that the
+       slower cells count toward hold. The requirements limit SLVT only.
+   * - Hold
+     - Hold repair uses the RVT delay cells, which give about a fifth more
+       delay each at FF than the LVT ones. Since the drivers of the macros'
+       write data come out of power recovery at their smallest size, fewer
+       macro inputs need padding.
+   * - Sizing
+     - Setup repair at global route aims for 20 ps instead of 25 ps, and
+       the power recovery behind it gives back what met with room.
+   * - Clock tree
+     - The trees take a ``BUFx4`` as root buffer, so that no gated net
+       starts with a ``BUFx16f``. The drivers of the macro clock buffers
+       keep the large buffer, since their wires set the clock transition.
+   * - Grid
+     - M6 gets every strap back (5.4 um pitch). The fewer repair and delay
+       cells give back the global route tracks that this costs.
+
+15.4 Budgets
+------------
+
+Each target is measured on revision 1.1 (eco-signoff-1 and its own checks)
+and on release 1.2 in the same way. The budgets below are derived from the
+breakdown of Section 15.2.
+
+.. list-table:: Recovery targets and budgets
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Target
+     - Limit
+     - Budget
+   * - Delay cells
+     - 5% of final cells
+     - About 4,400 of 88,000 cells: ``cfg_clk`` paths 2,100 (RVT delay
+       cells), macro inputs 900, ``clk`` scan links 700, other ``clk``
+       paths 700.
+   * - Standard-cell power, TT, workload
+     - 8% below 41.55 mW, at most 38.2 mW
+     - Gated tree roots 1.0 mW, repair buffers and sizes 1.5 mW, flop sizes
+       0.3 mW, slower flavours 0.5 mW.
+   * - Standard-cell leakage, SS, idle
+     - 20% below 2.53 mW, at most 2.02 mW
+     - SLVT share halved (0.4 mW) and cells with slack moved to RVT.
+   * - Static drop, default activity, SS
+     - 1.5% on each rail
+     - 1.74% with every M6 strap at 255 mW (route-11), less about 15% of
+       the estimate's power from the smaller tree and fewer cells.
+   * - Global route
+     - No track over
+     - As release 1.0 with the M6 straps back, paid by fewer cells.
+   * - Setup, SS, ``func``
+     - At least +20 ps
+     - Power recovery keeps 30 ps at placement and 20 ps at global route.
+   * - Hold
+     - Met at every corner
+     - Margins of release 1.0.
