@@ -73,6 +73,9 @@ help:
 	@echo 'make eco-checks       reset check, scan shift and gated flops of the ECO'
 	@echo 'make eco-equivalence  netlist of the ECO against the patched RTL'
 	@echo 'make eco-signoff      sign-off of revision 1.1 and its own checks'
+	@echo 'make r12-flow         release 1.2, the patched design laid out again, to GDS'
+	@echo 'make r12-recovery     recovery targets of release 1.2 against revision 1.1'
+	@echo 'make r12-signoff      sign-off of release 1.2 and its own checks'
 	@echo 'make clean            remove build/'
 
 # ---------------------------------------------------------------------------
@@ -402,15 +405,19 @@ signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
 # The project's own checks run whatever the verdict, and either failure
 # fails. Revision 1.0 is signed off first, then the ECO of revision 1.1 is
-# built on its final database and signed off. The runs have lines of their
-# own, so 'make -n' only prints them
-signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST)
+# built on its final database and signed off, and then release 1.2, whose
+# layout needs only the patched sources and so can run beside that of 1.0
+# (make -j 2 signoff). Release 1.2's recovery check reads the power of
+# revision 1.1. The runs have lines of their own, so 'make -n' only prints
+# them
+signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST) r12-flow
 	@test -n '$(SIGNOFF_FILES)' || { echo 'no [files] read from $(CONFIG)'; exit 1; }
 	@rm -f $(SIGNOFF_MISSES)
 	signoff run $(CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff \
 	    || echo 'signoff run failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo 'own checks failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory eco-signoff || echo 'sign-off of $(ECO_NAME) failed' >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory r12-signoff || echo 'sign-off of $(R12_NAME) failed' >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ---------------------------------------------------------------------------

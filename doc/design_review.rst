@@ -22,6 +22,11 @@ requirements, both specifications, the Tracker Numerics, the RTL and the
 reference model. That third review gave findings E1 to E12, and the plan was
 changed for each of them.
 
+Release 1.2 lays revision 1.1 out again for power (Block Specification,
+Section 15). Its plan was reviewed against the requirements and both
+specifications, with the records and the first trial's databases, and gave
+findings P1 to P11.
+
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
 column names the testbench run (workload, orders, adversarial, sizes,
@@ -388,6 +393,95 @@ The findings of the three reviews and the later ones are listed below.
        Plan, Sections 4 and 8).
      - saturation run of the testbench (read after the last output beat,
        eco-tests-1)
+   * - P1
+     - The plan let RVT into every step but barred only SLVT sequential
+       cells, so 16,335 of 18,977 scan flops came out RVT at global route
+       against "flops are LVT", and the equivalence job could not read the
+       RVT cells.
+     - serious
+     - RVT flops are allowed in release 1.2 and the Block Specification,
+       Section 15.3, says so. The equivalence job of release 1.2 reads the
+       RVT Liberty as well.
+     - equivalence of release 1.2 in the clean sign-off run
+   * - P2
+     - The power recovery behind the tree was taken back by the layout
+       tool ("it saved no area, or it cost slack") and changed nothing at
+       global route, so the claims that rest on it did not hold (r12-t1).
+     - serious
+     - The step was dropped. The flavour mix comes from setup repair,
+       which prices leakage and picks RVT where slack allows, and each
+       stage reports the SLVT and RVT shares.
+     - r12-t1, r12-t2a
+   * - P3
+     - The SLVT share rose instead of falling, 10.2% after synthesis to
+       19.5% of the final cells (r12-t1).
+     - moderate
+     - Barring SLVT from the repairs left setup at -63 ps at global route
+       (r12-t2b), so the repairs keep it, and the share stays under the
+       limit of 28%. The leakage target is met through RVT.
+     - r12-t2b, recovery check
+   * - P4
+     - The delay cell budget had no margin and no step for the other
+       ``clk`` paths, and the routed repair adds cells after global route.
+     - moderate
+     - The budget counts by the recovery check's classes. The hold margin
+       behind the tree falls from 5 to 3 ps, and r12-t6a ended at 4.15%.
+     - recovery check
+   * - P5
+     - The drop budget scaled route-11's 1.74% by an assumed cut in power
+       and left VSS out. The placed estimate of r12-t1 already gave VSS as
+       the worse rail.
+     - serious
+     - The grid was set by rebuilding it on a routed trial and by full
+       trials (Power and area recovery, Section 3). The estimate moved by
+       up to 0.8 points between trials of one grid, with hot spots in
+       clusters of SLVT gates, which SLVT padding spreads.
+     - r12-t1 to r12-t6b, recovery check
+   * - P6
+     - "No track over" started from a baseline that already kept one track
+       over, and the trial kept one on the band's top edge under the row.
+     - moderate
+     - A low-density strip under the macro row. Rerouting the nets of the
+       edges over returned the same routes, so single tracks remain (open).
+     - grt-mend-1, recovery check
+   * - P7
+     - The power budget's items summed to 3.3 mW, under 8% of the baseline,
+       and two items had no step.
+     - moderate
+     - The baseline is revision 1.1's own power run, and the items are
+       measured by cell class on the trials.
+     - pwr-1, pwr-2
+   * - P8
+     - The sizing cause was misread: the resized cells come from setup
+       repair behind the tree, not from the margin at global route.
+     - moderate
+     - Setup repair behind the tree changes only cells of failing paths.
+       It changed none in the trials, and repair at global route closes
+       setup.
+     - r12-t2a
+   * - P9
+     - The BUFx4 root raised register skew from 28.5 to 34.5 ps and the
+       worst tree pin to 72.6 ps on the placement's estimate.
+     - moderate
+     - Measured on the routed trial: register skew 28.6 ps and worst tree
+       pin 66.8 ps at SS, under the limit of 74 ps (r12-t1). Removing the
+       root buffers behind the gates instead reached 229 ps (r12-t3a).
+     - clock figures of release 1.2
+   * - P10
+     - Windows, corners, cell sets and baselines of the targets were not
+       defined.
+     - moderate
+     - The recovery check defines each (Block Specification, Section 15.4)
+       and reads revision 1.1's own power run.
+     - recovery check
+   * - P11
+     - The plan did not say how the abstract stays equal to release 1.0's
+       once RVT cells bring their implant layers.
+     - moderate
+     - The view script of release 1.2 leaves the RVT implant obstructions
+       out, and sign-off compares the abstract with the committed one.
+     - rebuilt views of release 1.2
+
 
 3 Worked cases
 ==============

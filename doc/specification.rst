@@ -1160,7 +1160,8 @@ breakdown run pwr-1).
 
 The recovery keeps the floorplan, the macro row, the pins, the scan
 structure and the constraints of release 1.0, and changes the steps listed
-below.
+below. Each was judged on full trials of the flow (Power and area recovery
+trials, Section 1).
 
 .. list-table:: Recovery steps
    :header-rows: 1
@@ -1169,25 +1170,33 @@ below.
    * - Area
      - Step
    * - Threshold voltage
-     - RVT joins LVT and SLVT in every step behind synthesis. After each
-       setup repair the spare slack above a setup margin goes to power
-       (smaller cells, slower flavours), before hold repair, so that the
-       slower cells count toward hold. The requirements limit SLVT only.
+     - RVT joins LVT and SLVT in every step behind synthesis, flops
+       included, so the statement of Section 12 that flops are LVT holds
+       for releases 1.0 and 1.1 only. Setup repair picks each cell's
+       flavour by slack and leakage, and most cells with slack come out
+       RVT. SLVT stays under the limit of 28%. The RVT implant layers are
+       left out of the abstract, whose whole-die M1 obstruction already
+       keeps the chip's cells off the block, so that it stays that of
+       release 1.0.
    * - Hold
      - Hold repair uses the RVT delay cells, which give about a fifth more
-       delay each at FF than the LVT ones. Since the drivers of the macros'
-       write data come out of power recovery at their smallest size, fewer
-       macro inputs need padding.
-   * - Sizing
-     - Setup repair at global route aims for 20 ps instead of 25 ps, and
-       the power recovery behind it gives back what met with room.
+       delay each at FF than the LVT ones, and pads to 3 ps behind the tree
+       instead of 5 ps, since the routed repair pads again on extracted
+       wires.
+   * - Sizing and power
+     - Setup repair behind the tree changes only the cells of failing
+       paths, and the repairs and placement price the cells' power under
+       random inputs. The margin at global route is 20 ps.
    * - Clock tree
      - The trees take a ``BUFx4`` as root buffer, so that no gated net
        starts with a ``BUFx16f``. The drivers of the macro clock buffers
        keep the large buffer, since their wires set the clock transition.
-   * - Grid
-     - M6 gets every strap back (5.4 um pitch). The fewer repair and delay
-       cells give back the global route tracks that this costs.
+   * - Grid and placement
+     - M6 gets every strap back (5.4 um pitch), and M7 straps run at
+       2.7 um. The target density falls from 0.60 to 0.50, and each SLVT
+       cell is padded by one site, which spreads the clusters of SLVT gates
+       where the default-activity estimate peaks. The strip under the macro
+       row is held to 40% in global placement.
 
 15.4 Budgets
 ------------

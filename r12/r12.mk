@@ -58,7 +58,7 @@ R12_BUILD    = $(R12_SRC)/build
 R12_SYNTH_NETLIST = $(R12_BUILD)/synth/$(TOP).v
 R12_FINAL    = $(R12_BUILD)/flow/6_final
 
-.PHONY: r12-source r12-synth r12-flow r12-views r12-checks r12-equivalence r12-own-checks
+.PHONY: r12-source r12-synth r12-route r12-flow r12-views r12-checks r12-equivalence r12-own-checks
 r12-source: $(R12_DESIGN)
 
 r12-synth: $(R12_DESIGN)
@@ -66,6 +66,10 @@ r12-synth: $(R12_DESIGN)
 
 r12-flow: $(R12_DESIGN)
 	$(R12_MAKE) flow
+
+# Through detailed routing, for CI
+r12-route: $(R12_DESIGN)
+	$(R12_MAKE) detail_route
 
 $(R12_SYNTH_NETLIST): r12-synth
 
@@ -102,7 +106,7 @@ r12-recovery:
 	    --before-netlist $(ECO_SRC)/build/views/$(TOP).v --after-netlist $(R12_BUILD)/views/$(TOP).v \
 	    --before-power $(ECO_SRC)/build/power/power_windows.txt --after-power $(R12_BUILD)/power/power_windows.txt \
 	    --before-ir-report $(ECO_REPORTS)/finish_ir_drop.txt --ir-report $(R12_BUILD)/flow/reports/finish_ir_drop.txt \
-	    --before-grt-log $(FLOW_DIR)/logs/global_route.log --grt-log $(R12_BUILD)/flow/logs/global_route.log \
+	    --before-grt-report $(REPORTS)/global_route_congestion_final.rpt --grt-report $(R12_BUILD)/flow/reports/global_route_congestion_final.rpt \
 	    --report $(R12_RECOVERY_DIR)/recovery.txt
 
 # Committed timing views of release 1.2; its abstract must equal that of

@@ -50,8 +50,8 @@ def parse_arguments():
     parser.add_argument("--after-power", required=True)
     parser.add_argument("--ir-report", required=True, help="static IR drop report of the new layout")
     parser.add_argument("--before-ir-report")
-    parser.add_argument("--grt-log", required=True, help="global route log of the new layout")
-    parser.add_argument("--before-grt-log")
+    parser.add_argument("--grt-report", required=True, help="final global route congestion report of the new layout")
+    parser.add_argument("--before-grt-report")
     parser.add_argument("--delay-limit", type=float, default=5.0, help="largest delay-cell share (%%)")
     parser.add_argument("--power-limit", type=float, default=8.0, help="least TT power saving (%%)")
     parser.add_argument("--leakage-limit", type=float, default=20.0, help="least SS idle leakage saving (%%)")
@@ -269,20 +269,19 @@ def ir_drops(path):
 # Global route overflow
 # ---------------------------------------------------------------------------
 
-# Only the last congestion table counts, so that a log holding several
-# is judged by that of its final routes
+# The final congestion report of the global route stage, written when the
+# routes are updated after the last repair, lists each gcell edge over the
+# kept capacity with its excess; an empty report means none
+CONGESTION_ENTRY = re.compile(r"comment:\s*capacity:(\d+)\s+usage:(\d+)\s+congestion:(\d+)")
+
+
 def route_overflow(path):
-    lines = read_text(path).splitlines()
-    headers = [number for number, line in enumerate(lines) if CONGESTION in line]
-    if not headers:
-        raise InputError(f"{path}: no congestion table")
-    for number in range(headers[-1] + 1, len(lines)):
-        if lines[number].startswith("Total"):
-            match = CONGESTION_TOTAL.match(lines[number].rstrip())
-            if match is None:
-                raise InputError(f"{path}:{number + 1}: total line not read: {lines[number].strip()}")
-            return int(match.group(3))
-    raise InputError(f"{path}: last congestion table has no Total line")
+    text = read_text(path)
+    kinds = text.count("violation type:")
+    entries = CONGESTION_ENTRY.findall(text)
+    if kinds != len(entries):
+        raise InputError(f"{path}: {kinds} edges listed, {len(entries)} with a congestion figure")
+    return sum(int(excess) for _, _, excess in entries)
 
 
 # ---------------------------------------------------------------------------
@@ -314,14 +313,14 @@ def main():
     after_power = measure(power_figures, arguments.after_power, errors)
     before_ir = measure(ir_drops, arguments.before_ir_report, errors)
     after_ir = measure(ir_drops, arguments.ir_report, errors)
-    before_overflow = measure(route_overflow, arguments.before_grt_log, errors)
-    after_overflow = measure(route_overflow, arguments.grt_log, errors)
+    before_overflow = measure(route_overflow, arguments.before_grt_report, errors)
+    after_overflow = measure(route_overflow, arguments.grt_report, errors)
 
     lines = [RULE, "Recovery against the previous layout", RULE]
     for label, path in (("before netlist", arguments.before_netlist), ("after netlist", arguments.after_netlist),
                         ("before power", arguments.before_power), ("after power", arguments.after_power),
                         ("before IR drop", arguments.before_ir_report), ("after IR drop", arguments.ir_report),
-                        ("before route log", arguments.before_grt_log), ("after route log", arguments.grt_log)):
+                        ("before congestion report", arguments.before_grt_report), ("after congestion report", arguments.grt_report)):
         lines.append(f"{label:<18} {path or 'not given'}")
 
     # Delay cells by sink class
@@ -392,7 +391,7 @@ def main():
         add_row(f"static IR drop {net}, SS", before, f"{after:.2f} %" if after is not None else "n/a",
                 f"<= {arguments.ir_limit:.2f} %", after is not None and after <= arguments.ir_limit)
 
-    before = "not measured" if arguments.before_grt_log is None else "n/a"
+    before = "not measured" if arguments.before_grt_report is None else "n/a"
     if before_overflow is not None:
         before = f"{before_overflow}"
     add_row("global route overflow", before, f"{after_overflow}" if after_overflow is not None else "n/a",
@@ -405,8 +404,8 @@ def main():
         lines.append(f"{target:<34} {before:>12} {after:>22} {limit:>12}  {verdict}")
     lines.append("")
     lines.append("Power and leakage are those of the standard cells, with the change from before in parentheses.")
-    lines.append(f"The IR drop is the worst {IR_CORNER}-corner figure of each net. Overflow is the last figure of "
-                 "the last congestion table.")
+    lines.append(f"The IR drop is the worst {IR_CORNER}-corner figure of each net. Overflow is the tracks over the kept "
+                 "capacity, summed over the edges of the final congestion report.")
 
     # Verdict
     lines.append("")

@@ -29,7 +29,9 @@ sta::redirect_file_end
 repair_design
 
 # Logic and pins keep their form, as at placement. Only the cells of failing
-# paths change: release 1.0 resized 21,287 cells here, most on paths that met
+# paths may change, since release 1.0 resized 21,287 cells here, most on
+# paths that met. In the trials this changed no cell (r12-t2a), and setup
+# repair at global route closes the paths
 repair_timing -setup -skip_pin_swap -few_cells
 
 with_hold_cells {

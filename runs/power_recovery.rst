@@ -1,0 +1,173 @@
+==================================
+Power and area recovery trials
+==================================
+
+1 Runs
+======
+
+Release 1.2 lays the patched design of revision 1.1 out again from
+synthesis with the settings of the dmrs_jce Block Specification, Section
+15. The trials below each ran the whole flow from the floorplan on the same
+synthesized netlist, in a copy of the sources with the settings of that
+trial, and were judged at global route and on the final database. Setup
+marked GR is that of global route, where the trial was stopped. Power
+and leakage come from the workload run on the final netlist (estimates on
+the typical-only macro view), as revision 1.1's own power run gives them:
+41.55 mW at TT over the full-load window and 2.53 mW of leakage at SS over
+the idle window for the standard cells (eco-signoff-1). The drop is the
+layout's own estimate at SS with the default activity, macros at 1.5 mW.
+
+.. list-table:: Trials of release 1.2
+   :header-rows: 1
+   :widths: 9 39 10 8 8 12 9
+
+   * - Run
+     - Change against the trial before
+     - Setup ps (flow)
+     - GR over (final)
+     - Delay cells
+     - Drop VDD/VSS %
+     - Power TT mW
+   * - r12-t1
+     - RVT, RVT delay cells, M6 at 5.4 um, BUFx4 root, power recovery behind the tree
+     - +31.4
+     - 1
+     - 5.12%
+     - 1.62/1.73
+     - 39.69
+   * - r12-t2a
+     - Pins from the abstract, repair of failing paths only behind the tree, M5 at 0.312 um, strip under the row
+     - +28.6 (GR)
+     - 8
+     -
+     -
+     -
+   * - r12-t2b
+     - As r12-t2a, no SLVT in repairs
+     - -63.5 (GR)
+     - 8
+     -
+     -
+     -
+   * - r12-t3a
+     - Root buffers behind the gates removed, M6 and M7 at 2.7 um, hold margin 3 ps
+     - +29.9
+     - 25
+     -
+     - 1.73/1.40
+     -
+   * - r12-t4a
+     - BUFx4 root again, M6 at 3.6 um, M7 at 1.8 um
+     - +24.8 (GR)
+     - 24
+     -
+     -
+     -
+   * - r12-t4b
+     - M6 at 5.4 um, M7 at 1.35 um
+     - +30.0 (GR)
+     - 19
+     -
+     -
+     -
+   * - r12-t5a
+     - M7 at 2.7 um, density 0.50
+     - +22.6
+     - 4
+     - 3.96%
+     - 2.40/2.62
+     -
+   * - r12-t5b
+     - As r12-t5a, power priced in placement and repair
+     - +27.7
+     - 1
+     - 4.15%
+     - 1.65/1.95
+     - 39.47
+   * - r12-t6a
+     - As r12-t5b, SLVT cells padded by one site
+     - +28.5
+     - 3
+     - 4.15%
+     - 1.41/1.52
+     -
+   * - r12-t6b
+     - As r12-t5b, SLVT cells padded by two sites
+     -
+     -
+     -
+     - 1.56/1.70
+     -
+
+2 Power and leakage
+===================
+
+The power of release 1.0 by cell class (pwr-1, route-18 priced with the
+workload's full-load activity at TT) put the clock tree first. A
+``BUFx16f`` root buffer stood behind 2,054 of the 2,122 clock gates, and
+the tree's 3,287 buffers drew 14.6 mW of 41.5 mW. The 21,490 buffers and
+inverters drew 4.2 mW and the 7,189 delay cells only 0.1 mW. The trial
+r12-t1 (pwr-2) gave the classes below.
+
+.. table:: Standard-cell power at TT by class (mW)
+
+   ====================  ===========  ===========
+   Class                 route-18     r12-t1
+   ====================  ===========  ===========
+   Clock tree buffers    14.56        13.73
+   Flops                 13.15        12.88
+   Logic                 7.90         7.62
+   Buffers, inverters    4.18         3.95
+   Clock gates           1.57         1.45
+   Delay cells           0.10         0.06
+   ====================  ===========  ===========
+
+The BUFx4 roots drew the same internal power as the ``BUFx16f`` roots
+(1.25 mW), and removing the root buffers behind the gates left gates
+driving their registers with up to 229 ps of transition on spread gated
+nets (r12-t3a), so that was not kept. Leakage at SS fell by 25.9% already
+in r12-t1, with 56% of the cells in RVT, flops among them.
+
+3 Drop and routing capacity
+===========================
+
+On the routed database of r12-t1 the grid was rebuilt with the straps of
+each variant and the drop estimated again (grid-1 to grid-12). The
+variants are listed below.
+
+.. table:: Drop of grid variants on the routed database of r12-t1
+
+   =========================================  ==========
+   Straps added to M6 at 5.4 um               VDD/VSS %
+   =========================================  ==========
+   none                                       1.62/1.73
+   M7 at 2.7 um                               1.43/1.55
+   M7 at 1.8 um                               1.41/1.50
+   M7 at 1.35 um                              1.38/1.49
+   M6 at 2.7 um                               1.52/1.47
+   M6 at 2.7 um and M7 at 2.7 um              1.32/1.31
+   M6 at 3.6 um and M7 at 2.7 um              1.37/1.36
+   M5 at 1.62 um                              1.37/1.49
+   =========================================  ==========
+
+The full trials showed what each costs at global route. M6 straps at 2.7
+um took the channels' bus tracks (r12-t3a, 14 of 25 tracks over on M6),
+M7 at 1.8 and 1.35 um took most of M7 and pushed its wires onto M3
+(r12-t4a, r12-t4b), and a wider M5 blocked M3 and M4 (r12-t2a). M7 at 2.7
+um costs little. The estimate also moved by up to 0.8 points between
+trials of one grid. Its worst rows in r12-t5a were clusters of SLVT gates
+of the correlator's multipliers at 15 to 16 mV, against 1 to 4 mV over the
+rest of the band. Padding each SLVT cell by one site spread them (r12-t6a,
+1.41% and 1.52%), and two sites did not (r12-t6b).
+
+The last tracks over the kept capacity stand at single gcell edges at the
+channels' mouths and under the row. Rerouting the 56 nets through the edges
+over of r12-t5b, on a fresh global route of its database, returned the same
+routes three times (grt-mend-1), because the router leaves edges that have
+free tracks.
+
+4 Not checked
+=============
+
+The power of r12-t2a to r12-t4b, r12-t5a and r12-t6a was not measured. The
+final figures of release 1.2 come from the clean sign-off run.
