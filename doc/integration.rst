@@ -390,7 +390,9 @@ LEF of 1.0, byte for byte, so the outline, pins, keep-outs and grid of
 Sections 3 to 5 hold unchanged, and only the timing views and the netlist
 are new (handoff/eco1). The largest change of each kind of arc between the
 timing models of 1.1 and 1.0 is listed below, read from the committed views
-of both revisions, those of 1.1 from the ECO run eco-1.
+of both revisions, those of 1.1 from the ECO run eco-1. A second reading
+by script (libcmp-1) found the changes on ``scan_in[10]`` and
+``scan_out[3]``, which the first had left out.
 
 .. table:: Timing model of revision 1.1 against 1.0
 
@@ -399,11 +401,13 @@ of both revisions, those of 1.1 from the ECO run eco-1.
    ==============================================  =============  =============
    Minimum period of ``clk``                       9.84 ps        under 0.1 ps
    Minimum pulse width of ``clk``                  6.07 ps        0.20 ps
-   Clock tree path of ``clk``                      up to 3.13 ps  up to 0.78 ps
+   Clock tree path of ``clk``                      up to 3.13 ps  up to 0.75 ps
    Setup and hold of ``scan_in[5]``                up to 8.73 ps  up to 4.26 ps
-   Setup of ``rst_n``                              5.34 ps        2.51 ps
-   Setup and hold of other inputs                  under 0.6 ps   under 0.3 ps
-   Clock to output, every output                   under 0.9 ps   under 1.1 ps
+   Setup and hold of ``scan_in[10]``               up to 1.97 ps  up to 0.97 ps
+   Setup of ``rst_n``                              5.34 ps        2.52 ps
+   Setup and hold of other inputs                  under 1.0 ps   under 0.7 ps
+   Clock to output of ``scan_out[3]``              up to 2.15 ps  up to 1.15 ps
+   Clock to output, every other output             under 1.0 ps   under 0.4 ps
    ==============================================  =============  =============
 
 The power of the block over the workload at TT is 125.3 mW in revision 1.1
@@ -417,3 +421,88 @@ The 27 new flops join the scan chains, which grow by 0 to 17 flops each
 (chain 5 to 1,270 flops), and the scan shift check reads their lengths from
 the final netlist. The chip's scan patterns must be generated from the
 netlist of 1.1.
+
+14 Release 1.2
+==============
+
+Release 1.2 is revision 1.1 laid out again from synthesis for power and
+area (dmrs_jce Block Specification, Section 15). Its function, registers and
+``ID`` are those of 1.1. Its LEF is the LEF of 1.0 byte for byte, so the
+outline, pins, keep-outs and the grid on M8 and M9 of Sections 3 to 5 hold
+unchanged. Below M8 the grid has every M6 strap (5.4 um) and M7 straps at
+2.7 um. The timing views and the netlist are new (handoff/r12).
+
+The block's clock tree is built again, and the ``clk`` insertion grows by
+about 72 ps at SS, so the chip's tree must be balanced to the views of
+1.2. Most port arcs move with it: outputs come later and inputs need less
+setup and more hold. The largest change of each kind of arc between the
+committed timing models of 1.2 and 1.0 is listed below (libcmp-2, 1.2 less
+1.0).
+
+.. table:: Timing model of release 1.2 against 1.0
+
+   ==================================================  ==================  ==================
+   Arc                                                 Change at SS        Change at FF
+   ==================================================  ==================  ==================
+   Minimum period of ``clk``                           +9.8 ps             +7.5 ps
+   Minimum period of ``cfg_clk``                       +129.6 ps           -26.9 ps
+   Clock tree path of ``clk``, late and early          +77.3, +73.4 ps     +36.4, +38.8 ps
+   Clock tree path of ``cfg_clk``, late and early      +32.2, +41.4 ps     +16.3, +20.0 ps
+   Hold of ``s_axis_*``                                up to +78.3 ps      up to +44.5 ps
+   Setup of ``s_axis_*``                               up to +31.9 ps      up to +20.8 ps
+   Hold of ``scan_in`` to ``clk``                      up to +78.1 ps      up to +56.7 ps
+   Setup of ``cfg_req``                                +376.1 ps           +70.7 ps
+   Clock to output of ``m_axis_*``, late               up to +226.8 ps     up to +82.1 ps
+   Clock to output of ``cfg_ack``, late                +914.5 ps           +367.8 ps
+   Clock to output of ``cfg_rdata``, late              up to +575.2 ps     up to +223.5 ps
+   Input capacitance                                   -7.9 to +2.6 fF     -8.0 to +2.6 fF
+   ==================================================  ==================  ==================
+
+The register port's changes stay within its 5 ns budget, and sign-off
+holds every port of 1.2 to the budgets of Section 7 (r12-signoff-1). The
+pin list, directions, buses and arcs are the same. The largest input
+capacitance rises are on ``scan_en`` (2.89 to 5.45 fF) and
+``s_axis_tvalid`` (1.42 to 3.81 fF). The model of 1.0 tied
+``m_axis_tuser[2]`` to ``m_axis_tuser[9]`` as the same signal, which 1.2
+times separately. Seven ``m_axis_tdata`` outputs are driven by smaller
+cells, and their largest load in the model falls from 92.16 to 23.04 fF.
+
+The power of one instance is listed below against revision 1.1, on the
+bench's workload with the windows of Section 11, from the power runs of
+release 1.2 (r12-signoff-1 and its power ratio check) and of revision 1.1
+(eco-signoff-1). The figures rest on the typical-only macro view and are
+estimates.
+
+.. table:: Power of one instance, release 1.2 against revision 1.1
+
+   ==================================  ================  ================
+   Figure                              1.1               1.2
+   ==================================  ================  ================
+   Standard cells, full load, TT       41.55 mW          39.42 mW
+   Standard cells, full load, SS       36.44 mW          33.89 mW
+   Standard cells, idle, TT            1.48 mW           1.14 mW
+   Standard cells, idle, SS            3.47 mW           2.63 mW
+   Leakage of the cells, idle, SS      2.53 mW           1.93 mW
+   Sign-off total, full load, TT       125.3 mW          123.2 mW
+   Idle to full load, SS / TT          9.51% / 3.56%     7.77% / 2.89%
+   ==================================  ================  ================
+
+The four instances of the chip draw 493 mW at full load by
+sign-off's total at TT, against 501 mW with 1.0 and 1.1, and 12.8 mW (TT) or
+18.8 mW (SS) at idle, with the macros' idle power of Section 11.
+
+The static IR drop of the block on both bases is listed below. On the
+default-activity basis the chip grid keeps 1.59% of the supply on VDD and
+1.48% on VSS, against 0.27% and 0.64% with 1.0.
+
+.. table:: Static IR drop of release 1.2
+
+   ==============================  ======  =============  ===============  ================  ===============
+   Basis                           Power   Supply         Block, VDD/VSS   Left to the chip  Run
+   ==============================  ======  =============  ===============  ================  ===============
+   Sign-off, workload's activity   123 mW  0.70 V (TT)    0.33% / 0.18%    2.67% / 2.82%     r12-signoff-1
+   Layout flow, default activity   252 mW  0.63 V (SS)    1.41% / 1.52%    1.59% / 1.48%     r12-t6a
+   ==============================  ======  =============  ===============  ================  ===============
+
+Nothing changes at the pins. The chip's scan patterns must be generated from
+the netlist of 1.2, whose chains hold the same flops in another order.

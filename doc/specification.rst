@@ -1198,42 +1198,104 @@ trials, Section 1).
        where the default-activity estimate peaks. The strip under the macro
        row is held to 40% in global placement.
 
-15.4 Budgets
-------------
+15.4 Targets and their measurement
+----------------------------------
 
-Each target is measured on revision 1.1 (eco-signoff-1 and its own checks)
-and on release 1.2 in the same way. The budgets below are derived from the
-breakdown of Section 15.2.
+Each target is measured on revision 1.1 and on release 1.2 in the same way,
+by sign-off where it gives the figure and else by the project's recovery
+check, which reads the final netlists, the power runs and the layout's own
+reports of both. The definitions are listed below.
 
-.. list-table:: Recovery targets and budgets
+.. list-table:: Recovery targets and their measurement
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 26 16 58
 
    * - Target
      - Limit
-     - Budget
+     - Measured as
    * - Delay cells
      - 5% of final cells
-     - About 4,400 of 88,000 cells: ``cfg_clk`` paths 2,100 (RVT delay
-       cells), macro inputs 900, ``clk`` scan links 700, other ``clk``
-       paths 700.
-   * - Standard-cell power, TT, workload
-     - 8% below 41.55 mW, at most 38.2 mW
-     - Gated tree roots 1.0 mW, repair buffers and sizes 1.5 mW, flop sizes
-       0.3 mW, slower flavours 0.5 mW.
-   * - Standard-cell leakage, SS, idle
-     - 20% below 2.53 mW, at most 2.02 mW
-     - SLVT share halved (0.4 mW) and cells with slack moved to RVT.
-   * - Static drop, default activity, SS
+     - ``HB`` cells over all instances of the final netlist less taps,
+       fill, decaps and macros, each delay cell classed by the pins that it
+       finally feeds through delay cells, buffers and inverters
+       (``cfg_clk`` data, ``cfg_clk`` scan link, ``clk`` scan link, ``clk``
+       data, macro input, output port, logic).
+   * - Standard-cell power, TT
+     - 8% below 1.1
+     - Power of the final database over the workload's full-load window at
+       TT, with the activity of the final netlist's run, less the macros.
+       Revision 1.1 gives 41.55 mW (eco-signoff-1).
+   * - Standard-cell leakage, SS
+     - 20% below 1.1
+     - Leakage of the standard cells at SS, 100 C, over the workload's idle
+       window, where it is three quarters of their power. Revision 1.1
+       gives 2.53 mW.
+   * - Static drop, default activity
      - 1.5% on each rail
-     - 1.74% with every M6 strap at 255 mW (route-11), less about 15% of
-       the estimate's power from the smaller tree and fewer cells.
+     - The layout's own estimate at SS on the final database, default
+       activity, macros at 1.5 mW each, fed over the M9 pins, worst node
+       of each rail. Sign-off's figure with the workload stays reported.
    * - Global route
      - No track over
-     - As release 1.0 with the M6 straps back, paid by fewer cells.
-   * - Setup, SS, ``func``
+     - Tracks over the kept capacity, summed over the edges of the final
+       congestion report of the global route stage.
+   * - Router and DRC markers
+     - None
+     - Sign-off's router and DRC figures.
+   * - Setup at SS in ``func``
      - At least +20 ps
-     - Power recovery keeps 30 ps at placement and 20 ps at global route.
-   * - Hold
-     - Met at every corner
-     - Margins of release 1.0.
+     - Sign-off's worst setup slack, a goal of the sign-off configuration.
+       Hold is held by the limits at every corner.
+
+The budgets were set again from the trials, as findings P4, P5 and P7 of
+the dmrs_jce Design Review asked. The delay cells of the ``cfg_clk`` domain
+are fixed by its 0.3 ns of hold uncertainty, and about 1,700 remain with
+the RVT delay cells. No single step gives 8% of the standard-cell power,
+since the clock tree's buffers, the largest class, drew the same internal
+power with the smaller root (Power and area recovery trials, Section 2).
+
+15.5 Results
+------------
+
+The figures of release 1.2 against revision 1.1 are listed below. They come
+from the final layout of trial r12-t6a, which the clean sign-off run
+signoff-9 rebuilt byte for byte, and from the recovery check of that run
+(r12-recovery-1). Power and leakage rest on the typical-only macro view and
+are estimates.
+
+.. table:: Recovery targets against revision 1.1
+
+   ================================  ===============  =================  ==========  ======
+   Target                            Revision 1.1     Release 1.2        Limit       Met
+   ================================  ===============  =================  ==========  ======
+   Delay cells of the final cells    7,197 (7.84%)    3,675 (4.15%)      5%          yes
+   Standard-cell power, TT           41.55 mW         39.42 mW (-5.1%)   -8%         no
+   Standard-cell leakage, SS, idle   2.53 mW          1.93 mW (-23.6%)   -20%        yes
+   Drop, default activity, VDD       2.74%            1.41%              1.5%        yes
+   Drop, default activity, VSS       2.37%            1.52%              1.5%        no
+   Global route tracks over          1 (of 1.0)       3                  0           no
+   ================================  ===============  =================  ==========  ======
+
+The delay cells by the class of pin that they feed are listed below.
+
+.. table:: Delay cells by class
+
+   =====================  ============  ============
+   Class                  Revision 1.1  Release 1.2
+   =====================  ============  ============
+   ``cfg_clk`` data       1,063         688
+   ``cfg_clk`` scan link  1,402         1,027
+   ``clk`` scan link      717           77
+   ``clk`` data           1,635         1,322
+   Macro input            1,984         173
+   Output port            339           323
+   Logic                  57            65
+   =====================  ============  ============
+
+The power target is missed by 2.9 points. The clock tree's buffers stay the
+largest class, and the steps that would cut their number, removing the root
+buffers behind the clock gates with each gate sized for its net's spread or
+a looser transition aim, were not carried through. The VSS drop misses by
+0.02 points, and the estimate moved by up to 0.8 points between trials of
+one grid. Three single tracks stay over the kept capacity at the channels'
+mouths, where rerouting their nets gave the same routes.

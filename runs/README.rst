@@ -76,6 +76,24 @@ signoff-8             sign-off     +42.2   0       +4.1            0     37,816 
                                                                                    Section 7 (1.0, clean clone)
 eco-signoff-1         sign-off     +36.9   0       +4.1            0     37,840    Saturation status ECO,
                                                                                    Section 7 (1.1, same run)
+r12-t1                finish       +31.4   0              1        0               Power and area recovery
+                                                                                   trials, Section 1
+r12-t2a, r12-t2b      global route +28.6   0              8                        Power and area recovery
+                                                                                   trials, Section 1
+r12-t3a               finish       +29.9   0              25       0               Power and area recovery
+                                                                                   trials, Section 1
+r12-t4a, r12-t4b      global route +30.0   0              19                       Power and area recovery
+                                                                                   trials, Section 3
+r12-t5a, r12-t5b      finish       +27.7   0              1        0               Power and area recovery
+                                                                                   trials, Section 1
+r12-t6a               finish       +28.5   0       +6.9   3        0               Power and area recovery
+                                                                                   trials, Section 1
+signoff-9             sign-off     +42.2   0       +4.1            0     37,816    Power and area recovery
+                                                                                   trials, Section 4 (1.0)
+eco-signoff-2         sign-off     +36.9   0       +4.1            0     37,840    Power and area recovery
+                                                                                   trials, Section 4 (1.1)
+r12-signoff-1         sign-off     +32.9   0       +4.5            0     37,149    Power and area recovery
+                                                                                   trials, Section 4 (1.2)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -149,4 +167,53 @@ eco-design-2          Design check alone at 86f4f8f: passed without the note of 
                       the constraints (Saturation status ECO, Section 8)
 eco-equiv-1,          Equivalence of eco-1 with the patched RTL, and its four-state reset, scan
 eco-checks-1          shift and gated-flop checks (Saturation status ECO, Section 6)
+pwr-1, pwr-2          Standard-cell power by cell class at TT, route-18 and r12-t1 (Power and area
+                      recovery trials, Section 2)
+pwr-3                 Power run of the final netlist of r12-t6a, equal to release 1.2 (Power and
+                      area recovery trials, Section 4)
+grid-1 to grid-14     Grid variants rebuilt on the routed database of r12-t1, drop only (Power and
+                      area recovery trials, Section 3)
+grt-mend-1            Nets through the edges over of r12-t5b rerouted three times, same routes
+                      (Power and area recovery trials, Section 3)
+port-offset-1         Output ports of signoff-8 timed term by term in both timers (Output port
+                      offset of the views)
+libcmp-1, libcmp-2    Timing models of 1.1 and 1.2 read against 1.0 by script (dmrs_jce
+                      Integration Notes, Sections 13 and 14)
+r12-recovery-1        Recovery check of release 1.2 in signoff-9: delay cells, power and leakage
+                      met, VSS drop, cell power and global route missed (Power and area recovery
+                      trials, Section 4)
 ===================== ==========================================================================
+
+4 Records
+=========
+
+The records of the runs are listed below by title, in the order in which
+they were written.
+
+================================================== ==========================================================
+Record                                             Content
+================================================== ==========================================================
+First synthesis at full size                       First synthesis of the whole block at full size
+Layout outline and macro row                       Outline, macro row and grid of the first placements
+First placement                                    First placement of the synthesized netlist
+Clock gate test enables and flop Vt                Clock gate test enables and flop threshold voltage
+Placement at two lanes                             Synthesis and placement of the block at two lanes
+Clock tree and routing                             Clock tree, repair and routing of the placed block
+Reset, scan shift and gated-flop checks            Four-state reset, scan shift, gated flops
+Layout flow in make                                Whole layout flow in make, macro row and power grid
+Hand-off views, clock figures and idle power ratio Hand-off views, clock figures, idle power
+First whole sign-off run                           First whole sign-off run of the routed block
+Surviving mutants                                  Surviving mutants of the testbench
+Global route overflow                              Global route overflow at the macro pin edges
+Sign-off at the fixed outline                      Whole sign-off runs at the fixed outline
+Hand-off views against layout and sign-off         Hand-off views checked against layout and sign-off
+Hold repair and scan order                         Hold repair at its cause, and clean routes
+Worst paths                                        Worst setup and hold paths of the final sign-off run
+Port timing probes                                 Port timing figures of the interface specification
+Release run and rebuild from a clean checkout      Release run, rebuild from a clean checkout and CI
+Saturation status ECO (revision 1.1)               Runs of the saturation status ECO, revision 1.1
+Releases 1.0 and 1.1                               Both releases, their targets against figures, their status
+                                                   and open items at release 1.1
+Output port offset of the views                    Why the flat session read the outputs tighter than sign-off
+Power and area recovery trials                     Trials and result of release 1.2
+================================================== ==========================================================

@@ -132,7 +132,7 @@ in r12-t1, with 56% of the cells in RVT, flops among them.
 ===========================
 
 On the routed database of r12-t1 the grid was rebuilt with the straps of
-each variant and the drop estimated again (grid-1 to grid-12). The
+each variant and the drop estimated again (grid-1 to grid-14, one of which stopped on a strap width the kit does not allow). The
 variants are listed below.
 
 .. table:: Drop of grid variants on the routed database of r12-t1
@@ -166,8 +166,64 @@ over of r12-t5b, on a fresh global route of its database, returned the same
 routes three times (grt-mend-1), because the router leaves edges that have
 free tracks.
 
-4 Not checked
+4 Result
+========
+
+Release 1.2 takes the settings of r12-t6a. Its final DEF was rebuilt byte
+for byte in the clean sign-off run signoff-9, with seven threads, after
+r12-t6a had been built with five and again with seven. The power run on it
+(pwr-3) and the recovery check give the figures below against revision 1.1.
+
+.. table:: Release 1.2 against revision 1.1
+
+   ===================================  ==============  ==============
+   Figure                               Revision 1.1    Release 1.2
+   ===================================  ==============  ==============
+   Final cells                          91,836          88,505
+   Delay cells                          7,197 (7.84%)   3,675 (4.15%)
+   Standard-cell power, TT, full load   41.55 mW        39.42 mW
+   Standard-cell leakage, SS, idle      2.53 mW         1.93 mW
+   Idle to full load, SS / TT           9.51% / 3.56%   7.77% / 2.89%
+   Drop, default activity, VDD / VSS    2.74% / 2.37%   1.41% / 1.52%
+   Global route tracks over             1 (of 1.0)      3
+   Setup at SS, flow                    +28.6 ps        +28.5 ps
+   Register skew at SS                  24.8 ps         35.9 ps
+   Worst clock tree pin at SS / FF      64.1 / 52.3 ps  57.7 / 48.9 ps
+   ===================================  ==============  ==============
+
+The power target (8%) and the VSS drop (1.5%) are missed, and three tracks
+stay over the kept capacity, two more than release 1.0.
+
+The clean run signoff-9 was one ``make -j 2 signoff RECORD=1
+SIGNOFF_JOBS=12`` in a fresh clone of e35b427 with an empty build folder
+and HOME, 2 h 47 min, with the layouts of 1.0 and 1.2 side by side. Its
+final DEFs equal route-18, eco-1 and r12-t6a byte for byte. Each release
+ended SIGNOFF OPEN with only the mutant bar open: 1.0 with 28 checks passed
+(signoff-9), 1.1 with 29 (eco-signoff-2) and 1.2 with 29 (r12-signoff-1),
+where the frozen pins, the rebuilt LEF and Liberty (3 of 3) and the goals
+(10 of 10) passed. The own checks of all three passed but the recovery
+check of 1.2, on which ``make`` exited 2. The sign-off figures of 1.2 are
+listed below.
+
+.. table:: Sign-off of release 1.2 (r12-signoff-1)
+
+   ==============================  ==========================================
+   Figure                          Release 1.2
+   ==============================  ==========================================
+   Setup, func, SS / TT / FF       +32.9 / +152.6 / +202.0 ps
+   Setup, shift, SS                +298.1 ps
+   Hold, FF / TT / SS              +4.5 / +15.2 / +24.8 ps
+   Clock skew                      35.7 ps
+   Placed cells, utilization       88,505, 63.4%
+   Drop with the workload          0.33% VDD, 0.18% VSS
+   Power at TT over the workload   123.2 mW (125.3 mW in 1.1), estimate
+   Router and DRC markers          0 and 0
+   Mutants                         25 of 30, 14 of 20
+   ==============================  ==========================================
+
+5 Not checked
 =============
 
-The power of r12-t2a to r12-t4b, r12-t5a and r12-t6a was not measured. The
-final figures of release 1.2 come from the clean sign-off run.
+The power of r12-t2a to r12-t4b, r12-t5a and r12-t6b was not measured.
+Removing the root buffers behind the clock gates with each gate sized for
+the spread of its net, and a looser clock transition aim, were not tried.

@@ -43,3 +43,25 @@ dmrs_jce-eco1,setup_slack_ns,0.036933
 dmrs_jce-eco1,synth_cells,76031
 dmrs_jce-eco1,timed_endpoints,84566
 dmrs_jce-eco1,wire_length_um,723079
+dmrs_jce-r12,bench_cycles,43873
+dmrs_jce-r12,bench_idle_end_ns,32275
+dmrs_jce-r12,bench_idle_start_ns,29312
+dmrs_jce-r12,bench_load_end_ns,29163
+dmrs_jce-r12,bench_load_start_ns,10631
+dmrs_jce-r12,bench_tile_cycles,6255
+dmrs_jce-r12,bench_tile_cycles_adversarial,6255
+dmrs_jce-r12,bench_tile_cycles_antenna_fastest,6255
+dmrs_jce-r12,bench_tile_cycles_time_order,6255
+dmrs_jce-r12,cell_area_um2,14677.8
+dmrs_jce-r12,core_area_um2,58974.9
+dmrs_jce-r12,die_area_um2,60093.5
+dmrs_jce-r12,excepted_endpoints,316
+dmrs_jce-r12,exceptions,8
+dmrs_jce-r12,hold_slack_ns,0.004543
+dmrs_jce-r12,max_delays_ns,0.7407
+dmrs_jce-r12,period_ns,0.7407
+dmrs_jce-r12,power_mw,123.201
+dmrs_jce-r12,setup_slack_ns,0.032908
+dmrs_jce-r12,synth_cells,76031
+dmrs_jce-r12,timed_endpoints,84576
+dmrs_jce-r12,wire_length_um,768842
