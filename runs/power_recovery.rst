@@ -221,9 +221,42 @@ listed below.
    Mutants                         25 of 30, 14 of 20
    ==============================  ==========================================
 
+The release run r12-release-1, ``signoff run signoff/dmrs_jce-r12.toml
+--release -j 10`` on the clone of signoff-9 (45 min), gave SIGNOFF FAIL with
+30 checks passed and only the mutant bar failed, since the release bars
+allow no pending row. Release 1.2 is therefore not signed off.
+
+The verdict lines of signoff-9 and the targets of its recovery check
+(r12-recovery-1) read as follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN dmrs_jce (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN dmrs_jce-eco1 (not signed off): 29 passed; open: mutants
+   SIGNOFF OPEN dmrs_jce-r12 (not signed off): 29 passed; open: mutants
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  rebuilt      3 of 3 items passed
+
+   target                              before                after      limit
+   delay cells, share of final cells   7.84 %               4.15 %  <= 5.00 %  PASS
+   std-cell power, TT full load    41.5511 mW  39.4165 mW (-5.1 %)  <= -8.0 %  FAIL
+   std-cell leakage, SS idle        2.5272 mW  1.9307 mW (-23.6 %) <= -20.0 %  PASS
+   static IR drop VDD, SS              2.74 %               1.41 %  <= 1.50 %  PASS
+   static IR drop VSS, SS              2.37 %               1.52 %  <= 1.50 %  FAIL
+   global route overflow                    1                    3       <= 0  FAIL
+
 5 Not checked
 =============
 
 The power of r12-t2a to r12-t4b, r12-t5a and r12-t6b was not measured.
 Removing the root buffers behind the clock gates with each gate sized for
 the spread of its net, and a looser clock transition aim, were not tried.
+
+The project's own equivalence run of release 1.2 (``make r12-equivalence``,
+with the RVT Liberty) was not run; sign-off's equivalence check of 1.2
+passed in r12-signoff-1. CI's new step, release 1.2 through detailed
+routing, has not been timed. The reader of scripts/netlist_graph.py drops
+pins wired to a concatenation, which are the macros' address and data
+buses, so the recovery check adds those pins back itself and any other user
+of that reader does not see them.
