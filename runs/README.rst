@@ -185,6 +185,11 @@ r12-release-1         ``signoff run --release`` of dmrs_jce-r12 on the clone of 
 r12-recovery-1        Recovery check of release 1.2 in signoff-9: delay cells, power and leakage
                       met, VSS drop, cell power and global route missed (Power and area recovery
                       trials, Section 4)
+r12-equiv-1           ``make r12-equivalence`` in the clone of signoff-9: final netlist of 1.2
+                      equal to the patched RTL, 77 s (Power and area recovery trials, Section 5)
+reader-1              Netlist reader with concatenated pins against the old one on the final
+                      netlists of 1.1 and 1.2 and three hand-written netlists (Power and area
+                      recovery trials, Section 5)
 ===================== ==========================================================================
 
 4 Records

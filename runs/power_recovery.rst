@@ -254,9 +254,24 @@ Removing the root buffers behind the clock gates with each gate sized for
 the spread of its net, and a looser clock transition aim, were not tried.
 
 The project's own equivalence run of release 1.2 (``make r12-equivalence``,
-with the RVT Liberty) was not run; sign-off's equivalence check of 1.2
-passed in r12-signoff-1. CI's new step, release 1.2 through detailed
-routing, has not been timed. The reader of scripts/netlist_graph.py drops
-pins wired to a concatenation, which are the macros' address and data
-buses, so the recovery check adds those pins back itself and any other user
-of that reader does not see them.
+with the RVT Liberty) ran later as r12-equiv-1, in the clone of signoff-9,
+where make reran only the equivalence step. The final netlist was proved
+equal to the patched RTL in 77 s, with 16 macros compared at their pins and
+the taps, fill and decaps left out. CI's step for release 1.2 took part of
+the 1,750 s of the CI run of its landing, whose step times were not kept.
+
+The reader of scripts/netlist_graph.py dropped pins wired to a
+concatenation, which are the macros' address and data buses, so the
+recovery check added those pins back itself and the other users of the
+reader (gated flops, scan shift, power ratio) did not see them. The reader
+now parses concatenations bit by bit, most significant bit first, and the
+recovery check uses it as it is (reader-1). On the final netlists of
+revision 1.1 and release 1.2 it gives the loads and drivers that the old
+reader gave with the check's own addition, 4,224 macro bus pin bits in
+each, and the recovery report of signoff-9 comes out byte for byte. On a
+hand-written netlist whose only delay cell drives one bit of a nested
+concatenation on the macro's write data, the old check counted the cell as
+having no load and the new one as a macro input. With a comma left out of
+that concatenation, the old check passed and the new one failed with the
+line ``concatenation does not close`` and exit 1. The gated-flop check gave
+the same output with both readers.

@@ -10,8 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from netlist_graph import (OUTPUT_PINS, Netlist, clock_root, is_buffer, is_clock_gate, is_flop,  # noqa: E402
-                           is_inverter, net_name)
+from netlist_graph import Netlist, clock_root, is_buffer, is_clock_gate, is_flop, is_inverter  # noqa: E402
 
 CLOCK_PORTS      = ("clk", "cfg_clk")
 DELAY_PREFIX     = "HB"
@@ -20,8 +19,6 @@ LEFT_OUT         = (("taps", ("TAPCELL",)), ("fill and decaps", ("FILLER", "DECA
 SINK_CLASSES     = ("cfg_clk data", "cfg_clk scan link", "clk scan link", "clk data",
                     "macro input", "output port", "logic")
 NO_LOAD          = "no load"
-BUS_PIN          = re.compile(r"\.(\w+)\(\s*\{([^{}]*)\}\s*\)")
-BUS_OWNER        = re.compile(r"\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 POWER_GROUP      = "standard_cells"
 POWER_COLUMNS    = ("window", "corner", "group", "leakage_mw", "total_mw")
@@ -71,28 +68,6 @@ def read_text(path):
 # ---------------------------------------------------------------------------
 # Delay cells
 # ---------------------------------------------------------------------------
-
-# The netlist reader leaves out pins joined to a concatenation, which are
-# the address, write data and read data buses of the macros, so they are
-# added here to reach the delay cells on the macro inputs
-def add_bus_pins(netlist, text, path):
-    for match in BUS_PIN.finditer(text):
-        start = text.rfind(";", 0, match.start()) + 1
-        owner = BUS_OWNER.match(text, start)
-        instance = net_name(owner.group(1)) if owner else None
-        if instance not in netlist.pins:
-            raise InputError(f"{path}: bus pin .{match.group(1)} outside a known instance")
-        pin = match.group(1)
-        for element in match.group(2).split(","):
-            element = element.strip()
-            if not element or "'" in element:
-                continue
-            net = net_name(element)
-            if pin in OUTPUT_PINS:
-                netlist.driver[net] = (instance, pin)
-            else:
-                netlist.loads.setdefault(net, []).append((instance, pin))
-
 
 def is_chain_cell(netlist, instance):
     master = netlist.masters[instance]
@@ -151,7 +126,6 @@ def delay_cells(path):
         raise InputError(f"{path}: {error.strerror}") from None
     except ValueError as error:
         raise InputError(str(error)) from None
-    add_bus_pins(netlist, read_text(path), path)
 
     # Instance counts
     figures = {"instances": len(netlist.masters)}

@@ -6,12 +6,21 @@ import re
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
-PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
-ASSIGN   = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
-PORT     = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][\w$]*)\s*;", re.M)
+INSTANCE    = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+ASSIGN      = re.compile(r"^\s*assign\s+((?:\\\S+\s|[^;\\])*);", re.M)
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][\w$]*|\\\S+)\s*;", re.M)
+TOKEN       = re.compile(r"""\s*(?:
+    (?P<escaped>\\\S+)
+  | (?P<literal>\d*\s*'[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ?_]+)
+  | (?P<number>\d+)
+  | (?P<name>[A-Za-z_][\w$]*)
+  | (?P<symbol>[.(){},:\[\]=])
+  | (?P<other>\S)
+  )""", re.X)
+LITERAL     = re.compile(r"(\d*)\s*'[sS]?([bBoOdDhH])\s*([0-9a-fA-FxXzZ?_]+)")
 
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+BASE_BITS = {"b": 1, "o": 3, "h": 4}
 
 
 def net_name(text):
@@ -19,6 +28,43 @@ def net_name(text):
     if text.startswith("\\"):
         text = text[1:]
     return text
+
+
+def is_constant(net):
+    return net.startswith("1'b")
+
+
+def tokenize(text):
+    tokens = []
+    for match in TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "other":
+            raise ValueError(f"unexpected text '{text[match.start(kind):match.start(kind) + 40].split()[0]}'")
+        tokens.append((kind, match.group(kind)))
+    return tokens + [("end", "")] * 3
+
+
+def literal_bits(text):
+    size, base, digits = LITERAL.fullmatch(text).groups()
+    if not size:
+        raise ValueError(f"constant {text} has no width")
+    size = int(size)
+    base = base.lower()
+    digits = digits.lower().replace("_", "").replace("?", "z")
+    if base in BASE_BITS:
+        width = BASE_BITS[base]
+        bits = "".join(digit * width if digit in "xz" else format(int(digit, 16), f"0{width}b")
+                       for digit in digits)
+    elif digits in ("x", "z"):
+        bits = digits
+    else:
+        bits = format(int(digits), "b")
+
+    # A constant shorter than its width is filled with x or z where its
+    # leftmost digit is x or z, else with zeros
+    fill = bits[0] if bits[0] in "xz" else "0"
+    bits = (fill * size + bits)[-size:]
+    return [f"1'b{bit}" for bit in bits]
 
 
 class Netlist:
@@ -29,19 +75,36 @@ class Netlist:
         if "endmodule" not in text:
             raise ValueError(f"{path} holds no complete module")
 
-        # Ports, bit by bit
+        # Ports bit by bit, and the ranges of vectors
         self.ports = {}
-        for direction, _, high, low, name in PORT.findall(text):
+        self.vectors = {}
+        for direction, _, high, low, name in DECLARATION.findall(text):
+            name = net_name(name)
             if high:
-                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                    self.ports[f"{name}[{bit}]"] = direction
-            else:
-                self.ports[name] = direction
+                self.vectors[name] = (int(high), int(low))
+            if direction == "wire":
+                continue
+            for bit in self.bits_of(name):
+                self.ports[bit] = direction
 
         # Aliases from assign statements, target to source
         self.alias = {}
-        for target, source in ASSIGN.findall(text):
-            self.alias[net_name(target)] = net_name(source)
+        for statement in ASSIGN.findall(text):
+            try:
+                tokens = tokenize(statement)
+                targets, index = self.expression(tokens, 0)
+                if tokens[index] != ("symbol", "="):
+                    raise ValueError("no '='")
+                sources, index = self.expression(tokens, index + 1)
+                if tokens[index][0] != "end":
+                    raise ValueError(f"unexpected '{tokens[index][1]}'")
+            except ValueError as error:
+                raise ValueError(f"{path}: assign {statement.strip()[:60]}: {error}") from None
+            if len(targets) != len(sources):
+                raise ValueError(f"{path}: assign {statement.strip()[:60]}: "
+                                 f"{len(targets)} bits from {len(sources)}")
+            for target, source in zip(targets, sources):
+                self.alias[target] = source
 
         # Instances with their pins
         self.masters = {}
@@ -52,13 +115,14 @@ class Netlist:
             if master in KEYWORDS:
                 continue
             name = net_name(name)
-            connections = {}
-            for pin, net in PIN.findall(body):
-                if not net or net.lstrip().startswith("{"):
+            try:
+                connections = self.connections(body)
+            except ValueError as error:
+                raise ValueError(f"{path}: instance {name}: {error}") from None
+            for pin, net in connections.items():
+                if is_constant(net):
                     continue
-                net = net_name(net)
-                connections[pin] = net
-                if pin in OUTPUT_PINS:
+                if pin.split("[")[0] in OUTPUT_PINS:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
@@ -66,6 +130,84 @@ class Netlist:
             self.pins[name] = connections
         if not self.masters:
             raise ValueError(f"{path} holds no cell instance")
+
+    def bits_of(self, name):
+        if name not in self.vectors:
+            return [name]
+        high, low = self.vectors[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+
+    # A pin joined to more than one bit gets one entry a bit, numbered from
+    # the width less one down to zero, which assumes the cell declares it
+    # [N-1:0] as the macros do
+    def connections(self, body):
+        tokens = tokenize(body)
+        connections = {}
+        index = 0
+        while tokens[index][0] != "end":
+            if tokens[index] != ("symbol", ".") or tokens[index + 1][0] != "name" \
+                    or tokens[index + 2] != ("symbol", "("):
+                raise ValueError(f"unexpected '{tokens[index][1]}' where a named pin should start")
+            pin = tokens[index + 1][1]
+            index += 3
+            if tokens[index] == ("symbol", ")"):
+                bits, single = [], False
+            else:
+                single = tokens[index] != ("symbol", "{")
+                bits, index = self.expression(tokens, index)
+            if tokens[index] != ("symbol", ")"):
+                raise ValueError(f"pin .{pin} does not close, '{tokens[index][1]}' found")
+            index += 1
+            if tokens[index] == ("symbol", ","):
+                index += 1
+            if single and len(bits) == 1:
+                connections[pin] = bits[0]
+            else:
+                for position, net in enumerate(bits):
+                    connections[f"{pin}[{len(bits) - 1 - position}]"] = net
+        return connections
+
+    def expression(self, tokens, index):
+        """Bits of one connection, most significant first, and the next token"""
+        kind, value = tokens[index]
+        if (kind, value) == ("symbol", "{"):
+            if tokens[index + 1][0] == "number" and tokens[index + 2] == ("symbol", "{"):
+                count = int(tokens[index + 1][1])
+                bits, index = self.expression(tokens, index + 2)
+                if tokens[index] != ("symbol", "}"):
+                    raise ValueError(f"replication does not close, '{tokens[index][1]}' found")
+                return bits * count, index + 1
+            bits = []
+            while True:
+                part, index = self.expression(tokens, index + 1)
+                bits += part
+                if tokens[index] == ("symbol", "}"):
+                    return bits, index + 1
+                if tokens[index] != ("symbol", ","):
+                    raise ValueError(f"concatenation does not close, '{tokens[index][1]}' found")
+        if kind == "literal":
+            return literal_bits(value), index + 1
+        if kind not in ("escaped", "name"):
+            raise ValueError(f"unexpected '{value}' in a connection")
+
+        name = net_name(value)
+        index += 1
+        if tokens[index] != ("symbol", "["):
+            return self.bits_of(name), index
+        if tokens[index + 1][0] != "number":
+            raise ValueError(f"select of {name} is not a number")
+        high = low = int(tokens[index + 1][1])
+        index += 2
+        if tokens[index] == ("symbol", ":"):
+            if tokens[index + 1][0] != "number":
+                raise ValueError(f"select of {name} is not a number")
+            low = int(tokens[index + 1][1])
+            index += 2
+        if tokens[index] != ("symbol", "]"):
+            raise ValueError(f"select of {name} does not close")
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)], index + 1
 
     def source(self, net):
         seen = set()
