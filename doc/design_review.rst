@@ -27,6 +27,14 @@ Section 15). Its plan was reviewed against the requirements and both
 specifications, with the records and the first trial's databases, and gave
 findings P1 to P11.
 
+Release 2.0 is the 1.5 GHz speed grade (Block Specification, Section 16).
+Its first plan pipelined every long path class. It was reviewed against the
+requirements, both specifications, the Tracker Numerics, the grade's limits,
+the RTL of revision 1.1 and the first trial's databases, and gave findings
+G1 to G13. G1 showed that the grade closes timing without a pipeline stage,
+so the plan was rewritten without the RTL changes, and G5 to G9, G11 and
+G12, which concern those changes, need no fix.
+
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
 column names the testbench run (workload, orders, adversarial, sizes,
@@ -481,6 +489,104 @@ The findings of the three reviews and the later ones are listed below.
      - The view script of release 1.2 leaves the RVT implant obstructions
        out, and sign-off compares the abstract with the committed one.
      - rebuilt views of release 1.2
+   * - G1
+     - The plan's premise did not hold. Its own trial g15-t0, revision 1.1
+       synthesized at 666.6 ps and laid out with the flow of release 1.2,
+       met setup by +26.7 ps at SS and hold by +2.2 ps at FF in sign-off,
+       so the fourteen changes of about 3,000 flops gained nothing against
+       the goal of +10 ps.
+     - serious
+     - The RTL change set was dropped, and the grade is revision 1.1's RTL
+       (Block Specification, Section 16.3).
+     - g15-so-1, sign-off of release 2.0
+   * - G2
+     - The plan scaled release 1.2's default-activity drop to about 1.6%
+       and 1.7%, but g15-t0 read 2.30% and 2.15% before any added flop.
+     - serious
+     - Grid variants and trials (Speed grade trials, Section 3). See the
+       result there.
+     - budget check of release 2.0
+   * - G3
+     - The clock transition limit of 66 ps was already exceeded: two macro
+       clock buffer inputs reached 68.2 ps at SS on g15-t0, fed by a tree
+       net of 144 um.
+     - serious
+     - Tree nets above the macro buffers that span more than 100 um are
+       routed at twice the width and spacing. A repeater also met the
+       limit (57.1 ps, g15-t1) but clocked the macros 15 ps later and added
+       940 delay cells.
+     - clock figures of release 2.0
+   * - G4
+     - No step addressed global-route overflow, and g15-t0 kept two tracks
+       over at the channels' mouths.
+     - serious
+     - Trials (Speed grade trials, Section 3). See the result there.
+     - budget check of release 2.0
+   * - G5
+     - Coarse gate enables formed one cycle ahead would open each gate a
+       cycle late and lose register writes, events, the first beat after
+       idle and part of a short reset.
+     - serious
+     - None needed, since the RTL is unchanged (G1). The enable paths close
+       by repair.
+     - registers, idle, core_reset, reset_min
+   * - G6
+     - ``m_axis_tready`` drives clock-gate enables of the output registers,
+       which cannot be formed a cycle early without breaking the held beat.
+     - serious
+     - None needed (G1). The paths close at 666.6 ps in g15-so-1.
+     - backpressure, g15-so-1
+   * - G7
+     - The probe counted only failing endpoints (1,200), not those below
+       +10 ps (1,569), and its table mixed two runs and missed classes.
+     - serious
+     - The class list of Section 16.3 names its runs and counts both.
+     - g15-probe-1
+   * - G8
+     - The turnaround was asserted, not counted. Counted in the RTL it is
+       113 cycles from issue to issue, since Section 7 left out the read
+       request register, and the measured spacing of 6,255 cycles agrees.
+     - serious
+     - Section 7 of the Block Specification counts the register. The sum
+       in the dmrs_jce Interface Specification, Section 9, stays as it
+       stands, since its bound of 128 cycles holds.
+     - workload (``bench_tile_cycles`` 6,255)
+   * - G9
+     - Two changes described existing registers (cross-lane sum, combiner
+       scale), and a clip decided a cycle late would break the saturating
+       accumulate.
+     - serious
+     - None needed (G1).
+     - saturation, correlator unit test
+   * - G10
+     - About 3,000 added flops would take placement to about 64.5%,
+       outside the floorplan check's band of 61% to 63%.
+     - serious
+     - None needed (G1). Placement ends at 62.7% (g15-t0).
+     - floorplan check of release 2.0
+   * - G11
+     - The plan gave no rule for the reset and busy of new valid bits.
+     - moderate
+     - None needed (G1).
+     - core_reset, reset_min, four-state reset check
+   * - G12
+     - A pipelined ``TILES`` carry would let a read return neither the old
+       nor the new count.
+     - moderate
+     - None needed (G1).
+     - registers
+   * - G13
+     - The port-timing testbench fixes the clock at 740.7 ps and the reset
+       pulse figures measured at that period, and the dmrs_jce Interface
+       Specification gives the clock and reset lengths of 1.35 GHz.
+     - moderate
+     - The grade's change set sets the testbench's clock to 666.6 ps and
+       the two figures measured there (always reset from 32.0 ns, a write
+       repeated for pulses starting up to 17.00 ns and not from 17.25 ns).
+       The dmrs_jce Integration Notes, Section 15, give the grade's clock,
+       reset lengths and these figures, and the Interface Specification
+       stays as it is.
+     - port-timing of release 2.0 (port-timing-g15-1)
 
 
 3 Worked cases

@@ -555,12 +555,17 @@ listed below.
    ===============================================  ================
    Step                                             Cycles
    ===============================================  ================
+   Read request register after the last issue       1
    Memory latency of the last correlation read      11
    Correlator lanes, cross-lane sum, accumulator    7
    Tracker, ``corr_done`` to ``track_done``         92
    Sequencer restart after ``track_done``           2
-   Total                                            112 (128 allowed)
+   Total                                            113 (128 allowed)
    ===============================================  ================
+
+The workload run of signoff-9 measures a spacing of 6,255 cycles, the two passes'
+2 x 3,070 cycles from first to last issue, the 113 cycles between them and 2
+cycles from the last combining issue to the next tile's first.
 
 The combiner (8 cycles at 2 lanes), the smoother and the output add the same
 delay to the completion of every tile, so they do not add to the spacing. At
@@ -1299,3 +1304,142 @@ a looser transition aim, were not carried through. The VSS drop misses by
 0.02 points, and the estimate moved by up to 0.8 points between trials of
 one grid. Three single tracks stay over the kept capacity at the channels'
 mouths, where rerouting their nets gave the same routes.
+
+16 Speed grade 2.0 (1.5 GHz)
+============================
+
+16.1 Aim
+--------
+
+Release 2.0 runs ``clk`` at 666.6 ps (1.5 GHz) for a baseband card that
+clocks its datapath at 1.5 GHz and keeps the block where it is. The
+outline, the pins, the abstract and the port budgets in picoseconds are
+those of release 1.0, so the grade is a drop-in at the same neighbours. The
+function is that of revision 1.1, bit-exact against the unchanged model, and
+the locked testbench passes unchanged on the grade's sources. The grade is
+built from its own change set on the patched sources of revision 1.1 and
+laid out from the flow of release 1.2 with an overlay of its own. Releases
+1.0, 1.1 and 1.2 keep their sources and settings.
+
+16.2 Timing budget
+------------------
+
+Less 22 ps of setup uncertainty and 5% OCV on the path delays, about 610 ps
+remain for a register-to-register path at SS, against 680 ps at 1.35 GHz
+(Section 12). The port budgets keep their picoseconds, so the share left
+inside the block shrinks by the whole 74 ps, as listed below.
+
+.. table:: Port budgets at 1.5 GHz
+
+   ==========================================  =========  ==========  =========================
+   Ports                                       Mode       Budget      Left inside the block
+   ==========================================  =========  ==========  =========================
+   ``s_axis_*`` inputs and ``s_axis_tready``   ``func``   330 ps      about 315 ps
+   ``m_axis_*`` outputs and ``m_axis_tready``  ``func``   300 ps      about 345 ps
+   ``cfg_*``                                   ``func``   5 ns        about 5 ns
+   ``scan_*``                                  ``shift``  2.5 ns      about 7.5 ns
+   ==========================================  =========  ==========  =========================
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in,
+must come within 5% of the period (33 ps) before the flow goes past
+placement, and the grade's setup goal at SS in ``func`` is +10 ps after
+routing.
+
+16.3 Long paths
+---------------
+
+The routed database of release 1.2, timed at 666.6 ps with its SS
+parasitics, misses at 1,200 endpoints by up to 41.2 ps, and 1,569 endpoints
+lie below +10 ps (timing probe g15-probe-1). The classes are the known long
+paths of Section 12 and the arithmetic around them: the lanes' 16 by 16 and
+16 by 12 bit products, the smoother's tap products and tap select, the
+tracker's multiplier, CORDIC and divider steps and Kalman update, the
+cross-lane sums and 40-bit accumulates, the combiner's scale and round, the
+clock-gate enables, the output FIFO credit and the paths behind
+``s_axis_tvalid`` and ``m_axis_tready``. That layout was sized for
+740.7 ps, however. Revision 1.1 synthesized at 666.6 ps misses by 6 ps
+before placement, comes to +10.8 ps after placement with ideal clocks, and
+laid out with the flow of release 1.2 closes every class in both modes at
+every corner: sign-off gives +26.7 ps of setup at SS and +2.2 ps of hold at
+FF (trial g15-t0, sign-off run g15-so-1). No class therefore needs a
+pipeline stage, and the grade's RTL is that of revision 1.1. The paths are
+closed by sizing and by SLVT cells, whose share rose from 19.5% to 27.4%
+with the repair margin of release 1.2, and came to 21.3% with the grade's
+margin (Section 16.5, trial g15-t5a).
+
+16.4 Cycle budget
+-----------------
+
+With the RTL unchanged, the turnaround stays 113 of its 128 cycles (Section
+7), the tracker's latency stays 92 cycles, its gains are ready 151 cycles
+after ``tile_start``, and the tile spacing stays 6,255 cycles. The latency
+of the output stream and of the register port are those of revision 1.1 in
+cycles and shrink by a tenth in nanoseconds. The reset lengths of the
+dmrs_jce Interface Specification, Section 3.4, count cycles of ``clk`` and
+are shorter at 666.6 ps, as the dmrs_jce Integration Notes, Section 15,
+give them.
+
+16.5 Physical plan
+------------------
+
+The outline, the macro row, the channels, the band and the pins stay those
+of release 1.0, and the layout starts from the settings of release 1.2. The
+points that change are listed below.
+
+.. list-table:: Physical plan of the grade
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Plan
+   * - Clock tree
+     - Transition at most 66 ps, a tenth of the period, on both trees at
+       every corner and mode. On trial g15-t0 the wire of the tree net that
+       feeds the macro clock buffers of two channel pairs, 144 um, brought
+       two buffer inputs to 68.2 ps at SS. A tree net that feeds macro
+       clock buffers over more than 100 um gets a repeater halfway to them,
+       and each macro buffer hangs five tree levels above the nearest leaf
+       instead of four, so that the repeater does not clock the macros
+       later. With four levels the macros came 15 ps later and hold repair
+       added 940 delay cells on their inputs (g15-t1), and twice the width
+       and spacing on those nets left 70.5 ps (g15-t3a).
+   * - Repair margin
+     - The repair at global route keeps 8 ps instead of 20 ps, which took
+       the SLVT share from 27.4% to 21.3% (g15-t5a) against the limit of
+       28%, and the routed slack still meets the goal of +10 ps.
+   * - Utilization
+     - Placement ends at 62.7% (g15-t0), within the floorplan check's band
+       of 61% to 63%.
+   * - Grid
+     - The grid of release 1.2. The macros are taken at 1.67 mW each in the
+       layout's drop estimate. M6 straps at 2.7 um lowered the drop by a
+       sixth but kept 6 to 8 tracks over at global route and cost up to
+       28 ps of setup (Speed grade trials, Section 3).
+   * - Global route
+     - No track over the kept capacity.
+
+16.6 Targets and their measurement
+----------------------------------
+
+The grade is held to every limit of its sign-off configuration in both
+modes at every corner, to every target of release 1.0 (tile spacing, SLVT
+share, idle power share, gated flops, clock transition, floorplan, scan
+shift and four-state reset on the final netlist) and to the budgets listed
+below.
+
+.. table:: Budgets of the grade
+
+   ============================================  ===========  =====================================
+   Budget                                        Limit        Measured by
+   ============================================  ===========  =====================================
+   Setup slack at SS in ``func``                 +10 ps       Sign-off goal
+   Standard-cell power, TT, full-load window     48.2 mW      Sign-off goal and own budget check
+   Delay cells of the final cells                5%           Own budget check, final netlist
+   Drop, default activity, each rail             2%           Own budget check, layout's estimate
+   Global route tracks over the kept capacity    0            Own budget check, congestion report
+   Router and DRC markers                        0            Sign-off goals
+   ============================================  ===========  =====================================
+
+The power budget is the 39.42 mW of release 1.2 scaled by 1.5/1.35, plus
+10% for the registers that pipelining was expected to add. The figures rest
+on the typical-only macro view and are estimates.

@@ -1,0 +1,180 @@
+=====================
+Speed grade trials
+=====================
+
+1 Runs
+======
+
+Release 2.0 runs ``clk`` at 666.6 ps. The first runs below timed the
+existing layouts and revision 1.1 at that clock, and the trials after them
+each ran the whole flow from the floorplan on the netlist of revision 1.1
+synthesized at 666.6 ps (80,357 cells, 15.1% SLVT), in a copy of the
+sources with the settings of that trial. Setup is the layout tool's on
+extracted wires after detailed routing, at SS in ``func``. The drop is the
+layout's own estimate at SS with the default activity and the macros at
+1.67 mW, worst node of each rail. Delay cells and SLVT count the final
+DEF's cells less taps, fill and decaps. Clock slew is the worst tree pin at
+SS by the project's clock figures, against the limit of 66 ps.
+
+.. list-table:: Runs of the speed grade
+   :header-rows: 1
+   :widths: 9 37 9 7 9 8 11 10
+
+   * - Run
+     - Change against the run before
+     - Setup ps
+     - GR over
+     - Delay cells
+     - SLVT
+     - Drop VDD/VSS %
+     - Clock slew ps
+   * - g15-probe-1
+     - Final database of release 1.2 (signoff-9), SS parasitics, timed at
+       666.6 ps
+     - -41.2
+     -
+     -
+     - 19.5%
+     -
+     -
+   * - g15-t0
+     - Revision 1.1 synthesized at 666.6 ps, settings of release 1.2
+     - +24.5
+     - 2
+     - 4.26%
+     - 27.4%
+     - 2.30/2.15
+     - 68.2
+   * - g15-t1
+     - Repair margin at global route 8 ps, strip under the row 10 um at
+       45%, a repeater on each tree net over 100 um that feeds macro clock
+       buffers
+     - +17.3
+     - 6
+     - 5.24%
+     - 22.5%
+     - 2.41/2.54
+     - 57.1
+   * - g15-t2a
+     - Correlator cells padded by a site, strip of release 1.2, repeaters
+       over 130 um
+     - +20.7
+     - 3
+     - 5.27%
+     - 23.9%
+     - 2.60/2.37
+     -
+   * - g15-t2b
+     - As g15-t2a, M6 straps at 2.7 um
+     - +20.8
+     - 6
+     - 5.29%
+     - 24.5%
+     - 1.99/2.20
+     -
+   * - g15-t3a
+     - No padding, no repeaters; the tree nets over 100 um routed at twice
+       the width and spacing
+     - +20.4
+     - 1
+     - 4.12%
+     - 24.4%
+     - 2.28/2.08
+     - 70.5
+   * - g15-t3b
+     - As g15-t3a, M6 straps at 2.7 um
+     - -7.5
+     - 8
+     - 4.39%
+     - 24.4%
+     - 1.97/1.78
+     -
+   * - g15-t4a
+     - Macro clock buffers halfway down to their driver (stopped after the
+       tree: 95.2 ps at a macro clock pin)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - g15-t5a, g15-t5b
+     - Repeaters over 100 um (over 60 um in g15-t5b, the same four nets),
+       macro buffers one tree level higher
+     - +13.5
+     - 1
+     - 4.42%
+     - 21.3%
+     - 2.22/2.09
+     - 58.5
+
+2 Timing
+========
+
+The final database of release 1.2, sized for 740.7 ps, misses 666.6 ps at
+1,200 endpoints by up to 41.2 ps, and 1,569 endpoints lie below +10 ps
+(g15-probe-1). The classes are the lanes' products, the smoother's tap
+products, the tracker's multiplier, CORDIC, divider and Kalman update, the
+cross-lane sums and accumulates, the combiner's scale and round, the
+correlator's accumulators into the tracker, the output FIFO credit and the
+paths behind ``s_axis_tvalid`` and ``m_axis_tready``. Synthesized at
+666.6 ps, revision 1.1 misses by 6 ps before placement (the smoother's tap
+products) and lies at +10.8 ps after placement with ideal clocks. Behind the
+tree the flow's repair starts from -88.4 ps (a scan output, then the
+correlator's products at -70 ps) and closes at global route.
+
+Sign-off of the final database of g15-t0 at 666.6 ps (g15-so-1, timing,
+layout and goal checks) passed all 36 slack items, with the worst slacks
+listed below.
+
+.. table:: Worst slack of g15-t0 in sign-off (g15-so-1)
+
+   =====  =======  =======  =======
+   Mode   Corner   Setup    Hold
+   =====  =======  =======  =======
+   func   SS       +26.7    +27.4
+   func   TT       +111.7   +15.7
+   func   FF       +153.8   +2.2
+   shift  SS       +211.7   +27.4
+   shift  FF       +404.9   +2.2
+   =====  =======  =======  =======
+
+Its standard cells drew 46.1 mW over the workload's full-load window at TT,
+against the budget of 48.2 mW. No class needed a pipeline stage, so the
+grade keeps the RTL of revision 1.1 (dmrs_jce Design Review, G1).
+
+3 Drop, clock and routing
+=========================
+
+The drop estimate's worst nodes lie in the correlator at the west end of
+the band, 13 to 15 mV against a few mV elsewhere. Grids rebuilt on the
+final database of g15-t0 read as listed below (grid-g1 to grid-g6).
+
+.. table:: Grid variants on g15-t0
+
+   ===========  ================================================  ===============
+   Run          Grid against release 1.2                          Drop VDD/VSS %
+   ===========  ================================================  ===============
+   grid-g1      Release 1.2, macros at 1.67 mW                    2.30/2.15
+   grid-g2      M8 and M9 straps 1.0 um at 2.7 um                 2.34/2.15
+   grid-g3      M7 straps 0.8 um wide                             2.27/2.12
+   grid-g4      M6 straps at 2.7 um                               1.93/1.86
+   grid-g5      M6 straps 0.576 um wide                           2.23/2.09
+   grid-g6      M6 straps at 2.7 um, M7 at 5.4 um                 2.10/1.99
+   ===========  ================================================  ===============
+
+Only denser M6 straps lowered the drop, since the current runs along M5 to
+the next M6 strap. In full trials they cost routing: M6 at 2.7 um kept 6
+and 8 tracks over and left setup at -7.5 ps (g15-t2b, g15-t3b), as at
+release 1.2 (r12-t3a). Padding the correlator's cells did not lower the
+drop (g15-t2a), and the estimate moved by up to 0.46 points between trials
+of one grid.
+
+Two inputs of macro clock buffers reached 68.2 ps at SS on g15-t0, both fed
+from one tree net of 144 um that serves the buffers of two channel pairs. A
+repeater halfway to the buffers cut the slew to 57.1 ps but clocked their
+macros about 15 ps later, and hold repair added 940 delay cells on the
+macros' inputs (g15-t1). Twice the width and spacing left 70.5 ps
+(g15-t3a), and buffers moved down toward their driver left the macro pins
+at up to 95 ps (g15-t4a). With the repeaters and the buffers hung one tree
+level higher, the slew is 58.5 ps and the delay cells 4.42% (g15-t5a).
