@@ -37,7 +37,8 @@ $(G15_SRC)/design.json: $(G15_DIR)/source.sha256
 	done
 	cp $(G15_SDC) $(G15_SRC).new/constraints/
 	cp signoff/pending $(G15_SRC).new/signoff/
-	cp $(R12_OVERLAY) $(G15_OVERLAY) $(G15_SRC).new/flow/
+	cp $(R12_OVERLAY) $(G15_SRC).new/flow/
+	cp $(G15_OVERLAY) $(G15_SRC).new/flow/
 	cp $(HANDOFF_DIR)/$(TOP).lef $(G15_SRC).new/flow/abstract.lef
 	for settings in recovery.tcl speed.tcl; do \
 	    echo "source [file join [file dirname [file normalize [info script]]] $$settings]" \
