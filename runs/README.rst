@@ -94,6 +94,24 @@ eco-signoff-2         sign-off     +36.9   0       +4.1            0     37,840 
                                                                                    trials, Section 4 (1.1)
 r12-signoff-1         sign-off     +32.9   0       +4.5            0     37,149    Power and area recovery
                                                                                    trials, Section 4 (1.2)
+g15-t0                finish       +24.5   0              2        0               Speed grade trials,
+                                                                                   Section 1
+g15-so-1              sign-off     +26.7   0       +2.2                            Speed grade trials,
+                                                                                   Section 2 (g15-t0)
+g15-t1                finish       +17.3   0              6        0               Speed grade trials,
+                                                                                   Section 1
+g15-t2a               finish       +20.7   0              3        0               Speed grade trials,
+                                                                                   Section 1
+g15-t2b               finish       +20.8   0              6        0               Speed grade trials,
+                                                                                   Section 1
+g15-t3a               finish       +20.4   0              1        0               Speed grade trials,
+                                                                                   Section 1
+g15-t3b               finish       -7.5                   8        0               Speed grade trials,
+                                                                                   Section 1
+g15-t5a, g15-t5b      finish       +13.5   0              1        0               Speed grade trials,
+                                                                                   Section 1
+g15-main-1            finish       +13.5   0              1        0               Speed grade trials,
+                                                                                   Section 4
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -111,6 +129,7 @@ synth-3               92,522   20,255      12.0     4
 synth-4               76,312   18,955      9.8      2
 synth-5               76,809   18,950      10.4     2
 synth-eco1            76,047   18,977      10.2     2
+synth-g15             80,357   18,977      15.1     2
 ===================== ======== =========== ======== =====================
 
 synth-eco1 is the patched RTL of revision 1.1 with the frozen settings. Its
@@ -187,6 +206,17 @@ r12-recovery-1        Recovery check of release 1.2 in signoff-9: delay cells, p
                       trials, Section 4)
 r12-equiv-1           ``make r12-equivalence`` in the clone of signoff-9: final netlist of 1.2
                       equal to the patched RTL, 77 s (Power and area recovery trials, Section 5)
+g15-probe-1           Final database of release 1.2 timed at 666.6 ps (Speed grade trials,
+                      Section 2)
+grid-g1 to grid-g6    Grids rebuilt on the final database of g15-t0, drop estimate only (Speed
+                      grade trials, Section 3)
+g15-test-1            ``make g15-test``: model, unit tests, locked testbench and port timing
+                      on the grade's sources, all passed (Speed grade trials, Section 4)
+port-timing-g15-1     Port-timing testbench at 666.6 ps (Speed grade trials, Section 4)
+budgets-1             Budget check on release 1.2's files and on a cut drop report, both failed
+                      as they should (Speed grade trials, Section 4)
+libcmp-3              Timing models of 2.0 read against 1.2 by script (dmrs_jce Integration
+                      Notes, Section 15)
 reader-1              Netlist reader with concatenated pins against the old one on the final
                       netlists of 1.1 and 1.2 and three hand-written netlists (Power and area
                       recovery trials, Section 5)
@@ -224,4 +254,5 @@ Releases 1.0 and 1.1                               Both releases, their targets 
                                                    and open items at release 1.1
 Output port offset of the views                    Why the flat session read the outputs tighter than sign-off
 Power and area recovery trials                     Trials and result of release 1.2
+Speed grade trials                                 Timing, trials and result of release 2.0
 ================================================== ==========================================================

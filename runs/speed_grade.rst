@@ -178,3 +178,27 @@ macros' inputs (g15-t1). Twice the width and spacing left 70.5 ps
 (g15-t3a), and buffers moved down toward their driver left the macro pins
 at up to 95 ps (g15-t4a). With the repeaters and the buffers hung one tree
 level higher, the slew is 58.5 ps and the delay cells 4.42% (g15-t5a).
+
+4 Release build
+===============
+
+The settings of g15-t5a are those of g15/flow, and ``make g15-flow`` in the
+project rebuilt its synthesized netlist and every stage's DEF byte for byte
+(g15-main-1), from which ``make g15-handoff`` wrote the committed timing
+views and found the abstract equal to that of release 1.0.
+
+``make g15-test`` on the grade's sources passed the model self-test, the
+unit tests, the locked testbench (12 runs at a period of 0.6666 ns, tile
+spacing 6,255 cycles) and the port-timing testbench (g15-test-1). The
+port-timing testbench of revision 1.1, run with its clock at 666.6 ps,
+differed in two figures, the shortest ``rst_n`` pulse that always resets
+the core (32.0 ns against the stated 33.0 ns) and the start of a 20 ns pulse
+after a write's request from which the write is no longer repeated (17.00
+and 17.25 ns against 16.75 and 17.50 ns). The grade's testbench states the
+figures measured at 666.6 ps (port-timing-g15-1).
+
+The budget check reads the final netlist, the power run and the layout's
+own reports. On the files of release 1.2 it met four budgets and failed the
+global route with 3 tracks over (exit 1), and with the drop report cut
+short it failed both drop rows with ``no slow-corner drop for VDD, VSS``
+(budgets-1).
