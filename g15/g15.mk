@@ -103,7 +103,14 @@ g15-equivalence: g15-flow
 
 g15-own-checks: g15-flow
 	$(G15_MAKE) -k $(OWN_CHECKS)
-	$(MAKE) --no-print-directory g15-budgets
+	$(MAKE) --no-print-directory g15-check-floorplan g15-budgets
+
+# The floorplan and scan targets of the placed design, with the grade's
+# limits, which the copy does not hold
+.PHONY: g15-check-floorplan
+g15-check-floorplan: g15-place
+	cd $(G15_SRC) && $(PYTHON) scripts/check_floorplan.py --def build/flow/3_place.def \
+	    --limits $(CURDIR)/signoff/$(TOP)-$(G15_NAME).limits.toml
 
 # The grade's budgets that sign-off gives no figure for, on the final
 # netlist, its power run and the layout's own reports
@@ -139,5 +146,6 @@ g15-signoff: $(G15_DESIGN) g15-flow g15-views
 	signoff run $(G15_CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff_$(G15_NAME) \
 	    || echo 'signoff run of $(G15_NAME) failed' >> $(G15_SIGNOFF_MISSES)
 	$(G15_MAKE) -k $(OWN_CHECKS) || echo 'own checks of $(G15_NAME) failed' >> $(G15_SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory g15-check-floorplan || echo 'floorplan check of $(G15_NAME) failed' >> $(G15_SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory g15-budgets || echo 'budgets of $(G15_NAME) missed' >> $(G15_SIGNOFF_MISSES)
 	@if [ -s $(G15_SIGNOFF_MISSES) ]; then cat $(G15_SIGNOFF_MISSES); exit 1; fi

@@ -215,6 +215,8 @@ g15-test-1            ``make g15-test``: model, unit tests, locked testbench and
 port-timing-g15-1     Port-timing testbench at 666.6 ps (Speed grade trials, Section 4)
 budgets-1             Budget check on release 1.2's files and on a cut drop report, both failed
                       as they should (Speed grade trials, Section 4)
+floorplan-g15-1       Floorplan check with the RVT views on the grade's placement, passed
+                      (Speed grade trials, Section 4)
 libcmp-3              Timing models of 2.0 read against 1.2 by script (dmrs_jce Integration
                       Notes, Section 15)
 reader-1              Netlist reader with concatenated pins against the old one on the final

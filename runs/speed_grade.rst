@@ -202,3 +202,12 @@ own reports. On the files of release 1.2 it met four budgets and failed the
 global route with 3 tracks over (exit 1), and with the drop report cut
 short it failed both drop rows with ``no slow-corner drop for VDD, VSS``
 (budgets-1).
+
+The floorplan check read its cell views from the first settings file only,
+so on the grade's placement it knew no RVT cell and failed utilization
+(48.43%), the scan chains (broken after 0 flops) and the SLVT share (28.94%
+of 41,732 known cells). It now reads the settings files that the first
+sources, and passes every target on the grade's placement: utilization
+62.69%, 16 chains of 18,977 flops, 2,127 clock gates on the scan enable and
+14.18% SLVT (floorplan-g15-1). Release 1.0's placement gives the same
+results as before.

@@ -15,13 +15,22 @@ from collections import defaultdict
 # Settings and libraries
 # =============================================================================
 
+def settings_files(path):
+    """The settings file and the files it sources beside it, in reading order"""
+    files = [path]
+    for name in re.findall(r"^source\s.*?(\w+\.tcl)\]\s*$", open(path).read(), re.M):
+        files.append(os.path.join(os.path.dirname(path), name))
+    return files
+
+
 def read_settings(path):
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if match and not match.group(2).startswith("["):
-                values[match.group(1)] = match.group(2).strip("{}\"")
+    for file in settings_files(path):
+        with open(file) as handle:
+            for line in handle:
+                match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+                if match and not match.group(2).startswith("["):
+                    values[match.group(1)] = match.group(2).strip("{}\"")
     return values
 
 
@@ -34,7 +43,7 @@ def platform_folder():
 
 
 def lef_files(settings_path, settings):
-    text = open(settings_path).read()
+    text = "".join(open(file).read() for file in settings_files(settings_path))
     names = re.findall(r"\$lef_dir\s+([\w.$]+)\]", text)
     folder = os.path.join(platform_folder(), "lef")
     files = []
