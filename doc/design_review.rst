@@ -503,8 +503,10 @@ The findings of the three reviews and the later ones are listed below.
      - The plan scaled release 1.2's default-activity drop to about 1.6%
        and 1.7%, but g15-t0 read 2.30% and 2.15% before any added flop.
      - serious
-     - Grid variants and trials (Speed grade trials, Section 3). See the
-       result there.
+     - Not fixed. Only M6 straps at 2.7 um lowered the drop below 2%
+       (1.97% and 1.78%), and they kept 8 tracks over and cost 28 ps of
+       setup (g15-t3b). The grade keeps the grid of release 1.2 and reads
+       2.22% and 2.09% (g15-t5a), so the budget stays open.
      - budget check of release 2.0
    * - G3
      - The clock transition limit of 66 ps was already exceeded: two macro
@@ -520,7 +522,10 @@ The findings of the three reviews and the later ones are listed below.
      - No step addressed global-route overflow, and g15-t0 kept two tracks
        over at the channels' mouths.
      - serious
-     - Trials (Speed grade trials, Section 3). See the result there.
+     - Not fixed. A deeper low-density strip under the row moved the
+       overflow into the channels and raised the drop (g15-t1, g15-t6a),
+       and the grade keeps one track over at the band's top (g15-t5a), so
+       the budget stays open.
      - budget check of release 2.0
    * - G5
      - Coarse gate enables formed one cycle ahead would open each gate a

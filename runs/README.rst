@@ -110,6 +110,10 @@ g15-t3b               finish       -7.5                   8        0            
                                                                                    Section 1
 g15-t5a, g15-t5b      finish       +13.5   0              1        0               Speed grade trials,
                                                                                    Section 1
+g15-t6a               finish       +19.6   0              1        0               Speed grade trials,
+                                                                                   Section 1
+g15-t6b               finish       +24.8   0              3        0               Speed grade trials,
+                                                                                   Section 1
 g15-main-1            finish       +13.5   0              1        0               Speed grade trials,
                                                                                    Section 4
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================

@@ -107,6 +107,22 @@ SS by the project's clock figures, against the limit of 66 ps.
      - 21.3%
      - 2.22/2.09
      - 58.5
+   * - g15-t6a
+     - As g15-t5a, strip under the row 10 um at 40%
+     - +19.6
+     - 1
+     - 4.79%
+     - 24.6%
+     - 3.20/2.56
+     -
+   * - g15-t6b
+     - As g15-t6a, repair margin 14 ps
+     - +24.8
+     - 3
+     - 4.76%
+     - 25.4%
+     - 3.23/2.56
+     -
 
 2 Timing
 ========
@@ -178,6 +194,15 @@ macros' inputs (g15-t1). Twice the width and spacing left 70.5 ps
 (g15-t3a), and buffers moved down toward their driver left the macro pins
 at up to 95 ps (g15-t4a). With the repeaters and the buffers hung one tree
 level higher, the slew is 58.5 ps and the delay cells 4.42% (g15-t5a).
+
+The single track over in g15-t0, g15-t3a and g15-t5a lies at the band's
+top, 5 to 10 um below the middle of the macro row, where the request bus
+and the read chains leave the issue and join registers. A strip of 10 um at
+40% under the row moved it into a channel and raised the drop to 3.20% and
+2.56%, since the band's cells packed more densely below the strip (g15-t6a).
+The grade therefore keeps the strip of release 1.2, the grid of release 1.2
+and the settings of g15-t5a, and misses the budgets of the drop (2.22% and
+2.09% against 2%) and of global route (one track over).
 
 4 Release build
 ===============
