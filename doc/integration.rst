@@ -506,3 +506,114 @@ default-activity basis the chip grid keeps 1.59% of the supply on VDD and
 
 Nothing changes at the pins. The chip's scan patterns must be generated from
 the netlist of 1.2, whose chains hold the same flops in another order.
+
+15 Release 2.0, the 1.5 GHz speed grade
+=======================================
+
+Release 2.0 runs ``clk`` at 666.6 ps (1.5 GHz) and is otherwise a drop-in
+for releases 1.0 to 1.2 (dmrs_jce Block Specification, Section 16). Its
+RTL, function, registers and ``ID`` are those of revision 1.1, synthesized
+again at the new clock and laid out with the flow of release 1.2 and an
+overlay of its own. Its LEF is the LEF of 1.0 byte for byte, so the outline,
+pins, keep-outs and the grid on M8 and M9 of Sections 3 to 5 hold
+unchanged, and the port budgets of Section 7 keep their picoseconds. The
+timing views and the netlist are new (handoff/g15).
+
+The clocks and the reset lengths of the grade are listed below. The reset
+lengths count the same cycles as in the dmrs_jce Interface Specification,
+Section 3.4, at the shorter period, rounded up to 0.1 ns.
+
+.. table:: Clocks and reset lengths of release 2.0
+
+   ==============================  =========  ======================================
+   Item                            Mode       Value
+   ==============================  =========  ======================================
+   ``clk`` period                  ``func``   666.6 ps
+   ``clk`` period                  ``shift``  10 ns
+   ``cfg_clk`` period              both       10 ns
+   ``rst_n`` alone                 ``func``   8 T + 4 C = 45.4 ns
+   ``cfg_rst_n`` alone             ``func``   4 C + 6 T = 44.0 ns
+   ``clk`` tree transition         both       at most 66 ps
+   ==============================  =========  ======================================
+
+Every latency of the ports counts the same ``clk`` and ``cfg_clk`` cycles as
+in revision 1.1, because the RTL is unchanged, so the latencies of the
+output stream and of the register port in nanoseconds shrink by the ratio
+of the periods wherever they count ``clk`` cycles. The turnaround between
+the passes is 113 cycles (75.3 ns against 83.7 ns), and full tiles complete
+every 6,255 cycles (4.17 us against 4.63 us), so the grade carries a tenth
+more tiles. The port-timing testbench, run at 666.6 ps on the grade's
+sources (port-timing-g15-1), gives every figure of the Interface
+Specification but two, which follow from the shorter period. A pulse on
+``rst_n`` of 32.0 ns or more always resets the core (33.0 ns at 1.35 GHz),
+and a 20 ns pulse started after a write's ``cfg_req`` repeats the write if
+it starts up to 17.00 ns after the request and not from 17.25 ns (16.75 and
+17.50 ns at 1.35 GHz). Pulses up to 22 ns never reset the core, as before.
+
+The clock tree is built again, and the chip's tree must be balanced to the
+views of 2.0. The largest change of each kind of arc between the committed
+timing models of 2.0 and 1.2 is listed below (libcmp-3, 2.0 less 1.2).
+
+.. table:: Timing model of release 2.0 against 1.2
+
+   ==================================================  ==================  ==================
+   Arc                                                 Change at SS        Change at FF
+   ==================================================  ==================  ==================
+   Minimum period of ``clk`` (653.3 ps at SS)          -59.1 ps            -28.0 ps
+   Clock tree path of ``clk``, late and early          +36.8, +11.1 ps     +15.2, +6.8 ps
+   Hold of ``s_axis_*``                                up to +61.8 ps      up to +37.2 ps
+   Setup of ``s_axis_*``                               -61.3 to +29.5 ps   -41.7 to +16.4 ps
+   Hold of ``scan_in`` to ``clk``                      up to +75.5 ps      up to +40.9 ps
+   Setup of ``m_axis_tready``                          -122.7 ps           -48.6 ps
+   Hold of ``m_axis_tready``                           +69.7 ps            +37.9 ps
+   Clock to output of ``m_axis_*``, late               -57.5 to +59.2 ps   -41.0 to +33.1 ps
+   Clock to output of ``cfg_ack``, late                -33.9 ps            -15.9 ps
+   Input capacitance of ``m_axis_tready``              0.68 to 7.23 fF
+   Input capacitance of ``clk``                        9.87 to 1.30 fF
+   ==================================================  ==================  ==================
+
+The pin list, directions, buses and arcs are the same. The largest output
+load that the model allows on seven ``m_axis_tdata`` outputs rises from
+23.04 to 92.16 fF, since they are driven by larger cells again.
+
+The power of one instance is listed below against release 1.2, on the
+bench's workload with the windows of Section 11, from the power run of
+release 2.0 (g15-signoff-1 and its power ratio check) and that of release
+1.2 (r12-signoff-1). The figures rest on the typical-only macro view and
+are estimates.
+
+.. table:: Power of one instance, release 2.0 against release 1.2
+
+   ==================================  ================  ================
+   Figure                              1.2 (1.35 GHz)    2.0 (1.5 GHz)
+   ==================================  ================  ================
+   Standard cells, full load, TT       39.42 mW          46.00 mW
+   Standard cells, full load, SS       33.89 mW          39.36 mW
+   Standard cells, idle, TT            1.14 mW           1.35 mW
+   Standard cells, idle, SS            2.63 mW           2.98 mW
+   Leakage of the cells, idle, SS      1.93 mW           2.13 mW
+   Sign-off total, full load, TT       123.2 mW          138.9 mW
+   Idle to full load, SS / TT          7.77% / 2.89%     7.57% / 2.93%
+   ==================================  ================  ================
+
+The four instances of the chip draw 556 mW at full load by sign-off's total
+at TT, against 493 mW with 1.2, and 13.7 mW (TT) or 20.2 mW (SS) at idle,
+with the macros' idle power of Section 11. The macros' share follows the
+clock, since each is read and written every cycle as at 1.35 GHz.
+
+The static IR drop of the block on both bases is listed below. On the
+default-activity basis the chip grid keeps 0.78% of the supply on VDD and
+0.91% on VSS, against 1.59% and 1.48% with 1.2, so a chip grid that was
+sized to the default-activity figures of 1.2 must be checked again.
+
+.. table:: Static IR drop of release 2.0
+
+   ==============================  ======  =============  ===============  ================  ===============
+   Basis                           Power   Supply         Block, VDD/VSS   Left to the chip  Run
+   ==============================  ======  =============  ===============  ================  ===============
+   Sign-off, workload's activity   139 mW  0.70 V (TT)    0.25% / 0.21%    2.75% / 2.79%     g15-signoff-1
+   Layout flow, default activity   324 mW  0.63 V (SS)    2.22% / 2.09%    0.78% / 0.91%     g15-t5a
+   ==============================  ======  =============  ===============  ================  ===============
+
+Nothing changes at the pins. The chip's scan patterns must be generated from
+the netlist of 2.0, whose chains hold the same flops in another order.

@@ -1443,3 +1443,56 @@ below.
 The power budget is the 39.42 mW of release 1.2 scaled by 1.5/1.35, plus
 10% for the registers that pipelining was expected to add. The figures rest
 on the typical-only macro view and are estimates.
+
+16.7 Results
+------------
+
+The figures of release 2.0 against its targets are listed below. They come
+from the final layout of trial g15-t5a, which ``make g15-flow`` rebuilt
+byte for byte, from its whole sign-off run g15-signoff-1 and from the
+project's own checks and budget check of that run. Power and the drop rest
+on the typical-only macro view and are estimates.
+
+.. table:: Targets of release 2.0
+
+   ============================================  ==============  ==========================  ======
+   Target                                        Limit           Release 2.0                 Met
+   ============================================  ==============  ==========================  ======
+   Setup slack at SS in ``func``                 +10 ps          +18.1 ps                    yes
+   Hold slack at FF, TT and SS                   0               +2.0, +15.5, +26.4 ps       yes
+   Setup slack in ``shift`` at SS                0               +214.2 ps                   yes
+   Tile spacing                                  6,272 cycles    6,255 cycles                yes
+   SLVT share of the final cells                 28%             21.3%                       yes
+   Idle to full-load power, SS and TT            15%             7.57%, 2.93%                yes
+   Flops behind a clock gate                     90%             98.87%                      yes
+   Clock tree transition, SS and FF              66 ps           58.5 ps, 43.9 ps            yes
+   Standard-cell power, TT, full load            48.2 mW         46.00 mW (sign-off 45.43)   yes
+   Delay cells of the final cells                5%              4.42%                       yes
+   Drop, default activity, VDD and VSS           2%              2.22%, 2.09%                no
+   Global route tracks over the kept capacity    0               1                           no
+   Static drop with the workload                 3%              0.25%                       yes
+   Router and DRC markers                        0               0 and 0                     yes
+   Floorplan, scan shift, four-state reset       pass            pass                        yes
+   ============================================  ==============  ==========================  ======
+
+The worst setup paths at SS in ``func`` are listed below, those of release
+1.2 at 740.7 ps (r12-signoff-1) beside those of release 2.0 at 666.6 ps.
+
+.. table:: Worst setup paths at SS
+
+   ================================================================  ==========  ==========
+   Path                                                              1.2         2.0
+   ================================================================  ==========  ==========
+   Correlator accumulator to the tracker's CORDIC input              +32.9 ps
+   Correlator power accumulator to the tracker's denominator         +36.6 ps
+   Combiner total to its scaled sum                                  +39.2 ps
+   Combiner scaled sum to its output register                                    +18.1 ps
+   ``s_axis_tdata`` to the ingest skid buffer (330 ps budget)                    +18.5 ps
+   ================================================================  ==========  ==========
+
+At 666.6 ps the correlator's paths into the tracker, the worst of release
+1.2, were closed by sizing, and the combiner's scale and round and the
+ingest inputs, whose budget keeps its 330 ps, bind. The drop and global
+route budgets are missed. The denser M6 straps that would meet the drop
+cost the routing that the track budget needs (Speed grade trials,
+Section 3).

@@ -116,6 +116,10 @@ g15-t6b               finish       +24.8   0              3        0            
                                                                                    Section 1
 g15-main-1            finish       +13.5   0              1        0               Speed grade trials,
                                                                                    Section 4
+signoff-10            sign-off     +42.2   0       +4.1            0     37,816    Speed grade trials,
+                                                                                   Section 5 (1.0, stopped)
+g15-signoff-1         sign-off     +18.1   0       +2.0            0     37,593    Speed grade trials,
+                                                                                   Section 5 (2.0)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -219,6 +223,8 @@ g15-test-1            ``make g15-test``: model, unit tests, locked testbench and
 port-timing-g15-1     Port-timing testbench at 666.6 ps (Speed grade trials, Section 4)
 budgets-1             Budget check on release 1.2's files and on a cut drop report, both failed
                       as they should (Speed grade trials, Section 4)
+xcheck-g15-1          Four-state reset check of 2.0 at 666.6 ps with 45.4 and 44.0 ns resets,
+                      passed (Speed grade trials, Section 4)
 floorplan-g15-1       Floorplan check with the RVT views on the grade's placement, passed
                       (Speed grade trials, Section 4)
 libcmp-3              Timing models of 2.0 read against 1.2 by script (dmrs_jce Integration

@@ -43,6 +43,29 @@ dmrs_jce-eco1,setup_slack_ns,0.036933
 dmrs_jce-eco1,synth_cells,76031
 dmrs_jce-eco1,timed_endpoints,84566
 dmrs_jce-eco1,wire_length_um,723079
+dmrs_jce-g15,bench_cycles,43897
+dmrs_jce-g15,bench_idle_end_ns,29062
+dmrs_jce-g15,bench_idle_start_ns,26396
+dmrs_jce-g15,bench_load_end_ns,26262
+dmrs_jce-g15,bench_load_start_ns,9583
+dmrs_jce-g15,bench_tile_cycles,6255
+dmrs_jce-g15,bench_tile_cycles_adversarial,6255
+dmrs_jce-g15,bench_tile_cycles_antenna_fastest,6255
+dmrs_jce-g15,bench_tile_cycles_time_order,6255
+dmrs_jce-g15,cell_area_um2,15120.9
+dmrs_jce-g15,core_area_um2,58974.9
+dmrs_jce-g15,die_area_um2,60093.5
+dmrs_jce-g15,excepted_endpoints,316
+dmrs_jce-g15,exceptions,8
+dmrs_jce-g15,hold_slack_ns,0.002015
+dmrs_jce-g15,max_delays_ns,0.6666
+dmrs_jce-g15,period_ns,0.6666
+dmrs_jce-g15,power_mw,138.886
+dmrs_jce-g15,setup_slack_ns,0.018103
+dmrs_jce-g15,standard_cell_power_mw,45.4319
+dmrs_jce-g15,synth_cells,80341
+dmrs_jce-g15,timed_endpoints,84576
+dmrs_jce-g15,wire_length_um,781075
 dmrs_jce-r12,bench_cycles,43873
 dmrs_jce-r12,bench_idle_end_ns,32275
 dmrs_jce-r12,bench_idle_start_ns,29312

@@ -222,6 +222,12 @@ after a write's request from which the write is no longer repeated (17.00
 and 17.25 ns against 16.75 and 17.50 ns). The grade's testbench states the
 figures measured at 666.6 ps (port-timing-g15-1).
 
+The four-state reset check of the grade first ran at 740.7 ps with the
+reset lengths of release 1.0. The grade's change set now runs it at
+666.6 ps with its own minimum lengths, 45.4 ns on ``rst_n`` and 44.0 ns on
+``cfg_rst_n``, and it passed with no unknown control sample over 6,746
+``clk`` samples (xcheck-g15-1).
+
 The budget check reads the final netlist, the power run and the layout's
 own reports. On the files of release 1.2 it met four budgets and failed the
 global route with 3 tracks over (exit 1), and with the drop report cut
@@ -236,3 +242,48 @@ sources, and passes every target on the grade's placement: utilization
 62.69%, 16 chains of 18,977 flops, 2,127 clock gates on the scan enable and
 14.18% SLVT (floorplan-g15-1). Release 1.0's placement gives the same
 results as before.
+
+5 Sign-off
+==========
+
+``make g15-signoff RECORD=1 SIGNOFF_JOBS=14`` in the project, on the layout
+of g15-main-1, took 2,731 s (g15-signoff-1). Sign-off ended as below, and
+of the project's own checks every one passed but the budget check, so make
+exited 2::
+
+  PASS  slack        36 of 36 items passed, 489 s
+  PASS  frozen       4 of 4 items passed, 550 s
+  OPEN  mutants      1 of 2 items passed, 602 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+  PASS  goals        11 of 11 items passed, 0 s
+  SIGNOFF OPEN dmrs_jce-g15 (not signed off): 29 passed; open: mutants
+  four-state reset: PASS
+  scan shift: PASS
+  gated flops: PASS
+  CLOCK SS func ... register skew 33.7 ps ... worst tree slew 58.5 ps, 0 over the limit
+  PASS power slow: idle 2.978 mW, full 39.358 mW, ratio 7.57% (limit 15%)
+  check_floorplan: 0 failed
+  static drop VDD, default activity              2.22 %       <= 2.0 %  FAIL
+  static drop VSS, default activity              2.09 %       <= 2.0 %  FAIL
+  global route tracks over capacity            1 tracks    <= 0 tracks  FAIL
+
+The five surviving mutants are those of revision 1.1 at the same lines, as
+the grade's row in signoff/pending states. Setup is +18.1 ps at SS, hold
++2.0 ps at FF, the sign-off clock skew 30.9 ps, coverage 99.31% of lines
+and 97.67% of branches, and the standard cells draw 45.43 mW by sign-off's
+power run (46.00 mW by the project's own).
+
+A clean ``make -j 2 signoff`` of commit 742271d in a fresh clone with an
+empty build and HOME (signoff-10) rebuilt the final DEFs of releases 1.0,
+1.2 and 2.0 byte for byte (route-18, r12-t6a and g15-t5a), and signed off
+release 1.0 as before (SIGNOFF OPEN, 28 passed, open only mutants, own
+checks passed). It was stopped during the ECO of revision 1.1 after about
+an hour, so that the whole sign-off of release 2.0 could run alone, and
+the sign-off of revisions 1.1 and 1.2 and the run's time were not reached.
+
+6 Not checked
+=============
+
+No clean ``make signoff`` of all four releases ran to its end, and CI with
+the grade's steps was not timed when this record was written. Hold at FF
+is met by 2.0 ps only. The drop and global route budgets are missed.
