@@ -18,8 +18,9 @@ The block is specified by the documents listed below.
    Document                             Content
    ===================================  ==========================================================
    dmrs_jce Block Specification         Design, numerics, memory and passes, clocking, floorplan,
-                                        power grid, sizing and verification plan, and the power
-                                        and area recovery of release 1.2
+                                        power grid, sizing and verification plan, the power and
+                                        area recovery of release 1.2 and the 1.5 GHz speed grade
+                                        of release 2.0
    dmrs_jce Interface Specification     Ports, resets, stream formats and order, registers, the
                                         outcome where requests meet, throughput
    dmrs_jce Tracker Numerics            Bit-exact formats, CORDIC, normalized magnitude and
@@ -38,7 +39,8 @@ The tests run with ``make test``, which runs the model's self-test, the unit
 tests, the testbench runs and the port timing test. The port timing test
 holds the reset, handshake and error timing that the dmrs_jce Interface
 Specification gives. ``make eco-test`` runs the same tests on the patched
-sources of revision 1.1.
+sources of revision 1.1, and ``make g15-test`` on those of release 2.0, whose
+port timing and four-state reset tests run at 666.6 ps.
 
 The flow needs the installed sign-off command ``signoff``, which the
 configurations in signoff/ set up. The parts that belong to a particular

@@ -206,6 +206,9 @@ port-offset-1         Output ports of signoff-8 timed term by term in both timer
                       offset of the views)
 libcmp-1, libcmp-2    Timing models of 1.1 and 1.2 read against 1.0 by script (dmrs_jce
                       Integration Notes, Sections 13 and 14)
+g15-release-1         ``signoff run --release`` of dmrs_jce-g15 on the build of g15-signoff-1
+                      (-j 14, 34 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar
+                      (Speed grade trials, Section 5)
 r12-release-1         ``signoff run --release`` of dmrs_jce-r12 on the clone of signoff-9 (-j 10,
                       45 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar (Power and area
                       recovery trials, Section 4)

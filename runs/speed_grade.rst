@@ -273,6 +273,12 @@ the grade's row in signoff/pending states. Setup is +18.1 ps at SS, hold
 and 97.67% of branches, and the standard cells draw 45.43 mW by sign-off's
 power run (46.00 mW by the project's own).
 
+The release run ``signoff run signoff/dmrs_jce-g15.toml --release -j 14``
+on the same build took 2,022 s and ended ``SIGNOFF FAIL dmrs_jce-g15 (not
+signed off): 30 passed; failed: mutants``, since the release bars allow no
+pending row (g15-release-1). Its record check found the run's figures
+within 2% of runs/signoff.csv.
+
 A clean ``make -j 2 signoff`` of commit 742271d in a fresh clone with an
 empty build and HOME (signoff-10) rebuilt the final DEFs of releases 1.0,
 1.2 and 2.0 byte for byte (route-18, r12-t6a and g15-t5a), and signed off
