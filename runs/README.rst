@@ -206,6 +206,10 @@ port-offset-1         Output ports of signoff-8 timed term by term in both timer
                       offset of the views)
 libcmp-1, libcmp-2    Timing models of 1.1 and 1.2 read against 1.0 by script (dmrs_jce
                       Integration Notes, Sections 13 and 14)
+ci-time-1             ``.ci/run`` in a fresh clone, empty HOME, without release 1.2's layout:
+                      passed, 1,466 s (Speed grade trials, Section 7)
+ci-time-2             ``.ci/run`` as ci-time-1 with release 1.2's layout: passed, 1,952 s
+                      (Speed grade trials, Section 8)
 g15-release-1         ``signoff run --release`` of dmrs_jce-g15 on the build of g15-signoff-1
                       (-j 14, 34 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar
                       (Speed grade trials, Section 5)

@@ -293,3 +293,51 @@ the sign-off of revisions 1.1 and 1.2 and the run's time were not reached.
 No clean ``make signoff`` of all four releases ran to its end, and CI with
 the grade's steps was not timed when this record was written. Hold at FF
 is met by 2.0 ps only. The drop and global route budgets are missed.
+
+7 CI time
+=========
+
+``.ci/run`` ran in a fresh clone of commit 208d538 with an empty build and
+an empty HOME and passed in 1,466 s (ci-time-1). The foreground steps took
+the times listed below, while the tests of the sources, the tests of
+revision 1.1 and release 2.0, and the source sign-off with the mutants ran
+beside them from the start. The last background job ended 2 min 53 s after
+the last foreground step.
+
+.. table:: Steps of ci-time-1
+
+   ============================================================  ==========
+   Step                                                          Time
+   ============================================================  ==========
+   Packages                                                      5 s
+   Synthesis                                                     20 s
+   Layout stages floorplan, scan_swap, place                     49 s
+   Scan shift of the placed netlist                              15 s
+   Layout stages cts, repair, global_route, detail_route         4 min 4 s
+   Layout stages eco, finish                                     1 min 41 s
+   Early sign-off of the placed design                           4 min 22 s
+   Floorplan, reset, scan and gated-flop checks                  31 s
+   Equivalence of the last netlist                               44 s
+   ECO of revision 1.1 to GDS                                    2 min 36 s
+   Checks and equivalence of the ECO's netlist                   1 min 15 s
+   Release 2.0 through detailed routing                          4 min 39 s
+   Floorplan and scan targets of release 2.0                     11 s
+   Background jobs after the last step                           2 min 53 s
+   Total                                                         24 min 26 s
+   ============================================================  ==========
+
+That run left out release 1.2's layout, which CI ran before. With a step of
+about the same length as release 2.0's, CI takes about 29 minutes, close to
+the 1,750 s of the landing that had release 1.2 alone, so CI lays both out
+(ci-time-2, Section 8).
+
+8 CI time with release 1.2
+==========================
+
+With release 1.2's layout through detailed routing back after that of
+release 2.0, ``.ci/run`` passed in 1,952 s in a fresh clone of commit
+4288f05 with an empty HOME (ci-time-2). Release 2.0's step took 5 min 25 s
+and release 1.2's 6 min 40 s, and the background jobs ended with the last
+step. The other steps took up to a fifth longer than in ci-time-1, since the
+two runs shared the machine with nothing else but their own background jobs
+and the times vary by that much between runs.
