@@ -326,10 +326,9 @@ the last foreground step.
    Total                                                         24 min 26 s
    ============================================================  ==========
 
-That run left out release 1.2's layout, which CI ran before. With a step of
-about the same length as release 2.0's, CI takes about 29 minutes, close to
-the 1,750 s of the landing that had release 1.2 alone, so CI lays both out
-(ci-time-2, Section 8).
+That run left out release 1.2's layout, which CI ran before. With it CI
+took 1,952 s (ci-time-2, Section 8), near half an hour, so CI lays both
+releases out.
 
 8 CI time with release 1.2
 ==========================
