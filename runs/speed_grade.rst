@@ -337,6 +337,5 @@ With release 1.2's layout through detailed routing back after that of
 release 2.0, ``.ci/run`` passed in 1,952 s in a fresh clone of commit
 4288f05 with an empty HOME (ci-time-2). Release 2.0's step took 5 min 25 s
 and release 1.2's 6 min 40 s, and the background jobs ended with the last
-step. The other steps took up to a fifth longer than in ci-time-1, since the
-two runs shared the machine with nothing else but their own background jobs
-and the times vary by that much between runs.
+step. The other steps took up to a fifth longer than in ci-time-1, whose
+cause was not looked into.
