@@ -576,6 +576,17 @@ The pin list, directions, buses and arcs are the same. The largest output
 load that the model allows on seven ``m_axis_tdata`` outputs rises from
 23.04 to 92.16 fF, since they are driven by larger cells again.
 
+Hold inside the block is met with little to spare at FF (g15-signoff-1,
+read from its FF hold report). The five worst paths are ``cfg_clk`` paths
+of the register port: links of the scan chain out of the ``cfg_clk``
+synchronizers and the port's own state and read data, with +2.0 to +4.5 ps
+above the 300 ps of hold uncertainty that ``cfg_clk`` carries. The worst
+``clk`` path, a divider register of the tracker, keeps +8.5 ps above the
+10 ps of ``clk``. The views give these margins to the chip only through the
+pins, so a chip whose flat timing extracts the block's boundary nets in its
+own context, or clocks ``cfg_clk`` with a smaller uncertainty, should time
+the block's inner hold paths at FF again rather than rely on the views.
+
 The power of one instance is listed below against release 1.2, on the
 bench's workload with the windows of Section 11, from the power run of
 release 2.0 (g15-signoff-1 and its power ratio check) and that of release
