@@ -1450,8 +1450,10 @@ on the typical-only macro view and are estimates.
 The figures of release 2.0 against its targets are listed below. They come
 from the final layout of trial g15-t5a, which ``make g15-flow`` rebuilt
 byte for byte, from its whole sign-off run g15-signoff-1 and from the
-project's own checks and budget check of that run. Power and the drop rest
-on the typical-only macro view and are estimates.
+project's own checks and budget check of that run. The clean ``make
+signoff`` run signoff-11 wrote the same sign-off figures and verdict (Speed
+grade trials, Section 5). Power and the drop rest on the typical-only macro
+view and are estimates.
 
 .. table:: Targets of release 2.0
 

@@ -120,6 +120,14 @@ signoff-10            sign-off     +42.2   0       +4.1            0     37,816 
                                                                                    Section 5 (1.0, stopped)
 g15-signoff-1         sign-off     +18.1   0       +2.0            0     37,593    Speed grade trials,
                                                                                    Section 5 (2.0)
+signoff-11            sign-off     +42.2   0       +4.1            0     37,816    Speed grade trials,
+                                                                                   Section 5 (1.0, clean run)
+signoff-11            sign-off     +36.9   0       +4.1            0     37,840    Speed grade trials,
+                                                                                   Section 5 (1.1, clean run)
+signoff-11            sign-off     +32.9   0       +4.5            0     37,149    Speed grade trials,
+                                                                                   Section 5 (1.2, clean run)
+signoff-11            sign-off     +18.1   0       +2.0            0     37,593    Speed grade trials,
+                                                                                   Section 5 (2.0, clean run)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -213,6 +221,11 @@ ci-time-2             ``.ci/run`` as ci-time-1 with release 1.2's layout: passed
 g15-release-1         ``signoff run --release`` of dmrs_jce-g15 on the build of g15-signoff-1
                       (-j 14, 34 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar
                       (Speed grade trials, Section 5)
+g15-release-2         ``signoff run --release`` of dmrs_jce-g15 on the build of signoff-11
+                      (-j 14, 28 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar
+                      (Speed grade trials, Section 5)
+lock-11               Lock check alone of dmrs_jce and dmrs_jce-eco1 in the clone of signoff-11,
+                      passed (Speed grade trials, Section 5)
 r12-release-1         ``signoff run --release`` of dmrs_jce-r12 on the clone of signoff-9 (-j 10,
                       45 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar (Power and area
                       recovery trials, Section 4)

@@ -284,15 +284,70 @@ empty build and HOME (signoff-10) rebuilt the final DEFs of releases 1.0,
 1.2 and 2.0 byte for byte (route-18, r12-t6a and g15-t5a), and signed off
 release 1.0 as before (SIGNOFF OPEN, 28 passed, open only mutants, own
 checks passed). It was stopped during the ECO of revision 1.1 after about
-an hour, so that the whole sign-off of release 2.0 could run alone, and
-the sign-off of revisions 1.1 and 1.2 and the run's time were not reached.
+an hour, so that the whole sign-off of release 2.0 could run alone.
+
+``make -j 2 signoff RECORD=1 SIGNOFF_JOBS=12`` then ran to its end in a
+fresh clone of commit 981d321 with an empty build and HOME, on a new
+machine whose build folder was empty (signoff-11). It built release 1.0,
+the ECO of revision 1.1 on its database, and releases 1.2 and 2.0 from
+synthesis, signed off each with its own checks, and took 8,193 s (2 h 17
+min). The sign-off verdicts were::
+
+  SIGNOFF OPEN dmrs_jce (not signed off): 27 passed; open: mutants;
+    not applicable: lock, frozen, antenna, levels, faults, record
+  SIGNOFF OPEN dmrs_jce-eco1 (not signed off): 28 passed; open: mutants;
+    not applicable: lock, antenna, levels, faults, record
+  SIGNOFF OPEN dmrs_jce-r12 (not signed off): 29 passed; open: mutants;
+    not applicable: antenna, levels, faults, record
+  SIGNOFF OPEN dmrs_jce-g15 (not signed off): 29 passed; open: mutants;
+    not applicable: antenna, levels, faults, record
+
+Each configuration passed the rebuilt check (the LEF and the Liberty at SS
+and FF equal to the committed files, 3 of 3) and its goals, and the three
+later ones their frozen tables (7, 4 and 4 items). The figures that the run
+wrote to runs/signoff.csv equal the committed ones in every byte, slack,
+power and wire length of all four configurations included. The DEFs of
+earlier builds were not kept on the new machine, so the final DEFs were not
+compared with them; the run's SHA-256 sums are listed below for the next
+rebuild.
+
+.. table:: Final DEFs of signoff-11
+
+   =======  ================================  ================
+   Release  DEF                               SHA-256, first 16
+   =======  ================================  ================
+   1.0      build/flow/6_final.def            7f6fdf6efb15fa74
+   1.1      build/eco1/flow/8_final.def       ffd8279b35cc66dd
+   1.2      build/r12/src/build/flow/         92d20eb8d47d50ee
+            6_final.def
+   2.0      build/g15/src/build/flow/         7af7bc599ee39011
+            6_final.def
+   =======  ================================  ================
+
+The clone lay outside the project's usual folder, so the lock check of the
+first two sign-offs found no lock to compare; the lock was placed beside the
+clone while release 1.1 was signed off, and releases 1.2 and 2.0 compared it
+(PASS). The lock check alone of dmrs_jce and dmrs_jce-eco1 then passed in
+the same clone (lock-11). Of the project's own checks, the four-state reset,
+scan shift, gated-flop, clock and power ratio checks passed for every
+release, and the floorplan check of release 2.0 passed. The recovery check
+of release 1.2 missed cell power (-5.1% against -8%), the VSS drop (1.52%)
+and global route (3 tracks), and the budget check of release 2.0 missed the
+drop (2.22% and 2.09%) and global route (1 track), as in signoff-9 and
+g15-signoff-1, so make exited 2 after every sign-off had run.
+
+The release run of release 2.0 ran again on the build of signoff-11
+(``signoff run signoff/dmrs_jce-g15.toml --release -j 14``, g15-release-2),
+took 1,697 s and ended as g15-release-1, ``SIGNOFF FAIL dmrs_jce-g15 (not
+signed off): 30 passed; failed: mutants``. Its record check passed 25 of 25
+figures against runs/signoff.csv.
 
 6 Not checked
 =============
 
-No clean ``make signoff`` of all four releases ran to its end, and CI with
-the grade's steps was not timed when this record was written. Hold at FF
-is met by 2.0 ps only. The drop and global route budgets are missed.
+The final DEFs of signoff-11 were not compared byte for byte with an
+earlier build (Section 5). Hold at FF is met by 2.0 ps only. The drop and
+global route budgets are missed.
 
 7 CI time
 =========
