@@ -218,6 +218,8 @@ ci-time-1             ``.ci/run`` in a fresh clone, empty HOME, without release 
                       passed, 1,466 s (Speed grade trials, Section 7)
 ci-time-2             ``.ci/run`` as ci-time-1 with release 1.2's layout: passed, 1,952 s
                       (Speed grade trials, Section 8)
+ci-time-3             ``.ci/run`` as ci-time-2 on the machine of signoff-11: passed, 1,031 s
+                      (Speed grade trials, Section 9)
 g15-release-1         ``signoff run --release`` of dmrs_jce-g15 on the build of g15-signoff-1
                       (-j 14, 34 min): SIGNOFF FAIL, 30 passed, failed only the mutant bar
                       (Speed grade trials, Section 5)

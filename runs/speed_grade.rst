@@ -394,3 +394,35 @@ release 2.0, ``.ci/run`` passed in 1,952 s in a fresh clone of commit
 and release 1.2's 6 min 40 s, and the background jobs ended with the last
 step. The other steps took up to a fifth longer than in ci-time-1, whose
 cause was not looked into.
+
+9 CI time on the machine of signoff-11
+======================================
+
+``.ci/run`` passed in 1,031 s in a fresh clone of commit c6c2a13 with an
+empty environment and HOME, on the machine of signoff-11 (ci-time-3). That
+machine ran the clean ``make signoff`` of four releases in 2 h 17 min,
+against 2 h 47 min for three in signoff-9 on the machine before, so these
+times are not comparable with those of ci-time-1 and ci-time-2. The foreground steps took
+the times listed below, and the background jobs ended with the last step.
+
+.. table:: Steps of ci-time-3
+
+   ============================================================  ==========
+   Step                                                          Time
+   ============================================================  ==========
+   Packages                                                      5 s
+   Synthesis                                                     14 s
+   Layout stages floorplan, scan_swap, place                     31 s
+   Scan shift of the placed netlist                              8 s
+   Layout stages cts, repair, global_route, detail_route         2 min 10 s
+   Layout stages eco, finish                                     1 min 2 s
+   Early sign-off of the placed design                           2 min 49 s
+   Floorplan, reset, scan and gated-flop checks                  27 s
+   Equivalence of the last netlist                               37 s
+   ECO of revision 1.1 to GDS                                    1 min 38 s
+   Checks and equivalence of the ECO's netlist                   54 s
+   Release 2.0 through detailed routing                          3 min 12 s
+   Floorplan and scan targets of release 2.0                     9 s
+   Release 1.2 through detailed routing                          3 min 15 s
+   Total                                                         17 min 11 s
+   ============================================================  ==========
