@@ -278,6 +278,9 @@ include $(wildcard eco/eco.mk)
 include $(wildcard r12/r12.mk)
 include $(wildcard g15/g15.mk)
 
+# Release 3.0, the square derivative of release 2.0 with spare cells
+include $(wildcard square/square.mk)
+
 # ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------

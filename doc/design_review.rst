@@ -513,10 +513,12 @@ The findings of the three reviews and the later ones are listed below.
        clock buffer inputs reached 68.2 ps at SS on g15-t0, fed by a tree
        net of 144 um.
      - serious
-     - Tree nets above the macro buffers that span more than 100 um are
-       routed at twice the width and spacing. A repeater also met the
-       limit (57.1 ps, g15-t1) but clocked the macros 15 ps later and added
-       940 delay cells.
+     - A tree net that feeds macro clock buffers over more than 100 um
+       gets a repeater, and each macro buffer hangs one tree level higher
+       (five levels), which gave 58.5 ps at SS (g15-t5a). The repeater
+       alone clocked the macros 15 ps later and added 940 delay cells
+       (g15-t1), and twice the width and spacing on those nets left
+       70.5 ps, over the limit (g15-t3a).
      - clock figures of release 2.0
    * - G4
      - No step addressed global-route overflow, and g15-t0 kept two tracks

@@ -1498,3 +1498,231 @@ ingest inputs, whose budget keeps its 330 ps, bind. The drop and global
 route budgets are missed. The denser M6 straps that would meet the drop
 cost the routing that the track budget needs (Speed grade trials,
 Section 3).
+
+17 Square derivative 3.0
+========================
+
+17.1 Aim
+--------
+
+Release 3.0 places the block in a square slot of another chip. It keeps the
+clock, the function, the port budgets and the edge of each interface of
+release 2.0, and takes release 2.0's netlist, the synthesis of revision 1.1
+at 666.6 ps, unchanged. The outline is a square of release 1.0's area, and
+the floorplan, the pins, the grid and the clock tree are laid out again for
+it. Release 3.0 is the first layout of the block with spare cells, so that a
+later functional fix can be made in metal alone. Releases 1.0 to 2.0 keep
+their sources, settings and layouts.
+
+17.2 Outline
+------------
+
+A core of 900 rows of 0.27 um and 4,500 sites of 0.054 um is 243.0 um a
+side. With the margin of 1.08 um of every release the die is 245.16 um a
+side, 60,103 um2, against 60,094 um2 of release 1.0. The core area, 59,049
+um2, is 0.1% larger than release 2.0's, and release 2.0's placed area
+(Section 10.1) gives 61.8% before placement.
+
+17.3 Macro arrangement
+----------------------
+
+The sixteen macros of 16.72 um by 84.0 um need 267.5 um in one row, more
+than the core's 243 um, and the pins of a macro lie on one 84 um edge on M4,
+so the macros cannot turn. Two rows of eight, one along the north edge and
+one along the south edge, leave a band of 75.0 um between them for the
+datapath, which runs west to east as in release 1.0 (Section 10.3). A row of
+eight facing pairs takes 133.8 um of macro width, and the 109 um left form
+four channels and a corridor.
+
+The request bus and the read chains of ``u_tile_memory`` run outward from
+the issue register and inward to the join register through two sides of
+four channels each (Section 5.4). The two sides become the two rows. The
+north row holds channels 0 to 3 (antennas 0 to 7) and the south row
+channels 4 to 7 (antennas 8 to 15), and in both rows the channel nearest
+the middle of the chains (3 and 4) stands at the west end. The issue and
+join registers then sit at the west end of the band, between the two rows
+and beside the ingest, which writes every macro. The join register feeds the
+two lanes, and the correlator, tracker, combiner, smoother and output
+follow east along the band to the output pins.
+
+Within each channel the even antenna stands west with its pins east and
+the odd one east with its pins west, as in release 1.0. The south row is
+mirrored top to bottom (``R180`` and ``MX``), so that in both rows the read
+pins face the band and the write and control pins the die's edge, where the
+request bus registers sit. The mirror also puts the pins of both rows on
+the same M4 tracks: their centres are 75.12 um apart, 1,565 pitches of
+0.048 um, where the unmirrored row would stand half a pitch off.
+
+The arrangement is listed below. Pairs stand back to back 0.074 um apart.
+The corridor between the second and third pairs of each row keeps 14 um,
+and the channels take the rest of the row's width.
+
+.. table:: Macro rows of release 3.0
+
+   ==========================  ===================================================
+   Item                        Value
+   ==========================  ===================================================
+   North row, west to east     channels 3, 2, 1, 0 (antennas 6, 7, 4, 5, 2, 3, 0, 1)
+   South row, west to east     channels 4, 5, 6, 7 (antennas 8 to 15)
+   Orientations                north ``MY`` and ``R0``, south ``R180`` and ``MX``
+   Channel width               23.726 um
+   Corridor                    14.168 um, x 115.49 to 129.65 um
+   Band                        75.0 um, y 85.08 to 160.08 um
+   ==========================  ===================================================
+
+Each channel carries the same wiring as in release 1.0 (Section 10.2), about
+540 macro pins, the registers of its two macros and one stage of each chain,
+which need about 7.5 um. The channels are wider because the row is shorter,
+and their extra area takes the datapath that the shorter band cannot hold:
+the band holds 18,200 um2 of the 36,500 um2 outside the macros, against
+30,000 um2 in release 2.0.
+
+17.4 Wire length of the memory paths
+------------------------------------
+
+Three groups of nets are compared with release 2.0, as listed below. The
+estimates count the distances of the register stages of Section 5.4 on each
+floorplan. In release 2.0 the ingest's write data crosses half the die to
+the issue register (about 170 um), and the bus stages step 43 um from
+channel to channel. In release 3.0 the issue register is about 30 um from
+the ingest, the stages step 57 um (71 um across the corridor), and the
+first stage of each side climbs about 100 um from the band to the row's
+outer end in both layouts. The read nets run from the pins to the chain
+stage in the same channel in both layouts.
+
+.. table:: Estimated wire length against release 2.0
+
+   ==================================================  =================
+   Group                                               Estimate
+   ==================================================  =================
+   Read nets, macro outputs to the chain stages        about equal
+   Write nets, ingest to the macro inputs              about equal
+   Lanes to the output pins (smoother and output)      about 20% shorter
+   ==================================================  =================
+
+The write nets lose about 18,000 um between the ingest and the issue
+register and gain about the same in the longer bus stages. The measured
+figures are given in Section 17.10.
+
+17.5 Pins
+---------
+
+Every interface keeps its edge and its pin order: ``s_axis_*`` on the west
+edge and ``m_axis_*`` on the east edge, both along the band between the
+rows (y 86.6 to 158.5 um), and the clock, reset, register and scan ports
+on the south edge. The south edge is open only in the channel mouths and
+the corridor. The clock, reset and shift enable pins stand within 4.9 um of
+the south centre, inside the corridor, with the register port beside them
+in the corridor's mouth. The scan pins of each core chain stand in the
+channel mouth nearest the middle of the chain's stretch, and those of the
+configuration chain in the corridor. The abstract is new, and the ports
+(names, directions, widths) are those of release 1.0.
+
+17.6 Power grid and clock tree
+------------------------------
+
+The grid is that of release 2.0 (straps on M5 to M9, macro straps on M5
+over each macro's supply pins), laid over the new arrangement by the same
+script, with the macros at 1.67 mW each. At placement the drop estimate
+read 0.92% on VDD and 1.11% on VSS (trial sq-t1). The band is narrower and
+denser than in release 2.0, so the drop is judged again on the routed
+layout against 2% per rail.
+
+The clock pin stands in the corridor at the south centre, and the tree is
+built by release 2.0's script: each macro's clock buffer hangs five levels
+above the nearest leaf, and a tree net that feeds macro clock buffers over
+more than 100 um gets a repeater. The transition limit is 66 ps at every
+corner and mode.
+
+17.7 Placement and budgets
+--------------------------
+
+Placement targets 62% utilization, within the floorplan check's band of 61%
+to 63%, at release 1.2's density of 0.50 and with its channel-end and
+band-edge blockages, now at both rows. The channel ends of the south row
+lie at the bottom, beside its write and control pins. Placed timing at SS
+with scan flops, clock gates, OCV and uncertainty must come within 33 ps of
+the period before the flow goes past placement. The Vt rules and the
+grade's budgets are those of release 2.0 (Section 16.6).
+
+17.8 Spare cells
+----------------
+
+The change of revision 1.1 is the size that the spares must serve. It
+added 27 registers and changed 9, and took 194 cells from the netlist and
+27 more from repair (Saturation Status ECO Record, Sections 1 and 4): 27
+scan flops, 54 inverters, 19 buffers, 8 delay cells and 113 gates, most of
+them OR-AND and AND-OR gates of three to eight inputs. Built from two-input
+gates and two-by-two AND-OR-invert gates, those 113 gates need about 250
+spare gates. The spares come in 80 clusters of the mix listed below, so
+that the change fits three times over in flops and about twice in gates.
+
+.. table:: Spare cell mix
+
+   ==============  ==============  =======  ==============================
+   Cell            In a cluster    Total    Serves
+   ==============  ==============  =======  ==============================
+   ``SDFHx1``      1               80       new registers
+   ``NAND2x1``     2               160      logic
+   ``NOR2x1``      2               160      logic
+   ``AOI22x1``     1               80       logic
+   ``OAI22x1``     1               80       logic
+   ``INVx2``       2               160      polarity
+   ``BUFx4f``      1               80       buffering and hold
+   ``TIELOx1``     1               80       holds every spare input low
+   ==============  ==============  =======  ==============================
+
+All cells are LVT. Each cluster is one run of cells in one row, 4.75 um
+long and 1.28 um2, so the 880 spare cells take 103 um2, 0.17% of the core.
+The cluster centres are picked farthest first on a 2 um grid of the area
+outside the macro halos, which bounds the largest distance from any point of
+that area to its nearest cluster: 18.9 um at placement (sq-t1). Every
+cluster holds every kind, so no standard cell is farther than about 22 um
+from a spare of each kind (the grid keeps 3 um from the core's edge).
+
+Spare gates and ties are placed ``FIRM`` and held from repair, with their
+outputs open. The spare flops are scan flops of the core clock with the
+data input tied low. They are created before the first placement, so the
+scan scripts stitch them into the core chains, the shift enable tree
+reaches them, and the tree builder clocks them from the ungated ``clk``.
+They are timed as every other register: the tied data input has no path,
+and their scan output is timed in ``shift`` and for hold in both modes. A
+later change frees a spare flop's data input from the tie and reads its
+output, and keeps it on its chain.
+
+The checks take the spares as follows. Scan shift and the floorplan check
+find the spare flops on their chains. The gated-flop share counts them as
+free-running, 80 of 19,057 flops. Cell counts, the delay-cell share and the
+SLVT share count them as cells. Utilization at placement counts them, and is
+0.17 points lower without them. Power counts their leakage and the clock
+pins of the spare flops. Equivalence compares the final netlist with the
+RTL, in which the spare flops have no function: with the shift enable held
+low they feed only the next flop's scan input. A project check (make
+sq-spares) holds the count and mix, the ties and open outputs, and the
+largest distance from every standard cell to a spare of each kind.
+
+17.9 Targets and their measurement
+----------------------------------
+
+Release 3.0 is held to every limit of its sign-off configuration in both
+modes at every corner, with hold met at every corner, to every target of
+release 1.0 (SLVT share, idle power share, gated flops, clock transition,
+the floorplan check with the new sides and outline, scan shift through
+every chain and the four-state reset on the final netlist), to the grade's
+budgets (Section 16.6) and to the spare cell plan, as listed below.
+
+.. table:: Targets of release 3.0
+
+   ============================================  ==================  =====================================
+   Target                                        Limit               Measured by
+   ============================================  ==================  =====================================
+   Die area, width less height                   60,000 to 60,200    Sign-off goals
+                                                 um2, within 0.5 um
+   Setup slack at SS in ``func``                 +10 ps              Sign-off goal
+   Standard-cell power, TT, full-load window     48.2 mW             Sign-off goal and own budget check
+   Delay cells of the final cells                5%                  Own budget check, final netlist
+   Drop, default activity, each rail             2%                  Own budget check, layout's estimate
+   Global route tracks over the kept capacity    0                   Own budget check, congestion report
+   Router and DRC markers                        0                   Sign-off goals
+   Spare cells: mix, ties, spread                Section 17.8        Own spare cell check
+   ============================================  ==================  =====================================

@@ -4,8 +4,9 @@
 
 # Included by the Makefile after r12.mk, whose overlay it builds on. The copy
 # of release 2.0 takes the patched sources of revision 1.1, applies the
-# grade's own change set (g15/*.patch, the pipelined RTL and the clock of the
-# design file), takes the grade's constraints, and lays it out with the scripts of release 1.0, the overlay
+# grade's own change set (g15/*.patch, the clock of the design file and the
+# timing figures of the port and reset benches), takes the grade's
+# constraints, and lays it out with the scripts of release 1.0, the overlay
 # of release 1.2 and then the files under g15/flow. The copy's build folder
 # stays when the sources are copied again
 

@@ -284,6 +284,84 @@ def is_clock_gate(master):
 # Checks
 # =============================================================================
 
+# Antennas of each row from the west: channels 3 to 0 along the north edge and
+# 4 to 7 along the south edge, the even antenna of a channel west of the odd
+ROW_ANTENNAS = {
+    "north": [6, 7, 4, 5, 2, 3, 0, 1],
+    "south": [8, 9, 10, 11, 12, 13, 14, 15],
+}
+ROW_ORIENTATIONS = {"north": ("FN", "N"), "south": ("S", "FS")}
+
+
+def span_text(values):
+    low, high = min(values), max(values)
+    return f"{low:.3f}" if high - low < 0.0005 else f"{low:.3f}..{high:.3f}"
+
+
+def two_row_macros(macros, rows, settings, core, sizes, dbu, faults):
+    """Boxes of two rows of facing pairs on the north and south core edges, and a summary"""
+    if rows.split() != list(ROW_ANTENNAS):
+        faults.append(f"macro_rows {{{rows}}} is not an arrangement this check knows")
+        return [], ""
+    macro_w, macro_h, site = sizes
+    channel = float(settings["channel_width"]) * dbu
+    row_gap = float(settings["macro_row_gap"]) * dbu
+    corridor = float(settings["corridor_width"]) * dbu
+    placed = {antenna: (name, place) for antenna, name, place in macros}
+    boxes = []
+    gaps = {"channel": [], "pair": [], "corridor": []}
+    for row, order in ROW_ANTENNAS.items():
+        row_boxes = []
+        for position, antenna in enumerate(order):
+            if antenna not in placed:
+                continue
+            name, place = placed[antenna]
+            if place is None or place[0] not in ("FIXED", "FIRM", "PLACED"):
+                faults.append(f"{name} is not placed")
+                continue
+            x, y = place[1], place[2]
+            box = (x, y, x + macro_w, y + macro_h)
+            boxes.append(box)
+            row_boxes.append((position, antenna, box))
+            expected = ROW_ORIENTATIONS[row][antenna % 2]
+            if place[3] != expected:
+                faults.append(f"antenna {antenna} is {place[3]}, expected {expected}")
+            offset = box[3] - core[3] if row == "north" else box[1] - core[1]
+            if abs(offset) > 0.5 * dbu:
+                faults.append(f"antenna {antenna} stands {offset / dbu:.3f} um off the {row} core edge")
+            if abs((x - core[0]) / site - round((x - core[0]) / site)) > 1e-6:
+                faults.append(f"antenna {antenna} is off the site grid")
+            if box[0] < core[0] or box[2] > core[2] or box[1] < core[1] or box[3] > core[3]:
+                faults.append(f"antenna {antenna} leaves the core")
+
+        # Channels within pairs, pairs back to back, the corridor between the halves
+        for (west_position, west_antenna, west), (position, antenna, east) in zip(row_boxes, row_boxes[1:]):
+            if position != west_position + 1:
+                continue
+            gap = east[0] - west[2]
+            if position % 2 == 1:
+                gaps["channel"].append(gap)
+                if gap < channel:
+                    faults.append(f"channel {west_antenna // 2} is {gap / dbu:.3f} um, least {channel / dbu:.3f} um")
+            elif position == len(order) // 2:
+                gaps["corridor"].append(gap)
+                if gap < corridor:
+                    faults.append(f"{row} corridor is {gap / dbu:.3f} um, least {corridor / dbu:.3f} um")
+            else:
+                gaps["pair"].append(gap)
+                if not row_gap <= gap < row_gap + site:
+                    faults.append(f"antennas {west_antenna} and {antenna} are {gap / dbu:.3f} um apart, "
+                                  f"least {row_gap / dbu:.3f} um")
+    if any(not values for values in gaps.values()):
+        faults.append("no complete row")
+        return boxes, ""
+    summary = (f"{len(boxes)} in two rows in antenna order, facing pairs, channels of "
+               f"{span_text([gap / dbu for gap in gaps['channel']])} um, pairs "
+               f"{span_text([gap / dbu for gap in gaps['pair']])} um apart, corridors of "
+               f"{span_text([gap / dbu for gap in gaps['corridor']])} um, flush north and south")
+    return boxes, summary
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -356,7 +434,7 @@ def main():
                  f"{100 * utilization:.2f}% of {core_w * core_h:.0f} um2, band {100 * low:.0f}..{100 * high:.0f}%"
                  + (f", masters without a view: {sorted(unknown)[:3]}" if unknown else ""))
 
-    # Macros: one row on the north edge, antenna order, facing pairs
+    # Macros: antenna order and facing pairs, in one row on the north edge or in two rows
     macro_master = settings["macro_master"]
     macro_w, macro_h = (value * dbu for value in masters[macro_master]["size"])
     macros = []
@@ -371,38 +449,44 @@ def main():
     site = masters[settings["site_name"]]["size"][0] * dbu
     channel = float(settings["channel_width"]) * dbu
     row_gap = float(settings["macro_row_gap"]) * dbu
-    boxes = []
-    for antenna, name, place in macros:
-        if place is None or place[0] not in ("FIXED", "FIRM", "PLACED"):
-            faults.append(f"{name} is not placed")
-            continue
-        x, y = place[1], place[2]
-        boxes.append((x, y, x + macro_w, y + macro_h))
-        expected = "FN" if antenna % 2 == 0 else "N"
-        if place[3] != expected:
-            faults.append(f"antenna {antenna} is {place[3]}, expected {expected}")
-        if abs(y + macro_h - core[3]) > 0.5:
-            faults.append(f"antenna {antenna} top {(y + macro_h) / dbu:.3f} is not on the core edge")
-        if abs((x - core[0]) / site - round((x - core[0]) / site)) > 1e-6:
-            faults.append(f"antenna {antenna} is off the site grid")
-        if x < core[0] or x + macro_w > core[2]:
-            faults.append(f"antenna {antenna} leaves the core")
-    for index in range(1, len(boxes)):
-        gap = boxes[index][0] - boxes[index - 1][2]
-        if index % 2 == 1 and gap < channel:
-            faults.append(f"channel {index // 2} is {gap / dbu:.3f} um")
-        if index % 2 == 0 and not row_gap <= gap < row_gap + site:
-            faults.append(f"pairs {index // 2 - 1} and {index // 2} are {gap / dbu:.3f} um apart, "
-                          f"least {row_gap / dbu:.3f} um")
-    report.check("macros", not faults, "; ".join(faults[:4]) if faults else
-                 f"{len(boxes)} in antenna order, facing pairs, channels of "
-                 f"{(boxes[1][0] - boxes[0][2]) / dbu:.3f} um, pairs {(boxes[2][0] - boxes[1][2]) / dbu:.3f} um "
-                 f"apart, flush north")
+    rows = settings.get("macro_rows")
+    if rows is None:
+        boxes = []
+        for antenna, name, place in macros:
+            if place is None or place[0] not in ("FIXED", "FIRM", "PLACED"):
+                faults.append(f"{name} is not placed")
+                continue
+            x, y = place[1], place[2]
+            boxes.append((x, y, x + macro_w, y + macro_h))
+            expected = "FN" if antenna % 2 == 0 else "N"
+            if place[3] != expected:
+                faults.append(f"antenna {antenna} is {place[3]}, expected {expected}")
+            if abs(y + macro_h - core[3]) > 0.5:
+                faults.append(f"antenna {antenna} top {(y + macro_h) / dbu:.3f} is not on the core edge")
+            if abs((x - core[0]) / site - round((x - core[0]) / site)) > 1e-6:
+                faults.append(f"antenna {antenna} is off the site grid")
+            if x < core[0] or x + macro_w > core[2]:
+                faults.append(f"antenna {antenna} leaves the core")
+        for index in range(1, len(boxes)):
+            gap = boxes[index][0] - boxes[index - 1][2]
+            if index % 2 == 1 and gap < channel:
+                faults.append(f"channel {index // 2} is {gap / dbu:.3f} um")
+            if index % 2 == 0 and not row_gap <= gap < row_gap + site:
+                faults.append(f"pairs {index // 2 - 1} and {index // 2} are {gap / dbu:.3f} um apart, "
+                              f"least {row_gap / dbu:.3f} um")
+        report.check("macros", not faults, "; ".join(faults[:4]) if faults else
+                     f"{len(boxes)} in antenna order, facing pairs, channels of "
+                     f"{(boxes[1][0] - boxes[0][2]) / dbu:.3f} um, pairs {(boxes[2][0] - boxes[1][2]) / dbu:.3f} um "
+                     f"apart, flush north")
+    else:
+        boxes, summary = two_row_macros(macros, rows, settings, core, (macro_w, macro_h, site), dbu, faults)
+        report.check("macros", not faults, "; ".join(faults[:4]) if faults else summary)
 
     # Keep-outs: macro halos and the core
     halo_x = float(settings["macro_halo_x"]) * dbu
     halo_y = float(settings["macro_halo_y"]) * dbu
-    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3]) for box in boxes]
+    halo_top = halo_y if rows is not None else 0.0
+    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_top) for box in boxes]
     intruders = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])

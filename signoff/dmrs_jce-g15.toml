@@ -6,8 +6,8 @@ include = "signoff/dmrs_jce-g15.limits.toml"
 name    = "dmrs_jce-g15"
 design  = "build/g15/design.json"
 
-# Revision 1.1 with the grade's pipelining, synthesized at 1.5 GHz and laid
-# out with the settings of releases 1.2 and 2.0
+# Revision 1.1 unchanged, synthesized at 1.5 GHz and laid out with the
+# settings of releases 1.2 and 2.0
 [files]
 synth = "build/g15/src/build/synth/dmrs_jce.v"
 def   = "build/g15/src/build/flow/6_final.def"
