@@ -80,6 +80,9 @@ help:
 	@echo 'make g15-flow         release 2.0 laid out from synthesis, to GDS'
 	@echo 'make g15-budgets      power, delay-cell, drop and route budgets of release 2.0'
 	@echo 'make g15-signoff      sign-off of release 2.0 and its own checks'
+	@echo 'make sq-flow          release 3.0, the square derivative with spare cells, to GDS'
+	@echo 'make sq-spares        spare cell count, ties and spread of release 3.0'
+	@echo 'make sq-signoff       sign-off of release 3.0 and its own checks'
 	@echo 'make clean            remove build/'
 
 # ---------------------------------------------------------------------------
@@ -413,12 +416,12 @@ signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
 # The project's own checks run whatever the verdict, and either failure
 # fails. Revision 1.0 is signed off first, then the ECO of revision 1.1 is
-# built on its final database and signed off, and then releases 1.2 and 2.0,
-# whose layouts need only the patched sources and so can run beside that of
-# 1.0 (make -j 2 signoff runs two layouts at a time, 15 threads). Release
+# built on its final database and signed off, and then releases 1.2, 2.0 and
+# 3.0, whose layouts need only the patched sources and so can run beside that
+# of 1.0 (make -j 2 signoff runs two layouts at a time, 15 threads). Release
 # 1.2's recovery check reads the power of revision 1.1. The runs have lines
 # of their own, so 'make -n' only prints them
-signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST) r12-flow g15-flow
+signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST) r12-flow g15-flow sq-flow
 	@test -n '$(SIGNOFF_FILES)' || { echo 'no [files] read from $(CONFIG)'; exit 1; }
 	@rm -f $(SIGNOFF_MISSES)
 	signoff run $(CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff \
@@ -427,6 +430,7 @@ signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST) r12-f
 	$(MAKE) --no-print-directory eco-signoff || echo 'sign-off of $(ECO_NAME) failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory r12-signoff || echo 'sign-off of $(R12_NAME) failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory g15-signoff || echo 'sign-off of $(G15_NAME) failed' >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory sq-signoff || echo 'sign-off of $(SQ_NAME) failed' >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ---------------------------------------------------------------------------

@@ -35,6 +35,11 @@ G1 to G13. G1 showed that the grade closes timing without a pipeline stage,
 so the plan was rewritten without the RTL changes, and G5 to G9, G11 and
 G12, which concern those changes, need no fix.
 
+Release 3.0 is the square derivative of release 2.0 with spare cells (Block
+Specification, Section 17). Its plan was reviewed against the requirements,
+both specifications, the square's limits, release 2.0's records and the
+databases of its first trial, sq-t1, and gave findings S1 to S9.
+
 Severity is serious where the fault breaks the function, the throughput or a
 target, and moderate where it gives a wrong outcome in a rarer case. The last
 column names the testbench run (workload, orders, adversarial, sizes,
@@ -594,6 +599,92 @@ The findings of the three reviews and the later ones are listed below.
        reset lengths and these figures, and the Interface Specification
        stays as it is.
      - port-timing of release 2.0 (port-timing-g15-1)
+   * - S1
+     - The plan judged the grid by the drop at placement (0.92% and 1.11%
+       on sq-t1, 110 mW without the tree), but the routed sq-t1 read 2.24%
+       and 2.58% at default activity, over the budget of 2%, with release
+       2.0's grid unchanged.
+     - serious
+     - The correlator's multipliers at the band's west end drew the worst
+       drop, so the west end is held to 35% density in placement. M6
+       straps at 2.7 um lowered the drop to 1.84% and 2.19% but kept 85
+       global route tracks over (sq-t2). See Section 17.11 of the Block
+       Specification for the figures of the final layout.
+     - budget check of release 3.0
+   * - S2
+     - Global route kept 34 tracks over the kept capacity on sq-t1 (2.0:
+       one), at the corridor's ends, at the macros' edges by the die's
+       edges and at a channel mouth.
+     - serious
+     - The register port pins stand inside the corridor and the corridor's
+       write end is held to 30% density to 30 um (4 tracks over on
+       sq-t13). Pins over the corridor's two macros kept 10 to 22 over
+       (sq-t3 to sq-t11), and the write pins facing the band 151 (sq-t10).
+     - budget check of release 3.0
+   * - S3
+     - Delay cells came to 5.36% of the cells on sq-t1, over the budget of
+       5%, because release 2.0's fixed five levels clocked the macros only
+       16 to 32 ps ahead of the registers on the square's tree, and their
+       inputs then took hold padding.
+     - serious
+     - After the repeaters, each macro whose clock is less than 40 ps ahead
+       of the registers' mean hangs one tree level higher, for up to two
+       rounds: 3.8% delay cells (sq-t13).
+     - budget check of release 3.0
+   * - S4
+     - The pin placer kept each interface's edge but not its pin order: 42%
+       to 59% of the pin pairs of the stream and register ports kept release
+       1.0's order on sq-t1, and the floorplan check tested sides only.
+     - serious
+     - The pin script places every interface in the order of release 1.0's
+       abstract, and the floorplan check holds the order against that
+       abstract.
+     - floorplan check of release 3.0
+   * - S5
+     - The chains are restitched along the clock tree, so a chain's ends
+       lay up to 280 um from its ports, and a scan port's functional budget
+       of 300 ps then needed repair (``scan_out[5]`` at -529 ps after the
+       tree) and bound setup on sq-t13 (+1.9 ps in the flow).
+     - moderate
+     - Each core chain starts at its flop nearest to its scan input and ends
+       at that flop's neighbour in the tree order.
+     - scan shift and sign-off slack of release 3.0
+   * - S6
+     - Nothing holds the ingest and the issue register at the band's west
+       end: on sq-t1 the ingest's skid buffer stood at x 98 to 120 um and
+       the issue register near the centre, so the stream inputs cross about
+       100 um.
+     - moderate
+     - Not fixed. The ports meet their budget of 330 ps at every corner in
+       sign-off, and the placement is left to the timing-driven placer.
+     - sign-off slack of release 3.0
+   * - S7
+     - Two of the three wire length estimates were wrong: the read nets
+       came 53% longer than in release 2.0 and the output path 9% longer,
+       against "about equal" and "about 20% shorter", and the plan cited a
+       measured section that did not exist.
+     - moderate
+     - The measured figures and their causes are given in Section 17.10 of
+       the Block Specification.
+     - wire length run of release 3.0
+   * - S8
+     - The plan stated about 22 um from any cell to a spare of each kind,
+       but sq-t1 measured 24.2 um, and the project check it named did not
+       exist.
+     - moderate
+     - The plan states the measured distance, and make sq-spares holds it
+       to 25 um.
+     - spare cell check of release 3.0
+   * - S9
+     - Built from the spare kinds, revision 1.1's change needs about 280
+       gates and 200 inverters, against 160 spare inverters, and most of its
+       flops lie in the register file, near which sq-t1 had 5 spare flops
+       within 40 um.
+     - moderate
+     - Each cluster holds four inverters (320 in all). The clusters stay
+       evenly spread, so a change confined to one unit reaches spares up to
+       about 90 um away, as Section 17.8 of the Block Specification states.
+     - spare cell check of release 3.0
 
 
 3 Worked cases

@@ -1607,43 +1607,63 @@ figures are given in Section 17.10.
 17.5 Pins
 ---------
 
-Every interface keeps its edge and its pin order: ``s_axis_*`` on the west
-edge and ``m_axis_*`` on the east edge, both along the band between the
-rows (y 86.6 to 158.5 um), and the clock, reset, register and scan ports
-on the south edge. The south edge is open only in the channel mouths and
-the corridor. The clock, reset and shift enable pins stand within 4.9 um of
-the south centre, inside the corridor, with the register port beside them
-in the corridor's mouth. The scan pins of each core chain stand in the
-channel mouth nearest the middle of the chain's stretch, and those of the
-configuration chain in the corridor. The abstract is new, and the ports
-(names, directions, widths) are those of release 1.0.
+Every interface keeps its edge and the order of its pins along that edge,
+which the pin script reads from release 1.0's abstract. ``s_axis_*`` stand
+on the west edge and ``m_axis_*`` on the east edge, both along the band
+between the rows (y 86.6 to 158.5 um), and the clock, reset, register and
+scan ports on the south edge. The south edge is open only in the channel
+mouths and the corridor. The clock, reset and shift enable pins stand
+within 1 um of the south centre, and the register port pins fill the rest
+of the corridor's mouth. Spread over the corridor's two macros as well, the
+register port kept 10 to 22 global route tracks over at the macros' edges
+by the die's edge (trials sq-t3 to sq-t11), and within the corridor 4
+(sq-t13). The scan pins of each chain stand in the channel mouth nearest
+the middle of its stretch of the core, in chain order, with the
+configuration chain at the east end as in release 1.0. The chains are
+reordered along the clock tree after it is built, and each core chain then
+starts at its flop nearest to its scan input, so that its ports' wires stay
+short. The abstract is new, and the ports (names, directions, widths) are
+those of release 1.0.
 
 17.6 Power grid and clock tree
 ------------------------------
 
 The grid is that of release 2.0 (straps on M5 to M9, macro straps on M5
 over each macro's supply pins), laid over the new arrangement by the same
-script, with the macros at 1.67 mW each. At placement the drop estimate
-read 0.92% on VDD and 1.11% on VSS (trial sq-t1). The band is narrower and
-denser than in release 2.0, so the drop is judged again on the routed
-layout against 2% per rail.
+script, with the macros at 1.67 mW each. The drop at placement (0.92% on
+VDD and 1.11% on VSS, trial sq-t1) does not foretell the routed drop, which
+read 2.24% and 2.58% on sq-t1 with the tree and the repairs in. Its worst
+cells were the correlator's multipliers at the band's west end, beside the
+join register, so placement holds the west 60 um of the core to 35%
+density. M6 straps at 2.7 um lowered the drop to 1.84% and 2.19% but kept
+85 global route tracks over (sq-t2), so the grid stays that of release
+2.0.
 
-The clock pin stands in the corridor at the south centre, and the tree is
-built by release 2.0's script: each macro's clock buffer hangs five levels
-above the nearest leaf, and a tree net that feeds macro clock buffers over
-more than 100 um gets a repeater. The transition limit is 66 ps at every
-corner and mode.
+The clock pin stands at the south centre, and the tree is built by release
+2.0's script with each macro's clock buffer five levels above the nearest
+leaf and a repeater on each tree net that feeds macro clock buffers over
+more than 100 um. On the square's tree those five levels clocked the
+macros only 8 to 48 ps ahead of the registers, and hold repair then added
+5.3% to 5.8% delay cells on their inputs (sq-t1, sq-t4, sq-t6, sq-t7). After
+the repeaters, a macro whose clock comes less than 40 ps ahead of the
+registers' mean therefore hangs one level higher, for up to two rounds. The
+transition limit is 66 ps at every corner and mode.
 
 17.7 Placement and budgets
 --------------------------
 
 Placement targets 62% utilization, within the floorplan check's band of 61%
 to 63%, at release 1.2's density of 0.50 and with its channel-end and
-band-edge blockages, now at both rows. The channel ends of the south row
-lie at the bottom, beside its write and control pins. Placed timing at SS
-with scan flops, clock gates, OCV and uncertainty must come within 33 ps of
-the period before the flow goes past placement. The Vt rules and the
-grade's budgets are those of release 2.0 (Section 16.6).
+band-edge blockages, now at both rows. The write ends of the channels lie
+at the die's edges, beside the macros' write and control pins. The
+corridors take a blockage of 30% to 30 um at their write end, where the
+request bus crosses them, and the channels' mouth blockage at the band.
+Facing the band instead, the write pins brought the read chains and the
+register port together at the die's edge, and global route kept 151 tracks
+over (sq-t10). Placed timing at SS with scan flops, clock gates, OCV and
+uncertainty must come within 33 ps of the period before the flow goes past
+placement. The Vt rules and the grade's budgets are those of release 2.0
+(Section 16.6).
 
 17.8 Spare cells
 ----------------
@@ -1653,9 +1673,11 @@ added 27 registers and changed 9, and took 194 cells from the netlist and
 27 more from repair (Saturation Status ECO Record, Sections 1 and 4): 27
 scan flops, 54 inverters, 19 buffers, 8 delay cells and 113 gates, most of
 them OR-AND and AND-OR gates of three to eight inputs. Built from two-input
-gates and two-by-two AND-OR-invert gates, those 113 gates need about 250
-spare gates. The spares come in 80 clusters of the mix listed below, so
-that the change fits three times over in flops and about twice in gates.
+gates and two-by-two AND-OR-invert gates, those 113 gates need about 280
+spare gates and, with the change's own inverters, about 200 inverters. The
+spares come in 80 clusters of the mix listed below, so that the change fits
+about three times over in flops, twice in gates and one and a half times in
+inverters.
 
 .. table:: Spare cell mix
 
@@ -1667,18 +1689,21 @@ that the change fits three times over in flops and about twice in gates.
    ``NOR2x1``      2               160      logic
    ``AOI22x1``     1               80       logic
    ``OAI22x1``     1               80       logic
-   ``INVx2``       2               160      polarity
+   ``INVx2``       4               320      polarity
    ``BUFx4f``      1               80       buffering and hold
    ``TIELOx1``     1               80       holds every spare input low
    ==============  ==============  =======  ==============================
 
-All cells are LVT. Each cluster is one run of cells in one row, 4.75 um
-long and 1.28 um2, so the 880 spare cells take 103 um2, 0.17% of the core.
-The cluster centres are picked farthest first on a 2 um grid of the area
-outside the macro halos, which bounds the largest distance from any point of
-that area to its nearest cluster: 18.9 um at placement (sq-t1). Every
-cluster holds every kind, so no standard cell is farther than about 22 um
-from a spare of each kind (the grid keeps 3 um from the core's edge).
+All cells are LVT. Each cluster is one run of cells in one row, 5.18 um
+long and 1.40 um2, so the 1,040 spare cells take 112 um2, 0.19% of the
+core. The cluster centres are picked farthest first on a 2 um grid of the
+area outside the macro halos, which bounds the largest distance from any
+point of that area to its nearest cluster (18.9 um). Every cluster holds
+every kind, and the project check holds every standard cell to 25 um from a
+spare of each kind (Section 17.11 gives the measured figure). The clusters
+are spread evenly, so a change confined to one unit draws on the clusters
+around it: revision 1.1's 18 flops in the register file would reach spare
+flops up to about 90 um away.
 
 Spare gates and ties are placed ``FIRM`` and held from repair, with their
 outputs open. The spare flops are scan flops of the core clock with the
@@ -1694,12 +1719,13 @@ The checks take the spares as follows. Scan shift and the floorplan check
 find the spare flops on their chains. The gated-flop share counts them as
 free-running, 80 of 19,057 flops. Cell counts, the delay-cell share and the
 SLVT share count them as cells. Utilization at placement counts them, and is
-0.17 points lower without them. Power counts their leakage and the clock
+0.19 points lower without them. Power counts their leakage and the clock
 pins of the spare flops. Equivalence compares the final netlist with the
-RTL, in which the spare flops have no function: with the shift enable held
-low they feed only the next flop's scan input. A project check (make
-sq-spares) holds the count and mix, the ties and open outputs, and the
-largest distance from every standard cell to a spare of each kind.
+synthesized one and with the RTL, in which the spare flops have no
+function: with the shift enable held low they feed only the next flop's
+scan input. A project check (make sq-spares) holds the count and mix, the
+ties and open outputs, the scan links of the spare flops and the largest
+distance from every standard cell to a spare of each kind.
 
 17.9 Targets and their measurement
 ----------------------------------

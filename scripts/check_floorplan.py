@@ -82,6 +82,30 @@ def read_lef(paths):
     return masters
 
 
+def read_abstract_pins(path):
+    """Centre of the first shape of each signal pin of a block abstract"""
+    centres = {}
+    supplies = set()
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "PIN" and len(words) == 2:
+                name = words[1]
+            elif name is None:
+                continue
+            elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                supplies.add(name)
+            elif words[0] == "RECT" and name not in centres:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                centres[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif words[0] == "END" and words[1:] == [name]:
+                name = None
+    return {name: centre for name, centre in centres.items() if name not in supplies}
+
+
 # =============================================================================
 # DEF
 # =============================================================================
@@ -362,6 +386,25 @@ def two_row_macros(macros, rows, settings, core, sizes, dbu, faults):
     return boxes, summary
 
 
+# Port groups kept in order along their edge, with the axis along it
+CLOCK_PORTS = ("clk", "cfg_clk", "rst_n", "cfg_rst_n", "scan_en")
+PIN_GROUPS = {"ingest": 1, "output": 1, "clock and reset": 0, "register": 0, "scan": 0}
+
+
+def pin_group(name):
+    if name.startswith("s_axis_"):
+        return "ingest"
+    if name.startswith("m_axis_"):
+        return "output"
+    if name in CLOCK_PORTS:
+        return "clock and reset"
+    if name.startswith("cfg_"):
+        return "register"
+    if name.startswith(("scan_in[", "scan_out[")):
+        return "scan"
+    return None
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -382,9 +425,13 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/3_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/dmrs_jce.limits.toml")
+    parser.add_argument("--pin-order", metavar="LEF")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_path, arguments.settings, arguments.limits):
+    paths = [arguments.def_path, arguments.settings, arguments.limits]
+    if arguments.pin_order:
+        paths.append(arguments.pin_order)
+    for path in paths:
         if not os.path.isfile(path):
             print(f"FAIL  missing file {path}")
             return 1
@@ -535,6 +582,30 @@ def main():
             wrong.append(f"{name} on {pin['layer']}")
     report.check("pin sides", not wrong, "; ".join(wrong[:4]) if wrong else
                  f"{sum(not pin['special'] for pin in design['pins'].values())} ports on their edges")
+
+    # Pin order of an earlier abstract
+    if arguments.pin_order:
+        abstract = read_abstract_pins(arguments.pin_order)
+        source = os.path.basename(arguments.pin_order)
+        placed = {name: pin["place"] for name, pin in design["pins"].items() if not pin["special"]}
+        faults = [f"{name} not in the DEF" for name in sorted(abstract.keys() - placed.keys())]
+        faults += [f"{name} not in {source}" for name in sorted(placed.keys() - abstract.keys())]
+        faults += [f"{name} unplaced" for name in sorted(abstract.keys() & placed.keys()) if placed[name] is None]
+        sizes = []
+        first = None
+        for group, axis in PIN_GROUPS.items():
+            names = [name for name in abstract if pin_group(name) == group and placed.get(name)]
+            new = sorted(names, key=lambda name: (placed[name][axis], name))
+            old = sorted(names, key=lambda name: (abstract[name][axis], name))
+            sizes.append(f"{group} {len(names)}")
+            step = next((index for index in range(len(new)) if new[index] != old[index]), None)
+            if step is not None and first is None:
+                first = (f"{group} pin {step + 1} of {len(names)} from the {'south' if axis else 'west'} "
+                         f"is {new[step]}, {source} has {old[step]}")
+        if first:
+            faults.insert(0, first)
+        report.check("pin order", not faults, "; ".join(faults[:4]) if faults else
+                     f"{', '.join(sizes)} in the order of {source}")
 
     # Routing layers
     signal_top = layer_index(settings["signal_layers"].split("-")[1])

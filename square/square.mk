@@ -23,10 +23,10 @@ SQ_THREADS ?= 7
 
 $(SQ_DIR)/source.sha256: $(ECO_SRC)/design.json FORCE
 	$(call refresh_stamp,$(ECO_DIR)/source.sha256 $(G15_PATCHES) $(G15_SDC) $(R12_OVERLAY) $(G15_OVERLAY) \
-	    $(SQ_OVERLAY) signoff/pending,cp patch -p1)
+	    $(SQ_OVERLAY) $(HANDOFF_DIR)/$(TOP).lef signoff/pending,cp patch -p1)
 
-# The pin script of release 3.0 replaces the one of release 1.2, which kept
-# the pins of the committed abstract
+# The pin script of release 3.0 replaces the one of release 1.2, and keeps
+# the order of release 1.0's pins along each edge from its abstract
 $(SQ_SRC)/design.json: $(SQ_DIR)/source.sha256
 	rm -rf $(SQ_SRC).new
 	mkdir -p $(SQ_SRC).new/signoff $(SQ_SRC)/build
@@ -39,6 +39,7 @@ $(SQ_SRC)/design.json: $(SQ_DIR)/source.sha256
 	cp $(R12_OVERLAY) $(SQ_SRC).new/flow/
 	cp $(G15_OVERLAY) $(SQ_SRC).new/flow/
 	cp $(SQ_OVERLAY) $(SQ_SRC).new/flow/
+	cp $(HANDOFF_DIR)/$(TOP).lef $(SQ_SRC).new/flow/abstract.lef
 	for settings in recovery.tcl speed.tcl square.tcl; do \
 	    echo "source [file join [file dirname [file normalize [info script]]] $$settings]" \
 	        >> $(SQ_SRC).new/flow/settings.tcl; \
@@ -111,11 +112,11 @@ sq-own-checks: sq-flow
 	$(MAKE) --no-print-directory sq-check-floorplan sq-budgets sq-spares
 
 # The floorplan and scan targets of the placed design, with the square's
-# limits, which the copy does not hold
+# limits, which the copy does not hold, and the pin order of release 1.0
 .PHONY: sq-check-floorplan
 sq-check-floorplan: sq-place
 	cd $(SQ_SRC) && $(PYTHON) scripts/check_floorplan.py --def build/flow/3_place.def \
-	    --limits $(CURDIR)/$(SQ_LIMITS)
+	    --limits $(CURDIR)/$(SQ_LIMITS) --pin-order $(CURDIR)/$(HANDOFF_DIR)/$(TOP).lef
 
 # The grade's budgets that sign-off gives no figure for
 SQ_BUDGETS_DIR = $(SQ_DIR)/budgets
@@ -133,7 +134,7 @@ sq-budgets:
 # Spare cells of the final layout: the mix of 80 clusters, tied inputs, open
 # outputs and the largest distance from a cell to a spare of each kind
 SQ_SPARES_DIR = $(SQ_DIR)/spares
-SQ_SPARE_KINDS = SDFHx1=80 NAND2x1=160 NOR2x1=160 INVx2=160 AOI22x1=80 OAI22x1=80 BUFx4f=80
+SQ_SPARE_KINDS = SDFHx1=80 NAND2x1=160 NOR2x1=160 INVx2=320 AOI22x1=80 OAI22x1=80 BUFx4f=80
 SQ_SPARE_REACH = 25
 
 .PHONY: sq-spares

@@ -101,8 +101,8 @@ initialize_floorplan -site $site_name \
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 # The macros' pins lie on M4 tracks, with the top of the north row on the
-# core's edge; the south row, mirrored top to bottom, lands on the same
-# tracks (macros.tcl checks it)
+# core's edge; the south row, mirrored top to bottom against the north row,
+# lands on the same tracks (macros.tcl checks it)
 set pin_layer  [[[ord::get_db] getTech] findLayer M4]
 set pin_pitch  [$pin_layer getPitch]
 set pin_offset 0
@@ -113,8 +113,12 @@ foreach mterm [$macro getMTerms] {
     break
   }
 }
-set macro_y_dbu [expr {round($core_ury * $dbu) - [$macro getHeight]}]
-set track_offset [expr {($macro_y_dbu + $pin_offset) % $pin_pitch}]
+if {$write_pin_side eq "band"} {
+  set north_pin_dbu [expr {round($core_ury * $dbu) - $pin_offset}]
+} else {
+  set north_pin_dbu [expr {round($core_ury * $dbu) - [$macro getHeight] + $pin_offset}]
+}
+set track_offset [expr {$north_pin_dbu % $pin_pitch}]
 odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $pin_layer]
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 \
   -y_offset [expr {$track_offset / double($dbu)}] -y_pitch [expr {$pin_pitch / double($dbu)}]

@@ -66,17 +66,22 @@ if {$corridor < $corridor_width - 1e-6} {
 # with its pins west; the south row is mirrored top to bottom
 set north_y [expr {$core_ury - $macro_h}]
 set south_y $core_lly
+if {$write_pin_side eq "band"} {
+  set row_orients {north {R180 MX} south {MY R0}}
+} else {
+  set row_orients {north {MY R0} south {R180 MX}}
+}
 foreach entry $antenna_macros {
   lassign $entry antenna inst
   set channel [expr {$antenna / 2}]
   if {$channel < $row_pairs} {
     set position [expr {$row_pairs - 1 - $channel}]
     set y $north_y
-    set orients {MY R0}
+    set orients [dict get $row_orients north]
   } else {
     set position [expr {$channel - $row_pairs}]
     set y $south_y
-    set orients {R180 MX}
+    set orients [dict get $row_orients south]
   }
   set side [expr {$antenna % 2}]
   set x [lindex $pair_places $position $side]
@@ -85,7 +90,11 @@ foreach entry $antenna_macros {
 }
 
 # Both rows' signal pins must lie on the M4 tracks set for the north row
-set south_pin_dbu [expr {round($south_y * $dbu) + [$macro getHeight] - $pin_offset}]
+if {$write_pin_side eq "band"} {
+  set south_pin_dbu [expr {round($south_y * $dbu) + $pin_offset}]
+} else {
+  set south_pin_dbu [expr {round($south_y * $dbu) + [$macro getHeight] - $pin_offset}]
+}
 if {$south_pin_dbu % $pin_pitch != $track_offset} {
   error "the south row's macro pins miss the M4 tracks by [expr {$south_pin_dbu % $pin_pitch - $track_offset}] dbu"
 }

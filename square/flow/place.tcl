@@ -15,10 +15,10 @@ set dbu   [$block getDefUnits]
 # Channel ends and band edges
 # =============================================================================
 
-# Partial blockages in each channel between facing macros, at its outer end
-# beside the macros' write and control pins and at its mouth into the band,
-# for global placement only. The north row's outer end is at the top, the
-# mirrored south row's at the bottom
+# Partial blockages in each channel between facing macros, at the end beside
+# the macros' write and control pins and at the end beside their read pins,
+# for global placement only. The write end is at the top of an unmirrored
+# macro and at the bottom of a macro mirrored top to bottom
 set core_box [$block getCoreArea]
 set rows [dict create]
 foreach inst [macro_instances $block] {
@@ -42,23 +42,31 @@ dict for {row_y spans} $rows {
       continue
     }
 
-    # The corridor between back-to-back macros takes a blockage at its outer
-    # end alone, where the request bus crosses it
+    # The corridor between back-to-back macros takes the corridor's own
+    # blockage at its write end, where the request bus crosses it, and the
+    # channels' one at its mouth into the band
+    set flipped [expr {$left_orient in {R180 MX}}]
     if {$left_orient ni {MY R180}} {
       lassign $corridor_end depth density
-      if {$north} {
-        set y0 [expr {$macro_y1 - round($depth * $dbu)}]
-        set y1 $macro_y1
+      if {!$flipped} {
+        set ends [list [list [expr {$macro_y1 - round($depth * $dbu)}] $macro_y1 $density]]
       } else {
-        set y0 $macro_y0
-        set y1 [expr {$macro_y0 + round($depth * $dbu)}]
+        set ends [list [list $macro_y0 [expr {$macro_y0 + round($depth * $dbu)}] $density]]
       }
-      set blockage [odb::dbBlockage_create $block $left_x1 $y0 $right_x0 $y1]
-      $blockage setMaxDensity $density
-      lappend channel_ends $blockage
+      if {$north} {
+        lappend ends [list $macro_y0 [expr {$macro_y0 + round($bottom_depth * $dbu)}] $bottom_density]
+      } else {
+        lappend ends [list [expr {$macro_y1 - round($bottom_depth * $dbu)}] $macro_y1 $bottom_density]
+      }
+      foreach end $ends {
+        lassign $end y0 y1 density
+        set blockage [odb::dbBlockage_create $block $left_x1 $y0 $right_x0 $y1]
+        $blockage setMaxDensity $density
+        lappend channel_ends $blockage
+      }
       continue
     }
-    if {$north} {
+    if {!$flipped} {
       set outer [list [expr {$macro_y1 - round($top_depth * $dbu)}] $macro_y1 $top_density]
       set mouth [list $macro_y0 [expr {$macro_y0 + round($bottom_depth * $dbu)}] $bottom_density]
     } else {

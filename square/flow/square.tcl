@@ -24,6 +24,12 @@ set core_aspect_band     {0.99 1.01}
 # edge, and so that both rows' pins lie on the same M4 tracks
 set macro_rows           {north south}
 
+# End of the macros that faces the write and control pins, the die's edge
+# or the band. Facing the band, the read chains ran along the die's edges
+# with the register port, and global route kept 151 tracks over (trial
+# sq-t10)
+set write_pin_side       edge
+
 # Corridor between the second and third pairs of each row (um), whose south
 # mouth takes the clock, reset and register port pins
 set corridor_width       14.0
@@ -32,26 +38,40 @@ set corridor_width       14.0
 # Pins
 # =============================================================================
 
-# Fraction of the south edge around its centre for the clock pins, within
-# the corridor
+# Fraction of the south edge around its centre for the clock pins, and the
+# span (um) that they take there in the corridor
 set clock_pin_span       0.04
+set clock_pin_spread     2.0
 
-# Reach of the register port pins beyond the corridor on both sides (um).
-# Within the corridor alone, trial sq-t1 kept 12 global route tracks over at
-# its south mouth, among the register port's hold buffers
-set register_pin_reach   40.0
+# Inset (um) of the register port pins from the corridor's sides. With the
+# pins spread 16 um or more beyond the corridor, over its two macros, trials
+# sq-t3 to sq-t11 kept 10 to 22 global route tracks over at the macros'
+# edges near the south die edge; with the pins inside the corridor, 4
+# (sq-t13)
+set register_pin_inset   1.0
 
 # =============================================================================
 # Placement
 # =============================================================================
 
-# Outer end of each corridor held to a lower density (depth um, %), where
-# the request bus crosses between the rows' halves
-set corridor_end         {20.0 40}
+# Write end of each corridor held to a lower density (depth um, %), where
+# the request bus crosses between the rows' halves and the register port
+# pins stand. At 20 um and 40% trial sq-t11 kept 11 global route tracks
+# over, at 30 um and 30% sq-t13 kept 4
+set corridor_end         {30.0 30}
 
 # West end of the core held to a lower density (depth um, %); a depth of 0
 # leaves it at the placement density
 set west_end             {60.0 35}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Least lead (ps) of each macro's clock over the registers' mean at the slow
+# corner, and the rounds of lifting a macro buffer one tree level higher
+set macro_clock_lead        40
+set macro_clock_lift_rounds 2
 
 # =============================================================================
 # Spare cells
@@ -63,7 +83,7 @@ set spare_cluster {
   SDFHx1_ASAP7_75t_L   1
   NAND2x1_ASAP7_75t_L  2
   NOR2x1_ASAP7_75t_L   2
-  INVx2_ASAP7_75t_L    2
+  INVx2_ASAP7_75t_L    4
   AOI22x1_ASAP7_75t_L  1
   OAI22x1_ASAP7_75t_L  1
   BUFx4f_ASAP7_75t_L   1
