@@ -415,10 +415,11 @@ RECORD        ?=
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
 
 # The project's own checks run whatever the verdict, and either failure
-# fails. Revision 1.0 is signed off first, then the ECO of revision 1.1 is
-# built on its final database and signed off, and then releases 1.2, 2.0 and
-# 3.0, whose layouts need only the patched sources and so can run beside that
-# of 1.0 (make -j 2 signoff runs two layouts at a time, 15 threads). Release
+# fails. Revision 1.0 is signed off first, then release 3.0, then the ECO of
+# revision 1.1, built on 1.0's final database, and then releases 1.2 and
+# 2.0. Releases 1.2, 2.0 and 3.0 need only the patched sources, so their
+# layouts can run beside that of 1.0 (make -j 2 signoff runs two layouts at
+# a time, 15 threads). Release
 # 1.2's recovery check reads the power of revision 1.1. The runs have lines
 # of their own, so 'make -n' only prints them
 signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST) r12-flow g15-flow sq-flow
@@ -427,10 +428,10 @@ signoff: $(SIGNOFF_FILES) $(FINAL_DATABASE) $(VIEW_FILES) $(CHECK_NETLIST) r12-f
 	signoff run $(CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff \
 	    || echo 'signoff run failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo 'own checks failed' >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory sq-signoff || echo 'sign-off of $(SQ_NAME) failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory eco-signoff || echo 'sign-off of $(ECO_NAME) failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory r12-signoff || echo 'sign-off of $(R12_NAME) failed' >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory g15-signoff || echo 'sign-off of $(G15_NAME) failed' >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory sq-signoff || echo 'sign-off of $(SQ_NAME) failed' >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then cat $(SIGNOFF_MISSES); exit 1; fi
 
 # ---------------------------------------------------------------------------

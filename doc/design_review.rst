@@ -605,21 +605,24 @@ The findings of the three reviews and the later ones are listed below.
        and 2.58% at default activity, over the budget of 2%, with release
        2.0's grid unchanged.
      - serious
-     - The correlator's multipliers at the band's west end drew the worst
-       drop, so the west end is held to 35% density in placement. M6
+     - Not fixed. The correlator's multipliers at the band's west end drew
+       the worst drop, so the west end is held to 35% density in
+       placement, and the final layout reads 2.16% and 1.99% (sq-t28). M6
        straps at 2.7 um lowered the drop to 1.84% and 2.19% but kept 85
-       global route tracks over (sq-t2). See Section 17.11 of the Block
-       Specification for the figures of the final layout.
+       global route tracks over (sq-t2). Trials of one setting differed by
+       up to 0.8 points, so the budget stays open.
      - budget check of release 3.0
    * - S2
      - Global route kept 34 tracks over the kept capacity on sq-t1 (2.0:
        one), at the corridor's ends, at the macros' edges by the die's
        edges and at a channel mouth.
      - serious
-     - The register port pins stand inside the corridor and the corridor's
-       write end is held to 30% density to 30 um (4 tracks over on
-       sq-t13). Pins over the corridor's two macros kept 10 to 22 over
-       (sq-t3 to sq-t11), and the write pins facing the band 151 (sq-t10).
+     - Not fixed. The register port pins stand inside the corridor, whose
+       write end is held to 30% density to 30 um and whose mouth takes the
+       channels' blockage, which left 3 to 5 tracks over (sq-t16 to
+       sq-t28, 3 on the final layout). Pins over the corridor's two macros
+       kept 10 to 22 over (sq-t3 to sq-t11), and the write pins facing the
+       band 151 (sq-t10).
      - budget check of release 3.0
    * - S3
      - Delay cells came to 5.36% of the cells on sq-t1, over the budget of
@@ -627,9 +630,11 @@ The findings of the three reviews and the later ones are listed below.
        16 to 32 ps ahead of the registers on the square's tree, and their
        inputs then took hold padding.
      - serious
-     - After the repeaters, each macro whose clock is less than 40 ps ahead
-       of the registers' mean hangs one tree level higher, for up to two
-       rounds: 3.8% delay cells (sq-t13).
+     - The tree builder's slew aim is 45 ps, and a macro whose clock is
+       less than 40 ps ahead of the registers' mean hangs one tree level
+       higher where its net stays within 120 um. On the final layout every
+       macro came 40 ps or more ahead without a lift, with 3.06% delay
+       cells (sq-t28).
      - budget check of release 3.0
    * - S4
      - The pin placer kept each interface's edge but not its pin order: 42%
@@ -646,8 +651,11 @@ The findings of the three reviews and the later ones are listed below.
        of 300 ps then needed repair (``scan_out[5]`` at -529 ps after the
        tree) and bound setup on sq-t13 (+1.9 ps in the flow).
      - moderate
-     - Each core chain starts at its flop nearest to its scan input and ends
-       at that flop's neighbour in the tree order.
+     - Each core chain starts at the flop nearest to its scan input whose
+       clock, and that of its neighbour in the tree order at which the chain
+       then ends, lies within 15 ps of the registers' mean, since sign-off
+       holds port registers to 33 ps of it (the nearest flop alone put a
+       bus register 89 ps late at a port, sq-release-1).
      - scan shift and sign-off slack of release 3.0
    * - S6
      - Nothing holds the ingest and the issue register at the band's west
@@ -672,8 +680,9 @@ The findings of the three reviews and the later ones are listed below.
        but sq-t1 measured 24.2 um, and the project check it named did not
        exist.
      - moderate
-     - The plan states the measured distance, and make sq-spares holds it
-       to 25 um.
+     - The plan states the measured distance, 26.4 um on the final layout
+       at a port buffer by the core's edge (sq-t28), and make sq-spares
+       holds it to 27 um.
      - spare cell check of release 3.0
    * - S9
      - Built from the spare kinds, revision 1.1's change needs about 280

@@ -1642,11 +1642,17 @@ density. M6 straps at 2.7 um lowered the drop to 1.84% and 2.19% but kept
 The clock pin stands at the south centre, and the tree is built by release
 2.0's script with each macro's clock buffer five levels above the nearest
 leaf and a repeater on each tree net that feeds macro clock buffers over
-more than 100 um. On the square's tree those five levels clocked the
-macros only 8 to 48 ps ahead of the registers, and hold repair then added
-5.3% to 5.8% delay cells on their inputs (sq-t1, sq-t4, sq-t6, sq-t7). After
-the repeaters, a macro whose clock comes less than 40 ps ahead of the
-registers' mean therefore hangs one level higher, for up to two rounds. The
+more than 100 um, one repeater for each group of buffers within 40 um. On
+the square's first trees those five levels clocked the macros only 8 to 48
+ps ahead of the registers, and hold repair then added 5.3% to 5.8% delay
+cells on their inputs (sq-t1, sq-t4, sq-t6, sq-t7). A macro whose clock
+comes less than 40 ps ahead of the registers' mean therefore hangs one
+level higher, where that keeps the net within 120 um. Lifted further, the
+macro buffers' inputs reached 90 to 290 ps of transition (sq-t20, sq-t23,
+sq-t24). The tree builder's slew aim is 45 ps against release 2.0's 50 ps,
+since at 50 ps one tree buffer input reached 66.6 ps at SS after routing
+(sq-t26, sq-t27). With that aim every macro came 40 ps or more ahead
+without a lift (sq-t28), and the worst tree transition was 60.5 ps. The
 transition limit is 66 ps at every corner and mode.
 
 17.7 Placement and budgets
@@ -1698,9 +1704,11 @@ All cells are LVT. Each cluster is one run of cells in one row, 5.18 um
 long and 1.40 um2, so the 1,040 spare cells take 112 um2, 0.19% of the
 core. The cluster centres are picked farthest first on a 2 um grid of the
 area outside the macro halos, which bounds the largest distance from any
-point of that area to its nearest cluster (18.9 um). Every cluster holds
-every kind, and the project check holds every standard cell to 25 um from a
-spare of each kind (Section 17.11 gives the measured figure). The clusters
+point of that area to its nearest cluster (18.9 um). The grid keeps 3 um
+from the core's edge, so the cells farthest from a spare are the port
+buffers at the edge: 26.4 um on the final layout (sq-t28). Every cluster
+holds every kind, and the project check holds every standard cell to 27 um
+from a spare of each kind. The clusters
 are spread evenly, so a change confined to one unit draws on the clusters
 around it: revision 1.1's 18 flops in the register file would reach spare
 flops up to about 90 um away.
@@ -1752,3 +1760,37 @@ budgets (Section 16.6) and to the spare cell plan, as listed below.
    Router and DRC markers                        0                   Sign-off goals
    Spare cells: mix, ties, spread                Section 17.8        Own spare cell check
    ============================================  ==================  =====================================
+
+17.10 Wire length of the memory paths, measured
+-----------------------------------------------
+
+The three groups of Section 17.4 were measured on the routed layouts of
+release 2.0 (g15-t5a) and release 3.0 (sq-t16), as listed below (run wl-1,
+routed wire without vias). The read group holds the nets of the macros'
+read outputs, the write group the nets of the macros' write data inputs and
+of the write data bus registers' inputs, and the output group every net of
+the smoother and the output unit and of the ``m_axis_*`` ports, their clock
+nets among them.
+
+.. table:: Wire length of release 3.0 against release 2.0
+
+   ==========================  ======  ============  ============  ========
+   Group                       Nets    2.0           3.0           Change
+   ==========================  ======  ============  ============  ========
+   Read                        2,048   36,416 um     60,759 um     +67%
+   Write                       3,693   89,656 um     96,312 um     +7.4%
+   Output                      30,396  192,554 um    187,515 um    -2.6%
+   ==========================  ======  ============  ============  ========
+
+The read estimate was wrong. In the channels of 9.5 um of release 2.0 the
+chain stages stand at the macros' read pins, and in the channels of 23.7 um
+of release 3.0 they spread across the channel and below its mouth
+blockage, so a read net averages 29.7 um against 17.8 um. The write
+estimate rested on a wrong premise: in release 2.0 the issue register
+stands 15 um from the ingest, and the long hop is the first bus stage. In
+release 3.0 the timing-driven placement put the ingest's skid buffer and
+the issue register near the middle of the band (x 109 um and 139 um), not at
+its west end as Section 17.3 planned, so the stream inputs cross about
+100 um and the first bus stage climbs from the band's middle. The output
+path is 2.6% shorter, against the estimated 20%, because the output unit
+spreads into the eastern channels.

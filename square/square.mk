@@ -135,7 +135,7 @@ sq-budgets:
 # outputs and the largest distance from a cell to a spare of each kind
 SQ_SPARES_DIR = $(SQ_DIR)/spares
 SQ_SPARE_KINDS = SDFHx1=80 NAND2x1=160 NOR2x1=160 INVx2=320 AOI22x1=80 OAI22x1=80 BUFx4f=80
-SQ_SPARE_REACH = 25
+SQ_SPARE_REACH = 27
 
 .PHONY: sq-spares
 sq-spares:

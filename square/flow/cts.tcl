@@ -179,39 +179,65 @@ foreach entry $macro_clocks {
 
 # Where the tree net above the macro buffers spans the channels of two pairs,
 # its wire alone brought the buffers' inputs to 68 ps of transition at SS
-# (trial g15-t0), so such a net gets a repeater halfway to its macro buffers
+# (trial g15-t0), so such a net gets a repeater halfway to its macro
+# buffers, one for each group of buffers near each other
 set repeated 0
-set buffer_nets {}
-foreach entry $macro_clocks {
-  set macro [lindex $entry 0]
-  set buffer [net_source [[$macro findITerm $macro_clock_pin] getNet]]
-  dict lappend buffer_nets [[[$buffer findITerm A] getNet] getName] $buffer
-}
-if {$macro_clock_repeater_span > 0} {
+proc repeat_macro_clock_nets {} {
+  global macro_clocks macro_clock_pin macro_clock_repeater_span macro_clock_group_span \
+    macro_clock_repeater block dbu repeated
+  set buffer_nets {}
+  foreach entry $macro_clocks {
+    set macro [lindex $entry 0]
+    set buffer [net_source [[$macro findITerm $macro_clock_pin] getNet]]
+    dict lappend buffer_nets [[[$buffer findITerm A] getNet] getName] $buffer
+  }
   dict for {name buffers} $buffer_nets {
     set net [$block findNet $name]
     set box [$net getTermBBox]
     if {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu) <= $macro_clock_repeater_span} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    set pins {}
+    lassign [inst_centre [net_source $net]] driver_x driver_y
+
+    # Buffers within the group span of the group's first share a repeater
+    set groups {}
     foreach buffer $buffers {
       lassign [inst_centre $buffer] x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [get_pins [$buffer getName]/A]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [inst_centre [lindex $groups $index 0]] first_x first_y
+        if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $macro_clock_group_span} {
+          lset groups $index [concat [lindex $groups $index] [list $buffer]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $buffer]
+      }
     }
-    lassign [inst_centre [net_source $net]] driver_x driver_y
-    set count [llength $buffers]
-    set x [expr {($sum_x / $count + $driver_x) / 2.0 / $dbu}]
-    set y [expr {($sum_y / $count + $driver_y) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins \
-      -buffer_name macro_clock_repeater_$repeated -net_name macro_clock_repeater_$repeated \
-      -location [list $x $y]
-    incr repeated
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach buffer $group {
+        lassign [inst_centre $buffer] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins [$buffer getName]/A]
+      }
+      set count [llength $group]
+      set x [expr {($sum_x / $count + $driver_x) / 2.0 / $dbu}]
+      set y [expr {($sum_y / $count + $driver_y) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $macro_clock_repeater -load_pins $pins \
+        -buffer_name macro_clock_repeater_$repeated -net_name macro_clock_repeater_$repeated \
+        -location [list $x $y]
+      incr repeated
+    }
   }
+}
+if {$macro_clock_repeater_span > 0} {
+  repeat_macro_clock_nets
 }
 
 # =============================================================================
@@ -224,8 +250,13 @@ if {$macro_clock_repeater_span > 0} {
 # on the square's trees, and hold repair then added 5.3% to 5.8% delay cells
 # (trials sq-t4, sq-t6, sq-t7), against 3.9% where half the macros came 56
 # to 68 ps ahead (sq-t5). A macro that comes less than the lead ahead of the
-# registers' mean therefore hangs one more level higher, up to the rounds,
-# after the repeaters, which clock their macros about 15 ps later
+# registers' mean therefore hangs one tree level higher, past its repeater,
+# the net that it joins gets the root buffer's size as its driver, and the
+# nets get repeaters again. Lifted without repeaters, the macro buffers'
+# inputs reached 218 ps of transition (trial sq-t16); lifted for three
+# rounds with root-size repeaters, the repeaters loaded the tree's upper
+# nets to 95 ps (sq-t23), and for one round 90 ps (sq-t24), so no buffer
+# joins a net that would then span more than the lift span
 set ::clock_tree_built 1
 read_sdc [stage_env SDC]
 set lifted 0
@@ -241,17 +272,33 @@ for {set round 0} {$round < $macro_clock_lift_rounds} {incr round} {
     }
     set input [[net_source [[$macro findITerm $macro_clock_pin] getNet]] findITerm A]
     set net [$input getNet]
+    if {[string match macro_clock_repeater_* [$net getName]]} {
+      set net [parent_clock_net $net]
+    }
     set parent [parent_clock_net $net]
     if {$parent eq $net} {
       continue
     }
+    set box [$parent getTermBBox]
+    lassign [inst_centre [$input getInst]] x y
+    set span [expr {(max([$box xMax], $x) - min([$box xMin], $x) + max([$box yMax], $y) - min([$box yMin], $y)) / double($dbu)}]
+    if {$span > $macro_clock_lift_span} {
+      continue
+    }
     $input disconnect
     $input connect $parent
+    set driver [net_source $parent]
+    if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      $driver swapMaster $root_master
+    }
     incr moved
   }
   incr lifted $moved
   if {$moved == 0} {
     break
+  }
+  if {$macro_clock_repeater_span > 0} {
+    repeat_macro_clock_nets
   }
 }
 set ::clock_tree_built 0

@@ -254,30 +254,48 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 set chains [lmap entry [lsort -integer -index 0 $runs] {lindex $entry 1}]
 
-# Each core chain starts at its flop nearest to its scan input and ends at
-# the flop before that one in the tree order, which shares its leaf, so that
-# the wires of both ports stay short and the run's own ends meet inside the
+# Each core chain starts at a flop near its scan input and ends at the flop
+# before that one in the tree order, which shares its leaf, so that the
+# wires of both ports stay short and the run's own ends meet inside the
 # chain. On the square the runs lay up to 280 um from their ports, and a
-# scan input's functional budget then bound setup (trial sq-t13)
+# scan input's functional budget then bound setup (trial sq-t13). Both
+# flops take the scan ports' budgets, so both must be clocked near the
+# registers' mean; the nearest flop alone put a bus register 89 ps late at
+# a port (trial sq-t16)
+set ::clock_tree_built 1
+read_sdc [stage_env SDC]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+proc near_mean {inst} {
+  global register_mean scan_port_skew
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  return [expr {abs($arrival - $register_mean) <= $scan_port_skew}]
+}
 set rotated {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set order [lindex $chains $chain]
   lassign [port_centre $block "scan_in\[$chain\]"] port_x port_y
-  set best 0
-  set best_distance -1
+  set candidates {}
   set index 0
   foreach inst $order {
     lassign [inst_centre $inst] x y
-    set gap [distance $port_x $port_y $x $y]
-    if {$best_distance < 0 || $gap < $best_distance} {
-      set best $index
-      set best_distance $gap
-    }
+    lappend candidates [list $index [distance $port_x $port_y $x $y]]
     incr index
+  }
+  set best 0
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set index [lindex $candidate 0]
+    set previous [expr {$index == 0 ? [llength $order] - 1 : $index - 1}]
+    if {[near_mean [lindex $order $index]] && [near_mean [lindex $order $previous]]} {
+      set best $index
+      break
+    }
   }
   lappend rotated [concat [lrange $order $best end] [lrange $order 0 [expr {$best - 1}]]]
 }
 set chains $rotated
+set ::clock_tree_built 0
+read_sdc [stage_env SDC]
 lappend chains $config_order
 
 # The crossings check fails a chain that ends on a first synchronizer stage

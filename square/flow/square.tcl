@@ -68,10 +68,28 @@ set west_end             {60.0 35}
 # Clock tree
 # =============================================================================
 
+# Slew aim (ps) of the tree builder. At release 2.0's 50 ps a tree buffer
+# input of the square's routed tree reached 66.6 ps at SS (trials sq-t26 and
+# sq-t27), against the limit of 66 ps; at 45 ps the worst was 60.5 ps, and
+# every macro came 40 ps or more ahead of the registers without a lift
+# (sq-t28)
+set clock_max_slew          45
+
+# Largest distance (ps) of a chain's end flops' clock from the registers'
+# mean at the slow corner, against sign-off's port skew of 33 ps
+set scan_port_skew          15
+
 # Least lead (ps) of each macro's clock over the registers' mean at the slow
 # corner, and the rounds of lifting a macro buffer one tree level higher
 set macro_clock_lead        40
-set macro_clock_lift_rounds 2
+set macro_clock_lift_rounds 1
+set macro_clock_repeater    BUFx12f_ASAP7_75t_L
+set macro_clock_lift_span   120
+
+# Largest distance (um) between macro clock buffers that share a repeater.
+# One repeater for all the macro buffers of a lifted net left 290 ps of
+# transition at their inputs (trial sq-t20)
+set macro_clock_group_span  40
 
 # =============================================================================
 # Spare cells
