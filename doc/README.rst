@@ -19,8 +19,8 @@ The block is specified by the documents listed below.
    ===================================  ==========================================================
    dmrs_jce Block Specification         Design, numerics, memory and passes, clocking, floorplan,
                                         power grid, sizing and verification plan, the power and
-                                        area recovery of release 1.2 and the 1.5 GHz speed grade
-                                        of release 2.0
+                                        area recovery of release 1.2, the 1.5 GHz speed grade
+                                        of release 2.0 and the square derivative of release 3.0
    dmrs_jce Interface Specification     Ports, resets, stream formats and order, registers, the
                                         outcome where requests meet, throughput
    dmrs_jce Tracker Numerics            Bit-exact formats, CORDIC, normalized magnitude and

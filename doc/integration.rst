@@ -628,3 +628,169 @@ sized to the default-activity figures of 1.2 must be checked again.
 
 Nothing changes at the pins. The chip's scan patterns must be generated from
 the netlist of 2.0, whose chains hold the same flops in another order.
+
+16 Release 3.0, the square derivative
+=====================================
+
+Release 3.0 is release 2.0 for a square slot (dmrs_jce Block
+Specification, Section 17). Its netlist, function, registers, ``ID``,
+clocks, reset lengths and port budgets are those of release 2.0 (Section
+15), so the chip's clocking and software need no change. The outline, the
+pins and the abstract are new, and the layout carries spare cells for
+metal-only changes. The views are in handoff/square.
+
+16.1 Outline and pins
+---------------------
+
+The outline and the pin map of the abstract are listed below. The sixteen
+macros stand in two rows of eight, along the north and south edges, with
+the datapath band between them, and the south edge is open only in four
+channel mouths and a corridor in its middle. Every interface keeps its
+edge and the order of its pins along that edge from release 1.0, and every
+signal pin is the same 0.024 um by 0.084 um rectangle.
+
+.. table:: Outline and pin map of release 3.0
+
+   ====================  =====  ================================  ====  =============================
+   Edge or item          Layer  Ports                             Pins  Position (um)
+   ====================  =====  ================================  ====  =============================
+   Die                                                                  245.16 x 245.16
+   Core                                                                 243.00 x 243.00, margin 1.08
+   West                  M4     ``s_axis_*``                      144   y 86.89 to 158.27
+   East                  M4     ``m_axis_*``                      147   y 86.84 to 158.32
+   South                 M5     ``clk``, ``rst_n``, ``scan_en``,  5     x 121.79 to 123.37
+                                ``cfg_clk``, ``cfg_rst_n``
+   South                 M5     the other ``cfg_*``               75    x 116.56 to 128.60
+   South                 M5     ``scan_in[i]``, ``scan_out[i]``   32    x 21.04 to 224.12, in the
+                                                                        channel mouths
+   North                        none                              0
+   ====================  =====  ================================  ====  =============================
+
+The pins' positions differ from release 2.0's on every edge, and their
+order along each edge does not. The grid's top straps keep release 2.0's
+widths, pitches and offsets (Section 4): each net has 45 M9 pins, the first
+VSS strap centred at x = 2.43 um and the first VDD strap at x = 5.13 um.
+The keep-outs of Section 5 hold on the new outline.
+
+16.2 Timing model
+-----------------
+
+The clock tree is built again, and the chip's tree must be balanced to the
+views of 3.0. The largest change of each kind of arc between the committed
+timing models of 3.0 and 2.0 is listed below (libcmp-4, 3.0 less 2.0, the
+largest entry of each table).
+
+.. table:: Timing model of release 3.0 against 2.0
+
+   ==================================================  ==================  ==================
+   Arc                                                 Change at SS        Change at FF
+   ==================================================  ==================  ==================
+   Clock tree path of ``clk``, late and early          -0.3, -15.9 ps      +5.7, -10.3 ps
+   Clock tree path of ``cfg_clk``, late                +16.4 ps            +10.0 ps
+   Setup of ``s_axis_*``                               -145.6 to +5.1 ps   -58.2 to +25.0 ps
+   Hold of ``s_axis_*``                                up to +72.5 ps      up to +17.0 ps
+   Clock to output of ``m_axis_*``, late               -89.6 to +52.8 ps   -34.6 to +43.0 ps
+   Setup of ``cfg_addr`` and ``cfg_wdata``             -131.5 to +18.2 ps  -65.6 to +6.9 ps
+   Hold of ``cfg_addr`` and ``cfg_wdata``              up to +138.6 ps     up to +56.6 ps
+   Clock to output of ``cfg_rdata``                    -347.4 to +62.5 ps  -160.0 to +30.1 ps
+   Input capacitance of ``s_axis_tdata``               -1.6 to +19.0 fF
+   ==================================================  ==================  ==================
+
+The pin list, directions, buses and arcs are the same as in release 2.0.
+The register port's hold and clock-to-output change most, since its pins
+now stand in the corridor and its logic beside them.
+
+16.3 Power and drop
+-------------------
+
+The power of one instance is listed below against release 2.0, on the
+bench's workload with the windows of Section 11, from the power runs of
+release 3.0 (signoff-12 and its power ratio check) and of release 2.0
+(g15-signoff-1). The figures rest on the typical-only macro view and are
+estimates.
+
+.. table:: Power of one instance, release 3.0 against release 2.0
+
+   ==================================  ================  ================
+   Figure                              2.0               3.0
+   ==================================  ================  ================
+   Standard cells, full load, TT       46.00 mW          49.56 mW
+   Standard cells, full load, SS       39.36 mW          42.44 mW
+   Standard cells, idle, TT            1.35 mW           2.34 mW
+   Standard cells, idle, SS            2.98 mW           3.86 mW
+   Clock tree, full load, sign-off     17.42 mW          19.89 mW
+   Sign-off total, full load, TT       138.9 mW          142.4 mW
+   Idle to full load, SS / TT          7.57% / 2.93%     9.10% / 4.72%
+   ==================================  ================  ================
+
+The four instances of a chip draw 570 mW at full load by sign-off's total
+at TT, against 556 mW with 2.0. Most of the increase is in the clock tree,
+which spans the square's two macro rows, and the idle share rises because
+the tree runs in idle too. The standard cells exceed the grade's budget of
+48.2 mW (sign-off reads 48.89 mW).
+
+The static IR drop of the block on both bases is listed below. On the
+default-activity basis the chip grid keeps 0.84% of the supply on VDD and
+1.01% on VSS, against 0.78% and 0.91% with 2.0.
+
+.. table:: Static IR drop of release 3.0
+
+   ==============================  ======  =============  ===============  ================  ===============
+   Basis                           Power   Supply         Block, VDD/VSS   Left to the chip  Run
+   ==============================  ======  =============  ===============  ================  ===============
+   Sign-off, workload's activity   142 mW  0.70 V (TT)    0.25% / 0.52%    2.75% / 2.48%     signoff-12
+   Layout flow, default activity   299 mW  0.63 V (SS)    2.16% / 1.99%    0.84% / 1.01%     sq-t28
+   ==============================  ======  =============  ===============  ================  ===============
+
+16.4 Spare cells
+----------------
+
+The layout holds 80 clusters of spare cells for metal-only changes, each a
+run of 13 cells in one row, 5.18 um long: one ``SDFHx1`` scan flop, two
+``NAND2x1``, two ``NOR2x1``, four ``INVx2``, one ``AOI22x1``, one
+``OAI22x1``, one ``BUFx4f`` and the ``TIELOx1`` whose net holds every spare
+input low. All are LVT. The gates' outputs are open. The flops are clocked
+from the ungated ``clk``, take the shift enable, stand on the scan chains
+and have their data input tied, so a change that uses one frees its data
+input and reads its output, and leaves it on its chain. The chip's scan
+patterns cover them. No standard cell is farther than 26.4 um from a spare
+of each kind (make sq-spares on the final layout). The cluster origins
+(x, y in um, from the die's south-west corner, each at the west end of its
+run) are listed below by region.
+
+.. table:: Spare cell clusters of release 3.0
+
+   ===========================  ========  ========================================================
+   Region                       Clusters  Origins (um)
+   ===========================  ========  ========================================================
+   Band, west third             14        (1.5, 102.1) (1.5, 122.0) (1.5, 142.0) (19.5, 92.1)
+                                          (19.5, 132.0) (19.5, 152.0) (21.5, 112.0) (39.5, 122.0)
+                                          (39.5, 143.9) (41.5, 99.9) (59.5, 88.0) (59.5, 112.0)
+                                          (59.5, 133.9) (59.5, 156.1)
+   Band, middle third           13        (76.0, 99.9) (77.5, 139.9) (79.5, 122.0) (91.5, 152.0)
+                                          (93.5, 92.1) (99.5, 113.9) (109.5, 139.9) (113.5, 98.0)
+                                          (119.5, 122.0) (129.5, 148.0) (135.5, 94.0)
+                                          (139.5, 113.9) (155.5, 128.0)
+   Band, east third             13        (157.5, 149.8) (161.5, 98.0) (175.5, 132.0)
+                                          (177.5, 156.1) (181.5, 88.0) (185.5, 109.9)
+                                          (195.5, 136.1) (207.5, 115.8) (211.5, 92.1)
+                                          (217.5, 152.0) (219.5, 132.0) (231.5, 88.0)
+                                          (231.5, 115.8)
+   Channels 3 and 4 (west)      8         (19.5, 187.9) (19.5, 240.0) (29.5, 169.8) (29.5, 213.8)
+                                          (19.5, 4.0) (19.5, 55.9) (29.5, 30.0) (29.5, 74.0)
+   Channels 2 and 5             8         (75.7, 200.1) (77.5, 173.9) (81.5, 240.0) (87.5, 217.9)
+                                          (75.7, 44.0) (79.5, 69.9) (81.5, 4.0) (87.5, 25.9)
+   Corridors                    8         (116.2, 172.0) (116.2, 197.9) (116.2, 240.0)
+                                          (117.5, 221.9) (116.2, 4.0) (116.2, 44.0) (116.2, 68.0)
+                                          (117.5, 21.9)
+   Channels 1 and 6             9         (147.5, 167.9) (147.5, 217.9) (153.5, 240.0)
+                                          (159.5, 200.1) (147.5, 17.8) (147.5, 58.0)
+                                          (149.5, 38.1) (159.5, 4.0) (159.5, 71.8)
+   Channels 0 and 7 (east)      7         (205.5, 169.8) (205.5, 213.8) (215.5, 190.1)
+                                          (215.5, 240.0) (205.5, 31.9) (215.5, 4.0) (215.5, 61.8)
+   ===========================  ========  ========================================================
+
+Within a cluster the cells follow the order of the list above from its
+origin: the tie, then the flop, the NAND, NOR, inverter, AOI and OAI gates
+and the buffer. The chip's scan patterns must be generated from the netlist
+of 3.0, whose chains hold the spare flops as well.

@@ -1765,7 +1765,7 @@ budgets (Section 16.6) and to the spare cell plan, as listed below.
 -----------------------------------------------
 
 The three groups of Section 17.4 were measured on the routed layouts of
-release 2.0 (g15-t5a) and release 3.0 (sq-t16), as listed below (run wl-1,
+release 2.0 (g15-t5a) and release 3.0 (sq-t28), as listed below (run wl-2,
 routed wire without vias). The read group holds the nets of the macros'
 read outputs, the write group the nets of the macros' write data inputs and
 of the write data bus registers' inputs, and the output group every net of
@@ -1774,13 +1774,16 @@ nets among them.
 
 .. table:: Wire length of release 3.0 against release 2.0
 
-   ==========================  ======  ============  ============  ========
-   Group                       Nets    2.0           3.0           Change
-   ==========================  ======  ============  ============  ========
-   Read                        2,048   36,416 um     60,759 um     +67%
-   Write                       3,693   89,656 um     96,312 um     +7.4%
-   Output                      30,396  192,554 um    187,515 um    -2.6%
-   ==========================  ======  ============  ============  ========
+   ==========================  ===============  ===============  ========
+   Group                       2.0              3.0              Change
+   ==========================  ===============  ===============  ========
+   Read                        36,416 um        60,771 um        +67%
+                               (2,048 nets)     (2,048 nets)
+   Write                       89,656 um        99,971 um        +11.5%
+                               (3,688 nets)     (3,630 nets)
+   Output                      192,554 um       187,264 um       -2.7%
+                               (30,657 nets)    (30,495 nets)
+   ==========================  ===============  ===============  ========
 
 The read estimate was wrong. In the channels of 9.5 um of release 2.0 the
 chain stages stand at the macros' read pins, and in the channels of 23.7 um
@@ -1792,5 +1795,69 @@ release 3.0 the timing-driven placement put the ingest's skid buffer and
 the issue register near the middle of the band (x 109 um and 139 um), not at
 its west end as Section 17.3 planned, so the stream inputs cross about
 100 um and the first bus stage climbs from the band's middle. The output
-path is 2.6% shorter, against the estimated 20%, because the output unit
+path is 2.7% shorter, against the estimated 20%, because the output unit
 spreads into the eastern channels.
+
+17.11 Results
+-------------
+
+The figures of release 3.0 against its targets are listed below. They come
+from the final layout of trial sq-t28, which ``make sq-flow`` rebuilt byte
+for byte at commit a479d23 and in the clean run signoff-12, from that run's
+sign-off of release 3.0 and from the project's own checks and budget check
+in it. Power and the drop rest on the typical-only macro view and are
+estimates.
+
+.. table:: Targets of release 3.0
+
+   ============================================  ==============  ===============================  ======
+   Target                                        Limit           Release 3.0                      Met
+   ============================================  ==============  ===============================  ======
+   Die area, width less height                   60,000 to       60,103 um2, 0 um                 yes
+                                                 60,200 um2,
+                                                 0.5 um
+   Setup slack at SS in ``func``                 +10 ps          +20.9 ps                         yes
+   Hold slack at FF, TT and SS                   0               +3.2, +9.0, +17.6 ps             yes
+   Setup slack in ``shift`` at SS                0               +197.3 ps                        yes
+   Tile spacing                                  6,272 cycles    6,255 cycles                     yes
+   SLVT share of the final cells                 28%             21.8%                            yes
+   Idle to full-load power, SS and TT            15%             9.10%, 4.72%                     yes
+   Flops behind a clock gate                     90%             98.45%                           yes
+   Clock tree transition, SS and FF              66 ps           60.5 ps, 53.6 ps                 yes
+   Standard-cell power, TT, full load            48.2 mW         49.56 mW (sign-off 48.89)        no
+   Delay cells of the final cells                5%              3.06%                            yes
+   Drop, default activity, VDD and VSS           2%              2.16%, 1.99%                     no
+   Global route tracks over the kept capacity    0               3                                no
+   Static drop with the workload                 3%              0.25%, 0.52%                     yes
+   Router and DRC markers                        0               0 and 0                          yes
+   Floorplan (sides, order, outline), scan       pass            pass                             yes
+   shift, four-state reset
+   Spare cells: mix, ties, reach of 27 um        pass            pass, 26.4 um                    yes
+   ============================================  ==============  ===============================  ======
+
+The worst setup paths at SS in ``func`` are listed below against those of
+release 2.0 (g15-signoff-1).
+
+.. table:: Worst setup paths at SS, release 2.0 against 3.0
+
+   ================================================================  ==========  ==========
+   Path                                                              2.0         3.0
+   ================================================================  ==========  ==========
+   Combiner scaled sum to its output register                        +18.1 ps
+   ``s_axis_tdata`` to the ingest skid buffer (330 ps budget)        +18.5 ps
+   Tracker cycle count to the covariance register                                +20.9 ps
+   Combiner lane's sine input to its product register                            +22.2 ps
+   ================================================================  ==========  ==========
+
+Against release 2.0 the square keeps the timing and the tile spacing, moves
+the clock and the register port to the corridor and holds its spare cells
+at no timing cost. The standard cells draw 3.5 mW more than in release 2.0
+by sign-off, 2.5 mW of it in the clock tree, which spans both macro rows
+and is built at a slew aim of 45 ps; at release 2.0's 50 ps one tree pin
+exceeded the transition limit (sq-t26). Global route keeps 3 tracks over
+and the VDD drop 2.16%, so those budgets and the power budget stay open.
+Neither the square's grid nor its channel plan answers release 2.0's drop
+or its one track over: the square's grid is release 2.0's, its density cap
+acts on the correlator at the band's west end, which release 2.0 places
+mid-band, and its corridor blockages have no counterpart in a single row.
+Release 2.0 is therefore left as it is.

@@ -128,6 +128,14 @@ signoff-11            sign-off     +32.9   0       +4.5            0     37,149 
                                                                                    Section 5 (1.2, clean run)
 signoff-11            sign-off     +18.1   0       +2.0            0     37,593    Speed grade trials,
                                                                                    Section 5 (2.0, clean run)
+sq-t1                 route        +11.4   0       +5.6   34       0     37,842    Square derivative,
+                                                                                   Section 1 (first trial)
+sq-t16                route        +11.5   0       +4.6   5        0     37,714    Square derivative,
+                                                                                   Section 1
+sq-t28                route        +14.3   0       +3.6   3        0     37,718    Square derivative,
+                                                                                   Section 2 (3.0)
+signoff-12            sign-off     +20.9   0       +3.2            0     37,718    Square derivative,
+                                                                                   Section 4 (3.0, clean run)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -254,6 +262,20 @@ libcmp-3              Timing models of 2.0 read against 1.2 by script (dmrs_jce 
 reader-1              Netlist reader with concatenated pins against the old one on the final
                       netlists of 1.1 and 1.2 and three hand-written netlists (Power and area
                       recovery trials, Section 5)
+sq-t2 to sq-t27       Layout trials of release 3.0, each from the floorplan (Square
+                      derivative, Section 1)
+sq-release-1          ``signoff run --release`` of 3.0 on sq-t16 (6313a3c, -j 10, 29 min):
+                      SIGNOFF FAIL, 28 passed, failed mutants, clocks (port skew of a scan
+                      chain's end) and record (Square derivative, Section 4)
+sq-equiv-1            ``make sq-equivalence`` on the final netlist of 3.0 with its spare cells,
+                      equivalent in 35 s (tools/README.rst)
+wl-1, wl-2            Wire length of the read, write and output nets of 2.0 against sq-t16
+                      and sq-t28 (dmrs_jce Block Specification, Section 17.10)
+libcmp-4              Timing models of 3.0 read against 2.0 by script (dmrs_jce Integration
+                      Notes, Section 16.2)
+ci-time-4             .ci/run in a fresh clone of 72205d1 with an empty environment and HOME,
+                      beside the sign-off runs of signoff-12: passed in 1,777 s, release 3.0's
+                      step 3 min 33 s
 ===================== ==========================================================================
 
 4 Records
@@ -289,4 +311,5 @@ Releases 1.0 and 1.1                               Both releases, their targets 
 Output port offset of the views                    Why the flat session read the outputs tighter than sign-off
 Power and area recovery trials                     Trials and result of release 1.2
 Speed grade trials                                 Timing, trials and result of release 2.0
+Square derivative                                  Trials, comparison with 2.0 and sign-off of release 3.0
 ================================================== ==========================================================
