@@ -380,7 +380,31 @@ release 2.0's records and sq-t1's databases gave S1 to S9 (dmrs_jce Design
 Review). S1 (drop) and S2 (global route) stay open, S6 (the ingest placed
 mid-band) is not fixed, and the rest are fixed.
 
-6 Runs not made
+6 New checks seen failing
+=========================
+
+Each check that release 3.0 added was run once on a bad input, as listed
+below, and failed as it should.
+
+.. table:: New checks on bad inputs
+
+   ============================  ==========================================================  ====================
+   Check                         Bad input                                                   Outcome
+   ============================  ==========================================================  ====================
+   Spare cells                   sq-t1's placed DEF with one spare NAND input moved onto a   2 failed, exit 1
+                                 signal net, and a reach of 20 um
+   Spare cells                   release 2.0's final DEF, which has no spares                failed, exit 1
+   Wire lengths                  a DEF without the macros' read pins                         failed, exit 1
+   Floorplan, pin order          sq-t7's floorplan with two ``s_axis`` pins swapped          failed, exit 1
+   Floorplan, two macro rows     generated DEFs with a turned macro, a row off the core's    failed, exit 1
+                                 edge, a swapped pair and a narrow corridor
+   ============================  ==========================================================  ====================
+
+Without the settings of the square and without the pin order argument, the
+floorplan check gave byte for byte the output of its earlier version on the
+placed DEFs of releases 1.0, 1.2 and 2.0.
+
+7 Runs not made
 ===============
 
 The spare-cell plan was not tried with a functional change: no metal-only
