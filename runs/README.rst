@@ -136,6 +136,14 @@ sq-t28                route        +14.3   0       +3.6   3        0     37,718 
                                                                                    Section 2 (3.0)
 signoff-12            sign-off     +20.9   0       +3.2            0     37,718    Square derivative,
                                                                                    Section 4 (3.0, clean run)
+signoff-12            sign-off     +42.2   0       +4.1            0     37,816    Square derivative,
+                                                                                   Section 4 (1.0, clean run)
+signoff-12            sign-off     +36.9   0       +4.1            0     37,840    Square derivative,
+                                                                                   Section 4 (1.1, clean run)
+signoff-12            sign-off     +32.9   0       +4.5            0     37,149    Square derivative,
+                                                                                   Section 4 (1.2, clean run)
+signoff-12            sign-off     +18.1   0       +2.0            0     37,593    Square derivative,
+                                                                                   Section 4 (2.0, clean run)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells

@@ -88,3 +88,27 @@ dmrs_jce-r12,setup_slack_ns,0.032908
 dmrs_jce-r12,synth_cells,76031
 dmrs_jce-r12,timed_endpoints,84576
 dmrs_jce-r12,wire_length_um,768842
+dmrs_jce-square,bench_cycles,43897
+dmrs_jce-square,bench_idle_end_ns,29062
+dmrs_jce-square,bench_idle_start_ns,26396
+dmrs_jce-square,bench_load_end_ns,26262
+dmrs_jce-square,bench_load_start_ns,9583
+dmrs_jce-square,bench_tile_cycles,6255
+dmrs_jce-square,bench_tile_cycles_adversarial,6255
+dmrs_jce-square,bench_tile_cycles_antenna_fastest,6255
+dmrs_jce-square,bench_tile_cycles_time_order,6255
+dmrs_jce-square,cell_area_um2,15245.9
+dmrs_jce-square,core_area_um2,59049
+dmrs_jce-square,die_area_um2,60103.4
+dmrs_jce-square,die_width_less_height_um,0
+dmrs_jce-square,excepted_endpoints,316
+dmrs_jce-square,exceptions,8
+dmrs_jce-square,hold_slack_ns,0.003158
+dmrs_jce-square,max_delays_ns,0.6666
+dmrs_jce-square,period_ns,0.6666
+dmrs_jce-square,power_mw,142.387
+dmrs_jce-square,setup_slack_ns,0.020865
+dmrs_jce-square,standard_cell_power_mw,48.8879
+dmrs_jce-square,synth_cells,80341
+dmrs_jce-square,timed_endpoints,84736
+dmrs_jce-square,wire_length_um,834648

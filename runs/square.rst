@@ -366,6 +366,27 @@ figures, power ratio, floorplan with the pin order, spare cells), and the
 budget check missed the power (49.56 mW by its own run), the VDD drop and
 the 3 global route tracks.
 
+The clean run took 10,879 s (3 h 1 min) and ended with make's exit 2, on
+the budget checks of 2.0 and 3.0, the recovery check of 1.2 and the power
+goal of 3.0. Its verdicts are listed below. Every final DEF equalled that
+of the earlier builds byte for byte (1.0 7f6fdf6efb15fa74, 1.1
+ffd8279b35cc66dd, 1.2 92d20eb8d47d50ee, 2.0 7af7bc599ee39011 as in
+signoff-11, and 3.0 7fcdc815c3bc86ba as in sq-t28), and runs/signoff.csv
+came back with the rows of 3.0 added and every other row unchanged. The
+lock was within reach of the clone, so every configuration compared it.
+
+.. table:: Verdicts of the clean run signoff-12
+
+   =======  ================  ======  ===========================================
+   Release  Configuration     Passed  Verdict
+   =======  ================  ======  ===========================================
+   1.0      dmrs_jce          28      SIGNOFF OPEN (mutants)
+   3.0      dmrs_jce-square   28      SIGNOFF FAIL (power goal; mutants open)
+   1.1      dmrs_jce-eco1     29      SIGNOFF OPEN (mutants)
+   1.2      dmrs_jce-r12      29      SIGNOFF OPEN (mutants)
+   2.0      dmrs_jce-g15      29      SIGNOFF OPEN (mutants)
+   =======  ================  ======  ===========================================
+
 The release run sq-release-1, ``signoff run --release`` on trial sq-t16 at
 commit 6313a3c, found two faults of that layout that the final one mends:
 the clock skew of the scan ports (a chain end 89 ps after the mean) and no
