@@ -275,6 +275,9 @@ sq-t2 to sq-t27       Layout trials of release 3.0, each from the floorplan (Squ
 sq-release-1          ``signoff run --release`` of 3.0 on sq-t16 (6313a3c, -j 10, 29 min):
                       SIGNOFF FAIL, 28 passed, failed mutants, clocks (port skew of a scan
                       chain's end) and record (Square derivative, Section 4)
+sq-release-2          ``signoff run --release`` of 3.0 on the build of signoff-12 (a479d23, -j 12,
+                      1,676 s): SIGNOFF FAIL, 29 passed, failed mutants and the power goal,
+                      record 26 of 26 (Square derivative, Section 4)
 sq-equiv-1            ``make sq-equivalence`` on the final netlist of 3.0 with its spare cells,
                       equivalent in 35 s (tools/README.rst)
 wl-1, wl-2            Wire length of the read, write and output nets of 2.0 against sq-t16

@@ -387,7 +387,20 @@ lock was within reach of the clone, so every configuration compared it.
    2.0      dmrs_jce-g15      29      SIGNOFF OPEN (mutants)
    =======  ================  ======  ===========================================
 
-The release run sq-release-1, ``signoff run --release`` on trial sq-t16 at
+The release run sq-release-2, ``signoff run signoff/dmrs_jce-square.toml
+--release -j 12`` on the build of signoff-12, took 1,676 s and ended as
+below (excerpt of its output); the record check compared 26 figures with
+runs/signoff.csv and passed::
+
+  FAIL  mutants      1 of 2 items passed, 1641 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught
+  FAIL  goals        8 of 9 items passed, 0 s
+          fail standard_cell_power_mw: 48.888 (at most 48.2)
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF FAIL dmrs_jce-square (not signed off): 29 passed; failed: mutants, goals;
+    not applicable: antenna, levels, faults
+
+The earlier release run sq-release-1, ``signoff run --release`` on trial sq-t16 at
 commit 6313a3c, found two faults of that layout that the final one mends:
 the clock skew of the scan ports (a chain end 89 ps after the mean) and no
 row of runs/signoff.csv for the configuration. Its standard cells drew
