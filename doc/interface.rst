@@ -107,12 +107,17 @@ start. The core reset clears every core register, which has the effects below.
   active settings alike. ``ERROR`` and ``TILES`` read 0.
 * A register access that has not been acknowledged when the core reset starts
   is held by the configuration side and completed after the core reset ends
-  (Section 8). ``cfg_ack`` never rises while the core reset is in progress.
-  In simulation of the RTL (port-timing-1, 40 phases each), an access held
-  through the reset, or one whose ``cfg_req`` rises in the first ``cfg_clk``
-  cycle after ``rst_n`` rises, received ``cfg_ack`` at the eighth or ninth
-  ``cfg_clk`` edge after ``rst_n`` rises, depending on the phase of the two
-  clocks.
+  (Section 8). ``cfg_ack`` never rises while the core reset is in progress,
+  and the access is performed once, after the reset. The first ``cfg_clk``
+  edge after ``rst_n`` rises counts as the first below, and the edge depends
+  on the phase of the two clocks. An access in progress when the core reset
+  starts is replayed, which goes straight to the wait for the core's
+  acknowledge, and receives ``cfg_ack`` at the seventh or eighth edge. An
+  access whose ``cfg_req`` rises during the reset, or before the second
+  ``cfg_clk`` edge after ``rst_n`` rises, first loads its address and data,
+  and receives ``cfg_ack`` at the eighth or ninth edge, as simulation of the
+  RTL gave for a request raised 50 ns into the reset and for one raised in
+  the cycle after the release (port-timing-1, 40 phases each).
 
 The configuration side itself is not reset by ``rst_n``.
 
@@ -169,6 +174,9 @@ that of ``cfg_clk``.
                                               44.5 ns (100 ns in ``shift``)
    ==============================  =========  ======================================
 
+A ``shift`` length applies to a reset held with ``scan_en`` at 0 (Section
+3.5).
+
 The core reset starts only when the configuration side has answered the
 request (Section 3.2). A pulse on ``rst_n`` shorter than the minimum therefore
 has one of two outcomes, and never resets part of the core. If ``rst_n``, as
@@ -176,8 +184,12 @@ seen through its synchronizer, is still low at a ``clk`` edge at which the
 answer has arrived, the whole core reset runs as for a pulse of the minimum
 length, because a single cycle of the reset root passes through the
 distribution tree and the forced gate enables to every register. Otherwise
-the core is not reset. While ``cfg_rst_n`` is asserted the answer is already
-present, so any pulse that the synchronizer takes starts the core reset. In
+the core is not reset. The configuration side answers with its blocked
+level, which it sets only once ``cfg_rst_n`` has passed its synchronizer (up
+to 4 C, Section 3.3), and which then takes up to 3 T to reach ``clk``. From
+4 C + 3 T after ``cfg_rst_n`` falls until it rises, any pulse that the
+synchronizer takes starts the core reset. An earlier pulse resets the whole
+core or nothing. In
 simulation of the RTL with ``cfg_rst_n`` high (port-timing-1), pulses of
 0.5 ns to 50 ns in steps of 0.5 ns were each applied at 40 phases of the two
 clocks. Pulses up to 22 ns never reset the core, pulses of 22.5 ns to 32.5 ns
@@ -221,6 +233,13 @@ chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the
 registers of the ``cfg_clk`` domain. ``scan_out`` is 0 in the RTL and carries
 the chain outputs after scan stitching. In functional mode its value is not
 specified.
+
+Every flop of the delivered netlist is a mux-scan cell that takes its scan
+input while ``scan_en`` is 1, and every reset in the block is synchronous,
+so a reset takes effect only while ``scan_en`` is 0. The ``shift`` lengths
+of Section 3.4 apply to a reset with ``clk`` at 10 ns and ``scan_en`` at 0.
+The RTL has no scan cells, so in its simulation a reset also acts while
+``scan_en`` is 1.
 
 4 Input stream
 ==============
@@ -282,14 +301,16 @@ while the buffer holds at most one beat, even when the block cannot write, so
 the buffer takes up to two beats before ``s_axis_tready`` falls. The beat at
 the head of the buffer waits for the reasons below, and for no other.
 
-* Its write meets a read of the same memory macro and waits one cycle
-  (Section 8). This can drop ``s_axis_tready`` for single cycles.
+* Its write meets a read of the same memory macro and waits one cycle, at
+  2 and at 4 lanes (Section 8). This can drop ``s_axis_tready`` for single
+  cycles.
 * It belongs to a new tile while both memory halves still hold tiles. It waits
   until the older tile's combining pass has issued its last read.
 * It is a tile's last beat, and the previous tile's last beat has not yet been
-  written or that tile has not yet been taken for processing. This lasts a
-  few cycles after the previous tile's last beat, so it is seen only after a
-  tile of very few beats. In simulation of the RTL (port-timing-1), one-beat
+  written or that tile has not yet been taken for processing. This lasts at
+  most 3 cycles, so it is seen only after a tile of very few beats. While
+  the sequencer is busy, the wait of the second point comes first. In
+  simulation of the RTL (port-timing-1), one-beat
   tiles offered back to back held the second tile's last beat for 3 cycles,
   so ``s_axis_tready`` was low for 3 cycles after the third tile's beat was
   accepted.
@@ -665,8 +686,10 @@ below, with the outcome. Where the order is free, any order listed is correct.
    * - A memory write meets a read of the same macro in the same issue cycle
      - The read wins. The write waits exactly one cycle, because reads are
        issued every other cycle and a macro is read at most every fourth
-       cycle. Data is not affected, and ``s_axis_tready`` may drop for one
-       cycle.
+       cycle. At 4 lanes reads are issued every cycle and alternate the two
+       macros of a pair, so a macro is read at most every other cycle and
+       the wait is also one cycle. Data is not affected, and
+       ``s_axis_tready`` may drop for one cycle.
    * - A commit meets a correlation start
      - The commit applies from the next tile (Section 6.3).
    * - A W1C write to ``ERROR`` meets a fault that sets the same bit
@@ -701,9 +724,10 @@ below, with the outcome. Where the order is free, any order listed is correct.
        progress is dropped and ``cfg_ack`` stays low. A dropped write is
        applied once before ``cfg_rst_n`` rises or not at all, and a dropped
        read has no effect. The core is not affected (Section 3.3).
-   * - An access starts in the first cycle after ``rst_n`` is released
+   * - An access starts before the second ``cfg_clk`` edge after ``rst_n``
+       rises
      - The access is accepted and completed after the core reset ends,
-       against the register values after the reset.
+       against the register values after the reset (Section 3.2).
    * - An access starts in the first cycle after ``cfg_rst_n`` is released
      - The access is performed exactly once and takes its own acknowledge.
        No acknowledge of an access dropped by the reset is seen.
@@ -736,10 +760,11 @@ words of four estimates. The block has 2 lanes, so each of the two passes,
 correlation and combining, reads one word every other cycle. A full tile
 takes 6,144 lane cycles, and a tile of n slots takes 1,536 n.
 
-With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, full tiles
-complete at a spacing of at most 6,272 ``clk`` cycles in steady state,
-whatever the order of the beats within a tile. The bound follows from the
-points below.
+With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, the last
+output beats of consecutive full tiles are accepted at most 6,272 ``clk``
+cycles apart (3,200 at 4 lanes), from the first pair of tiles on, whatever
+the order of the beats within a tile. The bound follows from the points
+below.
 
 * The sequencer issues the 1,536 correlation reads and, after the tracker,
   the 1,536 combining reads, one every other cycle, then starts the next
