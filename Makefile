@@ -351,8 +351,8 @@ PLACED_NETLIST = $(CHECKS_DIR)/3_place.v
 CELL_MODELS    = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS   = tests/models/fakeram_256x128.v
 
-.PHONY: checks check-reset check-scan check-scan-placed check-gating
-checks: check-reset check-scan check-gating
+.PHONY: checks check-reset check-scan check-scan-placed check-gating check-vt
+checks: check-reset check-scan check-gating check-vt
 
 # Both resets at their minimum lengths from an all-unknown start
 check-reset:
@@ -382,6 +382,16 @@ check-scan-placed: $(PLACED_NETLIST)
 check-gating: $(CHECK_NETLIST)
 	$(PYTHON) scripts/check_gated_flops.py --netlist $(CHECK_NETLIST) --target 90 \
 	    --report $(CHECKS_DIR)/gating/gated_flops.txt
+
+# SLVT share of the cells of the handed-off netlist, after the clock tree,
+# the hold and setup repair and the routed ECO, against the product's leakage
+# budget (dmrs_jce Block Specification, Section 12)
+SLVT_LIMIT = 28
+
+check-vt: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_vt_share.py --netlist $(CHECK_NETLIST) --settings flow/settings.tcl \
+	    --limit $(SLVT_LIMIT) $(addprefix --macro ,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')) \
+	    --report $(CHECKS_DIR)/vt/vt_share.txt
 
 # ---------------------------------------------------------------------------
 # Sign-off
