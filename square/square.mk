@@ -4,10 +4,12 @@
 
 # Included by the Makefile after g15.mk. The copy of release 3.0 takes the
 # patched sources of revision 1.1 and the grade's change set and constraints
-# as release 2.0 does, so that synthesis gives release 2.0's netlist. It is
-# laid out with the scripts of release 1.0, the overlays of releases 1.2 and
-# 2.0 and then the files under square/flow, whose settings are read last.
-# The copy's build folder stays when the sources are copied again
+# as release 2.0 does, and then the change set of revision 1.2 (square/*.patch:
+# RTL, model and tests), whose vectors the patched case generator writes into
+# the copy. It is laid out with the scripts of release 1.0, the overlays of
+# releases 1.2 and 2.0 and then the files under square/flow, whose settings
+# are read last. The copy's build folder stays when the sources are copied
+# again
 
 SQ_NAME     = square
 SQ_DIR      = build/$(SQ_NAME)
@@ -15,6 +17,7 @@ SQ_SRC      = $(SQ_DIR)/src
 SQ_CONFIG   = signoff/$(TOP)-$(SQ_NAME).toml
 SQ_LIMITS   = signoff/$(TOP)-$(SQ_NAME).limits.toml
 SQ_OVERLAY  = $(sort $(wildcard square/flow/*.tcl))
+SQ_PATCHES  = $(sort $(wildcard square/*.patch))
 SQ_THREADS ?= 7
 
 # ---------------------------------------------------------------------------
@@ -22,8 +25,8 @@ SQ_THREADS ?= 7
 # ---------------------------------------------------------------------------
 
 $(SQ_DIR)/source.sha256: $(ECO_SRC)/design.json FORCE
-	$(call refresh_stamp,$(ECO_DIR)/source.sha256 $(G15_PATCHES) $(G15_SDC) $(R12_OVERLAY) $(G15_OVERLAY) \
-	    $(SQ_OVERLAY) $(HANDOFF_DIR)/$(TOP).lef signoff/pending,cp patch -p1)
+	$(call refresh_stamp,$(ECO_DIR)/source.sha256 $(G15_PATCHES) $(SQ_PATCHES) $(G15_SDC) $(R12_OVERLAY) \
+	    $(G15_OVERLAY) $(SQ_OVERLAY) $(HANDOFF_DIR)/$(TOP).lef signoff/pending,cp patch -p1 gen_cases)
 
 # The pin script of release 3.0 replaces the one of release 1.2, and keeps
 # the order of release 1.0's pins along each edge from its abstract
@@ -31,9 +34,13 @@ $(SQ_SRC)/design.json: $(SQ_DIR)/source.sha256
 	rm -rf $(SQ_SRC).new
 	mkdir -p $(SQ_SRC).new/signoff $(SQ_SRC)/build
 	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(SQ_SRC).new/
-	for patch in $(G15_PATCHES); do \
+	for patch in $(G15_PATCHES) $(SQ_PATCHES); do \
 	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(SQ_SRC).new < $$patch || exit 1; \
 	done
+	find $(SQ_SRC).new -name __pycache__ -prune -exec rm -rf {} +
+	@mkdir -p $(SQ_DIR)/logs
+	cd $(SQ_SRC).new && $(PYTHON) tests/gen_cases.py > $(CURDIR)/$(SQ_DIR)/logs/gen_cases.log 2>&1 \
+	    || { tail -n 20 $(CURDIR)/$(SQ_DIR)/logs/gen_cases.log; exit 1; }
 	cp $(G15_SDC) $(SQ_SRC).new/constraints/
 	cp signoff/pending $(SQ_SRC).new/signoff/
 	cp $(R12_OVERLAY) $(SQ_SRC).new/flow/
@@ -68,17 +75,16 @@ SQ_BUILD    = $(SQ_SRC)/build
 SQ_SYNTH_NETLIST = $(SQ_BUILD)/synth/$(TOP).v
 SQ_FINAL    = $(SQ_BUILD)/flow/6_final
 
-.PHONY: sq-source sq-synth sq-same-netlist sq-floorplan sq-place sq-route sq-flow sq-views \
+.PHONY: sq-source sq-test sq-synth sq-floorplan sq-place sq-route sq-flow sq-views \
         sq-checks sq-equivalence
 sq-source: $(SQ_DESIGN)
 
+# Model self-test, unit tests, the bench and port timing of revision 1.2
+sq-test: $(SQ_DESIGN)
+	$(MAKE) --no-print-directory -C $(SQ_SRC) test
+
 sq-synth: $(SQ_DESIGN)
 	$(SQ_MAKE) synth
-
-# Release 3.0 lays out release 2.0's netlist: the two syntheses of the same
-# sources and settings must give the same bytes
-sq-same-netlist: sq-synth g15-synth
-	cmp $(SQ_SYNTH_NETLIST) $(G15_SYNTH_NETLIST)
 
 sq-floorplan: $(SQ_DESIGN)
 	$(SQ_MAKE) floorplan
@@ -99,6 +105,7 @@ sq-views: sq-flow
 sq-checks: sq-flow
 	$(SQ_MAKE) checks
 
+# The handed-off netlist against the RTL of revision 1.2
 sq-equivalence: sq-flow
 	$(SQ_MAKE) equivalence EQUIVALENCE_NETLIST=build/views/$(TOP).v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
 
