@@ -24,7 +24,8 @@ The ports, stream formats, registers and the outcome wherever requests meet
 are given in the dmrs_jce Interface Specification. Revision 1.1 adds the
 ``SATURATION`` register (Section 4.5) and is built as a functional ECO on the
 routed layout of revision 1.0, as the dmrs_jce Saturation Status ECO Plan
-describes.
+describes. Revision 1.2, the RTL of release 3.0, is revision 1.1 with a
+zero correlation given the angle 0 (Section 6).
 
 2 Function
 ==========
@@ -516,7 +517,9 @@ recursion and schedule. Its main points are these.
   unsigned before the CORDIC.
 * A 20-iteration CORDIC in vectoring mode, after a pre-rotation into the
   right half plane, gives the angle of C(s) as a 32-bit binary angle and its
-  magnitude, whose gain is removed by a constant multiply.
+  magnitude, whose gain is removed by a constant multiply. A zero C(s) gives
+  the angle 0 in revision 1.2 (release 3.0) and 99.88 degrees, the sum of
+  the angle table, in revisions 1.0 and 1.1 (Tracker Numerics, Section 3).
 * rho(s) = abs(C(s)) / ((P(s-1) + P(s)) / 2) is formed by a divider and
   saturates at 0xFFFF in unsigned Q1.15. A window opens at slot s when rho(s)
   is below the threshold.
@@ -1506,9 +1509,11 @@ Section 3).
 --------
 
 Release 3.0 places the block in a square slot of another chip. It keeps the
-clock, the function, the port budgets and the edge of each interface of
-release 2.0, and takes release 2.0's netlist, the synthesis of revision 1.1
-at 666.6 ps, unchanged. The outline is a square of release 1.0's area, and
+clock, the port budgets and the edge of each interface of release 2.0. Its
+RTL is revision 1.2, which is revision 1.1 with the grade's change set and
+the angle 0 for a zero correlation (Section 6; Tracker Numerics, Section 3),
+synthesized at 666.6 ps; its function differs from release 2.0's only for a
+zero correlation. The outline is a square of release 1.0's area, and
 the floorplan, the pins, the grid and the clock tree are laid out again for
 it. Release 3.0 is the first layout of the block with spare cells, so that a
 later functional fix can be made in metal alone. Releases 1.0 to 2.0 keep

@@ -73,6 +73,16 @@ step moves clockwise when y is at least 0 (z grows by the table angle), and
 counter-clockwise otherwise. The final z is the angle of C(s), and the final x
 is K abs(C(s)) 2^6.
 
+A zero C(s) (narrowed re = im = 0) has no angle. In revision 1.2, the RTL
+of release 3.0, vectoring keeps z at 0 for it through all 20 steps, so its
+angle is 0 and x stays 0, as atan2(0, 0) = 0 of IEEE 754. A still,
+noise-free channel of low level, whose lag products and powers all round to
+0, therefore measures phase 0 and step 0 on every slot. In revisions 1.0 and
+1.1 (releases 1.0 to 2.0) the steps above apply to a zero vector as well: y
+stays 0, every step turns clockwise, and the angle is the sum of the table,
+0x47071E7F (99.88 degrees). There such a tile is filtered as a phase step of
+about 100 degrees per slot, and its joint estimates are derotated by it.
+
 Rotation starts from x = 326016437 (2^29 / K, rounded), y = 0 and z equal to
 the phase. A phase of a quarter turn or more away from zero (phase at least
 2^30 or below -2^30) is turned by half a turn first (x negated, 2^31 added to
@@ -93,7 +103,9 @@ to hold 16 bits of the factor.
 The divider is restoring. It first compares the dividend shifted right by 17
 bits with D(s), which saturates the quotient when it would reach 2^17, then
 forms 17 quotient bits of twice the ratio and rounds them with one increment.
-A zero denominator therefore gives 0xFFFF. A window opens at slot s when
+A zero denominator therefore gives 0xFFFF, so a zero correlation over zero
+powers, as in an all-zero tile, saturates rho(s) and opens no window, while
+its angle is that of Section 3. A window opens at slot s when
 rho(s) is below the threshold, so a threshold of 0 keeps one window over the
 tile and a threshold of 0xFFFF opens one at every slot whose rho(s) is not
 saturated.
