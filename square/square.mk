@@ -109,6 +109,16 @@ sq-checks: sq-flow
 sq-equivalence: sq-flow
 	$(SQ_MAKE) equivalence EQUIVALENCE_NETLIST=build/views/$(TOP).v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
 
+# For CI: the netlist of the final database, the last that the flow writes
+.PHONY: sq-equivalence-final sq-early
+sq-equivalence-final: sq-flow
+	$(SQ_MAKE) equivalence EQUIVALENCE_NETLIST=build/flow/6_final.v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
+
+# Early sign-off of the placed design: unconstrained endpoints and
+# constraints that match nothing
+sq-early: sq-place
+	signoff run $(SQ_CONFIG) --early $(SQ_BUILD)/flow/3_place.def $(signoff_jobs) --out build/signoff_$(SQ_NAME)_early
+
 .PHONY: sq-picture
 sq-picture: sq-flow
 	$(SQ_MAKE) picture

@@ -111,3 +111,33 @@ set spare_prefix         spare_
 
 # Clusters across and up the core
 set spare_grid           {10 8}
+
+# =============================================================================
+# Misses
+# =============================================================================
+
+# A miss of this layout is let through only when the pending list names it
+# under release 3.0's sign-off name; rows of the other releases do not count
+set signoff_name dmrs_jce-square
+
+proc pending_lists {check item} {
+  global signoff_name pending_file
+  if {![file exists $pending_file]} {
+    return 0
+  }
+  set handle [open $pending_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^([^:\s]+):([^:\s]+)(?::(\S+))?} $line -> name listed_check listed_item]} {
+      continue
+    }
+    if {$name ne $signoff_name || $listed_check ne $check} {
+      continue
+    }
+    if {$listed_item eq "" || [string match $listed_item $item]} {
+      return 1
+    }
+  }
+  return 0
+}
