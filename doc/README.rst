@@ -39,8 +39,10 @@ The tests run with ``make test``, which runs the model's self-test, the unit
 tests, the testbench runs and the port timing test. The port timing test
 holds the reset, handshake and error timing that the dmrs_jce Interface
 Specification gives. ``make eco-test`` runs the same tests on the patched
-sources of revision 1.1, and ``make g15-test`` on those of release 2.0, whose
-port timing and four-state reset tests run at 666.6 ps.
+sources of revision 1.1, ``make g15-test`` on those of release 2.0, whose
+port timing and four-state reset tests run at 666.6 ps, and ``make sq-test``
+on those of revision 1.2, release 3.0's RTL, whose windows run adds a
+still case.
 
 The flow needs the installed sign-off command ``signoff``, which the
 configurations in signoff/ set up. The parts that belong to a particular

@@ -605,12 +605,13 @@ The findings of the three reviews and the later ones are listed below.
        and 2.58% at default activity, over the budget of 2%, with release
        2.0's grid unchanged.
      - serious
-     - Not fixed. The correlator's multipliers at the band's west end drew
-       the worst drop, so the west end is held to 35% density in
-       placement, and the final layout reads 2.16% and 1.99% (sq-t28). M6
-       straps at 2.7 um lowered the drop to 1.84% and 2.19% but kept 85
-       global route tracks over (sq-t2). Trials of one setting differed by
-       up to 0.8 points, so the budget stays open.
+     - The correlator's multipliers at the band's west end drew the worst
+       drop, so the west end is held to 35% density in placement. The
+       final layout of revision 1.2 reads 1.86% and 1.91% (sq-t29), within
+       the budget, where revision 1.1 with the same settings read 2.16% and
+       1.99% (sq-t28). M6 straps at 2.7 um lowered the drop to 1.84% and
+       2.19% but kept 85 global route tracks over (sq-t2). Trials of one
+       setting differed by up to 0.8 points, so the margin is thin.
      - budget check of release 3.0
    * - S2
      - Global route kept 34 tracks over the kept capacity on sq-t1 (2.0:
@@ -619,8 +620,9 @@ The findings of the three reviews and the later ones are listed below.
      - serious
      - Not fixed. The register port pins stand inside the corridor, whose
        write end is held to 30% density to 30 um and whose mouth takes the
-       channels' blockage, which left 3 to 5 tracks over (sq-t16 to
-       sq-t28, 3 on the final layout). Pins over the corridor's two macros
+       channels' blockage, which left 3 to 5 tracks over with revision
+       1.1's netlist (sq-t16 to sq-t28) and 8 on the final layout of
+       revision 1.2 (sq-t29). Pins over the corridor's two macros
        kept 10 to 22 over (sq-t3 to sq-t11), and the write pins facing the
        band 151 (sq-t10).
      - budget check of release 3.0
@@ -634,7 +636,7 @@ The findings of the three reviews and the later ones are listed below.
        less than 40 ps ahead of the registers' mean hangs one tree level
        higher where its net stays within 120 um. On the final layout every
        macro came 40 ps or more ahead without a lift, with 3.06% delay
-       cells (sq-t28).
+       cells (sq-t28) and 3.77% on the final layout (sq-t29).
      - budget check of release 3.0
    * - S4
      - The pin placer kept each interface's edge but not its pin order: 42%
@@ -680,8 +682,8 @@ The findings of the three reviews and the later ones are listed below.
        but sq-t1 measured 24.2 um, and the project check it named did not
        exist.
      - moderate
-     - The plan states the measured distance, 26.4 um on the final layout
-       at a port buffer by the core's edge (sq-t28), and make sq-spares
+     - The plan states the measured distance, 26.3 um on the final layout
+       at a port buffer by the core's edge (sq-t29), and make sq-spares
        holds it to 27 um.
      - spare cell check of release 3.0
    * - S9

@@ -633,9 +633,13 @@ the netlist of 2.0, whose chains hold the same flops in another order.
 =====================================
 
 Release 3.0 is release 2.0 for a square slot (dmrs_jce Block
-Specification, Section 17). Its netlist, function, registers, ``ID``,
-clocks, reset lengths and port budgets are those of release 2.0 (Section
-15), so the chip's clocking and software need no change. The outline, the
+Specification, Section 17). Its registers, ``ID``, clocks, reset lengths
+and port budgets are those of release 2.0 (Section 15), so the chip's
+clocking and software need no change. Its RTL is revision 1.2, whose
+function differs from release 2.0's in one point: a zero correlation,
+which a still channel below about -33 dBFS gives, has the angle 0, where
+releases 1.0 to 2.0 filter it as a phase step of about 100 degrees per
+slot (dmrs_jce Tracker Numerics, Section 3). The netlist, the outline, the
 pins and the abstract are new, and the layout carries spare cells for
 metal-only changes. The views are in handoff/square.
 
@@ -676,25 +680,27 @@ The keep-outs of Section 5 hold on the new outline.
 -----------------
 
 The clock tree is built again, and the chip's tree must be balanced to the
-views of 3.0. The largest change of each kind of arc between the committed
-timing models of 3.0 and 2.0 is listed below (libcmp-4, 3.0 less 2.0, the
-largest entry of each table).
+views of 3.0. The change of each kind of arc between the committed timing
+models of 3.0 and 2.0 is listed below (libcmp-5, ``scripts/compare_liberty.py``,
+3.0 less 2.0). Each figure is the range, over the rise and fall tables of
+the arcs of that kind, of the change of each table's largest entry.
 
 .. table:: Timing model of release 3.0 against 2.0
 
-   ==================================================  ==================  ==================
-   Arc                                                 Change at SS        Change at FF
-   ==================================================  ==================  ==================
-   Clock tree path of ``clk``, late and early          -0.3, -15.9 ps      +5.7, -10.3 ps
-   Clock tree path of ``cfg_clk``, late                +16.4 ps            +10.0 ps
-   Setup of ``s_axis_*``                               -145.6 to +5.1 ps   -58.2 to +25.0 ps
-   Hold of ``s_axis_*``                                up to +72.5 ps      up to +17.0 ps
-   Clock to output of ``m_axis_*``, late               -89.6 to +52.8 ps   -34.6 to +43.0 ps
-   Setup of ``cfg_addr`` and ``cfg_wdata``             -131.5 to +18.2 ps  -65.6 to +6.9 ps
-   Hold of ``cfg_addr`` and ``cfg_wdata``              up to +138.6 ps     up to +56.6 ps
-   Clock to output of ``cfg_rdata``                    -347.4 to +62.5 ps  -160.0 to +30.1 ps
-   Input capacitance of ``s_axis_tdata``               -1.6 to +19.0 fF
-   ==================================================  ==================  ==================
+   ==================================================  ====================  ====================
+   Arc                                                 Change at SS          Change at FF
+   ==================================================  ====================  ====================
+   Clock tree path of ``clk``, late                    -42.0 to -31.5 ps     -15.7 to -14.2 ps
+   Clock tree path of ``clk``, early                   -32.2 to -32.0 ps     -25.5 to -21.7 ps
+   Clock tree path of ``cfg_clk``, late and early      +2.1 to +5.4 ps       +0.8 to +2.0 ps
+   Setup of ``s_axis_*``                               -132.3 to +41.1 ps    -56.5 to +37.3 ps
+   Hold of ``s_axis_*``                                -50.9 to +35.9 ps     -34.6 to +1.0 ps
+   Clock to output of ``m_axis_*``                     -119.8 to +37.4 ps    -44.3 to +26.2 ps
+   Setup of ``cfg_addr`` and ``cfg_wdata``             -71.7 to +84.2 ps     -27.3 to +45.5 ps
+   Hold of ``cfg_addr`` and ``cfg_wdata``              -51.9 to +66.3 ps     -23.8 to +24.7 ps
+   Clock to output of ``cfg_rdata``                    -389.6 to +415.3 ps   -172.3 to +187.8 ps
+   Input capacitance of ``s_axis_tdata``               -1.6 to +18.3 fF      -1.7 to +18.3 fF
+   ==================================================  ====================  ====================
 
 The pin list, directions, buses and arcs are the same as in release 2.0.
 The register port's hold and clock-to-output change most, since its pins
@@ -705,8 +711,9 @@ now stand in the corridor and its logic beside them.
 
 The power of one instance is listed below against release 2.0, on the
 bench's workload with the windows of Section 11, from the power runs of
-release 3.0 (signoff-12 and its power ratio check) and of release 2.0
-(g15-signoff-1). The figures rest on the typical-only macro view and are
+release 3.0 (sq-signoff-1 and the power ratio check of signoff-13) and of
+release 2.0 (g15-signoff-1; its clock buffers and gates from signoff-13,
+as the sum of sign-off's power of each clock buffer and clock gate). The figures rest on the typical-only macro view and are
 estimates.
 
 .. table:: Power of one instance, release 3.0 against release 2.0
@@ -714,32 +721,32 @@ estimates.
    ==================================  ================  ================
    Figure                              2.0               3.0
    ==================================  ================  ================
-   Standard cells, full load, TT       46.00 mW          49.56 mW
-   Standard cells, full load, SS       39.36 mW          42.44 mW
-   Standard cells, idle, TT            1.35 mW           2.34 mW
-   Standard cells, idle, SS            2.98 mW           3.86 mW
-   Clock tree, full load, sign-off     17.42 mW          19.89 mW
-   Sign-off total, full load, TT       138.9 mW          142.4 mW
-   Idle to full load, SS / TT          7.57% / 2.93%     9.10% / 4.72%
+   Standard cells, full load, TT       46.00 mW          49.71 mW
+   Standard cells, full load, SS       39.36 mW          42.97 mW
+   Standard cells, idle, TT            1.35 mW           2.60 mW
+   Standard cells, idle, SS            2.98 mW           4.26 mW
+   Clock buffers and gates, sign-off   16.96 mW          19.12 mW
+   Sign-off total, full load, TT       138.9 mW          142.5 mW
+   Idle to full load, SS / TT          7.57% / 2.93%     9.91% / 5.23%
    ==================================  ================  ================
 
 The four instances of a chip draw 570 mW at full load by sign-off's total
 at TT, against 556 mW with 2.0. Most of the increase is in the clock tree,
 which spans the square's two macro rows, and the idle share rises because
 the tree runs in idle too. The standard cells exceed the grade's budget of
-48.2 mW (sign-off reads 48.89 mW).
+48.2 mW (sign-off reads 49.05 mW).
 
 The static IR drop of the block on both bases is listed below. On the
-default-activity basis the chip grid keeps 0.84% of the supply on VDD and
-1.01% on VSS, against 0.78% and 0.91% with 2.0.
+default-activity basis the chip grid keeps 1.14% of the supply on VDD and
+1.09% on VSS, against 0.78% and 0.91% with 2.0.
 
 .. table:: Static IR drop of release 3.0
 
    ==============================  ======  =============  ===============  ================  ===============
    Basis                           Power   Supply         Block, VDD/VSS   Left to the chip  Run
    ==============================  ======  =============  ===============  ================  ===============
-   Sign-off, workload's activity   142 mW  0.70 V (TT)    0.25% / 0.52%    2.75% / 2.48%     signoff-12
-   Layout flow, default activity   299 mW  0.63 V (SS)    2.16% / 1.99%    0.84% / 1.01%     sq-t28
+   Sign-off, workload's activity   143 mW  0.70 V (TT)    0.18% / 0.24%    2.82% / 2.76%     sq-signoff-1
+   Layout flow, default activity   318 mW  0.63 V (SS)    1.86% / 1.91%    1.14% / 1.09%     sq-t29
    ==============================  ======  =============  ===============  ================  ===============
 
 16.4 Spare cells
@@ -753,8 +760,8 @@ input low. All are LVT. The gates' outputs are open. The flops are clocked
 from the ungated ``clk``, take the shift enable, stand on the scan chains
 and have their data input tied, so a change that uses one frees its data
 input and reads its output, and leaves it on its chain. The chip's scan
-patterns cover them. No standard cell is farther than 26.4 um from a spare
-of each kind (make sq-spares on the final layout). The cluster origins
+patterns cover them. No standard cell is farther than 26.3 um from a spare
+of each kind (make sq-spares on the final layout, sq-t29). The cluster origins
 (x, y in um, from the die's south-west corner, each at the west end of its
 run) are listed below by region.
 

@@ -953,7 +953,10 @@ need. Delay cells pad the write data inputs where it does not (Hold repair
 and scan order, Section 7).
 
 Flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing
-needs it, and SLVT stays at or below 28% of the cells.
+needs it, and SLVT stays at or below 28% of the cells. The share is counted
+on each release's handed-off netlist, after the clock tree, repair and the
+routed ECO, less fill, decoupling and tap cells, by the project's own check
+(``make check-vt``), which also fails on an SLVT flop or clock gate.
 
 13 Sizing
 =========
@@ -1065,6 +1068,17 @@ Specification, Section 6.4. Detector unit tests cover each detector of
 Section 4.5. Each test that sets a bit is also run once on the RTL of
 revision 1.0, where it must fail (dmrs_jce Saturation Status ECO Plan,
 Section 7).
+
+Revision 1.2 adds a still case to the windows run, played after the windows
+case, which checks the output against the channel itself as well as against
+the model. The bench keeps twelve runs, the most that sign-off takes. Two
+tiles of four slots, under
+the reset settings and at ``THRESHOLD`` 0, hold one value per antenna whose
+I and Q lie within -480 to 480, so every lag product and power rounds to 0.
+Every slot information beat must carry phase 0 and step 0, and the joint
+estimates must lie within 1% RMS of the channel. The tracker unit test
+adds zero correlations at each slot pair. The run fails on the RTL of
+revision 1.1 (Zero correlation angle, Section 2).
 
 14.2 Other checks
 -----------------
@@ -1657,7 +1671,8 @@ macro buffers' inputs reached 90 to 290 ps of transition (sq-t20, sq-t23,
 sq-t24). The tree builder's slew aim is 45 ps against release 2.0's 50 ps,
 since at 50 ps one tree buffer input reached 66.6 ps at SS after routing
 (sq-t26, sq-t27). With that aim every macro came 40 ps or more ahead
-without a lift (sq-t28), and the worst tree transition was 60.5 ps. The
+without a lift (sq-t28, and sq-t29 of revision 1.2), and the worst tree
+transition was 60.5 ps and 57.1 ps. The
 transition limit is 66 ps at every corner and mode.
 
 17.7 Placement and budgets
@@ -1711,7 +1726,7 @@ core. The cluster centres are picked farthest first on a 2 um grid of the
 area outside the macro halos, which bounds the largest distance from any
 point of that area to its nearest cluster (18.9 um). The grid keeps 3 um
 from the core's edge, so the cells farthest from a spare are the port
-buffers at the edge: 26.4 um on the final layout (sq-t28). Every cluster
+buffers at the edge: 26.3 um on the final layout (sq-t29). Every cluster
 holds every kind, and the project check holds every standard cell to 27 um
 from a spare of each kind. The clusters
 are spread evenly, so a change confined to one unit draws on the clusters
@@ -1770,7 +1785,7 @@ budgets (Section 16.6) and to the spare cell plan, as listed below.
 -----------------------------------------------
 
 The three groups of Section 17.4 were measured on the routed layouts of
-release 2.0 (g15-t5a) and release 3.0 (sq-t28), as listed below (run wl-2,
+release 2.0 (g15-t5a) and release 3.0 (sq-t29), as listed below (run wl-3,
 routed wire without vias). The read group holds the nets of the macros'
 read outputs, the write group the nets of the macros' write data inputs and
 of the write data bus registers' inputs, and the output group every net of
@@ -1782,36 +1797,37 @@ nets among them.
    ==========================  ===============  ===============  ========
    Group                       2.0              3.0              Change
    ==========================  ===============  ===============  ========
-   Read                        36,416 um        60,771 um        +67%
+   Read                        36,416 um        56,374 um        +54.8%
                                (2,048 nets)     (2,048 nets)
-   Write                       89,656 um        99,971 um        +11.5%
-                               (3,688 nets)     (3,630 nets)
-   Output                      192,554 um       187,264 um       -2.7%
-                               (30,657 nets)    (30,495 nets)
+   Write                       89,656 um        101,474 um       +13.2%
+                               (3,688 nets)     (3,631 nets)
+   Output                      192,554 um       188,816 um       -1.9%
+                               (30,657 nets)    (30,402 nets)
    ==========================  ===============  ===============  ========
 
 The read estimate was wrong. In the channels of 9.5 um of release 2.0 the
 chain stages stand at the macros' read pins, and in the channels of 23.7 um
 of release 3.0 they spread across the channel and below its mouth
-blockage, so a read net averages 29.7 um against 17.8 um. The write
+blockage, so a read net averages 27.5 um against 17.8 um. The write
 estimate rested on a wrong premise: in release 2.0 the issue register
 stands 15 um from the ingest, and the long hop is the first bus stage. In
 release 3.0 the timing-driven placement put the ingest's skid buffer and
 the issue register near the middle of the band (x 109 um and 139 um), not at
-its west end as Section 17.3 planned, so the stream inputs cross about
-100 um and the first bus stage climbs from the band's middle. The output
-path is 2.7% shorter, against the estimated 20%, because the output unit
-spreads into the eastern channels.
+its west end as Section 17.3 planned (x 113 um and 141 um on sq-t29), so
+the stream inputs cross about 100 um and the first bus stage climbs from the
+band's middle. The output path is 1.9% shorter, against the estimated 20%,
+because the output unit spreads into the eastern channels.
 
 17.11 Results
 -------------
 
 The figures of release 3.0 against its targets are listed below. They come
-from the final layout of trial sq-t28, which ``make sq-flow`` rebuilt byte
-for byte at commit a479d23 and in the clean run signoff-12, from that run's
-sign-off of release 3.0 and from the project's own checks and budget check
-in it. Power and the drop rest on the typical-only macro view and are
-estimates.
+from the final layout sq-t29, revision 1.2 laid out with the settings of
+trial sq-t28, which the clean run signoff-13 rebuilt byte for byte, from
+the sign-off run sq-signoff-1 of release 3.0 on that build and from the
+project's own checks and budget check in signoff-13. The SLVT share is that
+of the own check of the handed-off netlist. Power and the drop rest on the
+typical-only macro view and are estimates.
 
 .. table:: Targets of release 3.0
 
@@ -1821,23 +1837,23 @@ estimates.
    Die area, width less height                   60,000 to       60,103 um2, 0 um                 yes
                                                  60,200 um2,
                                                  0.5 um
-   Setup slack at SS in ``func``                 +10 ps          +20.9 ps                         yes
-   Hold slack at FF, TT and SS                   0               +3.2, +9.0, +17.6 ps             yes
-   Setup slack in ``shift`` at SS                0               +197.3 ps                        yes
+   Setup slack at SS in ``func``                 +10 ps          +22.4 ps                         yes
+   Hold slack at FF, TT and SS                   0               +5.0, +15.0, +27.9 ps            yes
+   Setup slack in ``shift`` at SS                0               +206.5 ps                        yes
    Tile spacing                                  6,272 cycles    6,255 cycles                     yes
-   SLVT share of the final cells                 28%             21.8%                            yes
-   Idle to full-load power, SS and TT            15%             9.10%, 4.72%                     yes
+   SLVT share of the final cells                 28%             23.62% of 94,511 cells           yes
+   Idle to full-load power, SS and TT            15%             9.91%, 5.23%                     yes
    Flops behind a clock gate                     90%             98.45%                           yes
-   Clock tree transition, SS and FF              66 ps           60.5 ps, 53.6 ps                 yes
-   Standard-cell power, TT, full load            48.2 mW         49.56 mW (sign-off 48.89)        no
-   Delay cells of the final cells                5%              3.06%                            yes
-   Drop, default activity, VDD and VSS           2%              2.16%, 1.99%                     no
-   Global route tracks over the kept capacity    0               3                                no
-   Static drop with the workload                 3%              0.25%, 0.52%                     yes
+   Clock tree transition, SS and FF              66 ps           57.1 ps, 46.4 ps                 yes
+   Standard-cell power, TT, full load            48.2 mW         49.71 mW (sign-off 49.05)        no
+   Delay cells of the final cells                5%              3.77%                            yes
+   Drop, default activity, VDD and VSS           2%              1.86%, 1.91%                     yes
+   Global route tracks over the kept capacity    0               8                                no
+   Static drop with the workload                 3%              0.18%, 0.24%                     yes
    Router and DRC markers                        0               0 and 0                          yes
    Floorplan (sides, order, outline), scan       pass            pass                             yes
    shift, four-state reset
-   Spare cells: mix, ties, reach of 27 um        pass            pass, 26.4 um                    yes
+   Spare cells: mix, ties, reach of 27 um        pass            pass, 26.3 um                    yes
    ============================================  ==============  ===============================  ======
 
 The worst setup paths at SS in ``func`` are listed below against those of
@@ -1850,17 +1866,20 @@ release 2.0 (g15-signoff-1).
    ================================================================  ==========  ==========
    Combiner scaled sum to its output register                        +18.1 ps
    ``s_axis_tdata`` to the ingest skid buffer (330 ps budget)        +18.5 ps
-   Tracker cycle count to the covariance register                                +20.9 ps
-   Combiner lane's sine input to its product register                            +22.2 ps
+   Smoother inner product to its rounding register                               +22.4 ps
+   Combiner lane's estimate input to its product register                        +24.3 ps
+   Tracker CORDIC's y sign to its angle register                                 +25.4 ps
    ================================================================  ==========  ==========
 
 Against release 2.0 the square keeps the timing and the tile spacing, moves
 the clock and the register port to the corridor and holds its spare cells
-at no timing cost. The standard cells draw 3.5 mW more than in release 2.0
-by sign-off, 2.5 mW of it in the clock tree, which spans both macro rows
-and is built at a slew aim of 45 ps; at release 2.0's 50 ps one tree pin
-exceeded the transition limit (sq-t26). Global route keeps 3 tracks over
-and the VDD drop 2.16%, so those budgets and the power budget stay open.
+at no timing cost. The standard cells draw 3.6 mW more than in release 2.0
+by sign-off, about 2.5 mW of it in the clock tree, which spans both macro
+rows and is built at a slew aim of 45 ps; at release 2.0's 50 ps one tree
+pin exceeded the transition limit (sq-t26). Global route keeps 8 tracks
+over, so that budget and the power budget stay open. The layout of
+revision 1.1 with the same settings (sq-t28) kept 3 tracks over and a VDD
+drop of 2.16%, so neither figure is a property of the settings alone.
 Neither the square's grid nor its channel plan answers release 2.0's drop
 or its one track over: the square's grid is release 2.0's, its density cap
 acts on the correlator at the band's west end, which release 2.0 places

@@ -144,6 +144,21 @@ signoff-12            sign-off     +32.9   0       +4.5            0     37,149 
                                                                                    Section 4 (1.2, clean run)
 signoff-12            sign-off     +18.1   0       +2.0            0     37,593    Square derivative,
                                                                                    Section 4 (2.0, clean run)
+sq-t29                route        +18.1   0       +7.2   8        0     37,765    Square derivative,
+                                                                                   Section 2 (3.0)
+signoff-13            sign-off     +42.2   0       +4.1            0     37,816    Square derivative,
+                                                                                   Section 4 (1.0, clean run)
+signoff-13            sign-off     +22.4   0       +5.0            0     37,765    Square derivative,
+                                                                                   Section 4 (3.0, design check
+                                                                                   failed on 13 bench runs)
+signoff-13            sign-off     +36.9   0       +4.1            0     37,840    Square derivative,
+                                                                                   Section 4 (1.1, clean run)
+signoff-13            sign-off     +32.9   0       +4.5            0     37,149    Square derivative,
+                                                                                   Section 4 (1.2, clean run)
+signoff-13            sign-off     +18.1   0       +2.0            0     37,593    Square derivative,
+                                                                                   Section 4 (2.0, clean run)
+sq-signoff-1          sign-off     +22.4   0       +5.0            0     37,765    Square derivative,
+                                                                                   Section 4 (3.0)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -278,15 +293,33 @@ sq-release-1          ``signoff run --release`` of 3.0 on sq-t16 (6313a3c, -j 10
 sq-release-2          ``signoff run --release`` of 3.0 on the build of signoff-12 (a479d23, -j 12,
                       1,676 s): SIGNOFF FAIL, 29 passed, failed mutants and the power goal,
                       record 26 of 26 (Square derivative, Section 4)
-sq-equiv-1            ``make sq-equivalence`` on the final netlist of 3.0 with its spare cells,
-                      equivalent in 35 s (tools/README.rst)
+sq-equiv-1            ``make sq-equivalence`` on the final netlist of sq-t28 with its spare
+                      cells, equivalent in 35 s (Square derivative, Section 7)
 wl-1, wl-2            Wire length of the read, write and output nets of 2.0 against sq-t16
                       and sq-t28 (dmrs_jce Block Specification, Section 17.10)
-libcmp-4              Timing models of 3.0 read against 2.0 by script (dmrs_jce Integration
-                      Notes, Section 16.2)
+libcmp-4              Timing models of sq-t28 read against 2.0 by a script that was not kept;
+                      replaced by libcmp-5
 ci-time-4             .ci/run in a fresh clone of 72205d1 with an empty environment and HOME,
                       beside the sign-off runs of signoff-12: passed in 1,777 s, release 3.0's
                       step 3 min 33 s
+still-1 to still-5    Still-channel case of revision 1.2 on the RTL and model of 1.2 and 1.1,
+                      alone and in the windows run (Zero correlation angle, Section 2)
+sq-test-1, sq-test-2  ``make sq-test`` on release 3.0's copy: model self-test, unit tests,
+                      bench (13 runs, then 12 with the still case in the windows run) and port
+                      timing, passed (Zero correlation angle, Section 2)
+sq-mutants-1          ``signoff run signoff/dmrs_jce-square.toml --only mutants -j 8`` on
+                      revision 1.2 with the still case in a run of its own (351 s): 25 of 30
+                      and 14 of 20 caught, the survivors of revision 1.1 (Square derivative,
+                      Section 4)
+sq-early-1            ``make sq-early SIGNOFF_JOBS=4`` on sq-t29's placed DEF: lock, placement,
+                      exceptions, constrained and sdc passed (Square derivative, Section 6)
+sq-equiv-final-1,     Equivalence of sq-t29's final database netlist (the CI step, 31 s) and of
+sq-equiv-2            its hand-off netlist (``make sq-equivalence``) with revision 1.2: both
+                      equivalent (tools/README.rst; Square derivative, Section 6)
+wl-3                  Wire length of the read, write and output nets of 2.0 against sq-t29
+                      (dmrs_jce Block Specification, Section 17.10)
+libcmp-5              Timing models of sq-t29 read against 2.0 with
+                      ``scripts/compare_liberty.py`` (dmrs_jce Integration Notes, Section 16.2)
 ===================== ==========================================================================
 
 4 Records
@@ -323,4 +356,6 @@ Output port offset of the views                    Why the flat session read the
 Power and area recovery trials                     Trials and result of release 1.2
 Speed grade trials                                 Timing, trials and result of release 2.0
 Square derivative                                  Trials, comparison with 2.0 and sign-off of release 3.0
+Zero correlation angle                             The angle of a zero correlation, revision 1.2 and its
+                                                   still-channel test
 ================================================== ==========================================================

@@ -97,18 +97,18 @@ dmrs_jce-square,bench_tile_cycles,6255
 dmrs_jce-square,bench_tile_cycles_adversarial,6255
 dmrs_jce-square,bench_tile_cycles_antenna_fastest,6255
 dmrs_jce-square,bench_tile_cycles_time_order,6255
-dmrs_jce-square,cell_area_um2,15245.9
+dmrs_jce-square,cell_area_um2,15293
 dmrs_jce-square,core_area_um2,59049
 dmrs_jce-square,die_area_um2,60103.4
 dmrs_jce-square,die_width_less_height_um,0
 dmrs_jce-square,excepted_endpoints,316
 dmrs_jce-square,exceptions,8
-dmrs_jce-square,hold_slack_ns,0.003158
+dmrs_jce-square,hold_slack_ns,0.005034
 dmrs_jce-square,max_delays_ns,0.6666
 dmrs_jce-square,period_ns,0.6666
-dmrs_jce-square,power_mw,142.387
-dmrs_jce-square,setup_slack_ns,0.020865
-dmrs_jce-square,standard_cell_power_mw,48.8879
-dmrs_jce-square,synth_cells,80341
-dmrs_jce-square,timed_endpoints,84736
-dmrs_jce-square,wire_length_um,834648
+dmrs_jce-square,power_mw,142.538
+dmrs_jce-square,setup_slack_ns,0.022387
+dmrs_jce-square,standard_cell_power_mw,49.0469
+dmrs_jce-square,synth_cells,79988
+dmrs_jce-square,timed_endpoints,84744
+dmrs_jce-square,wire_length_um,824949

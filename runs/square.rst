@@ -5,10 +5,12 @@ Square derivative
 1 Trials
 ========
 
-Release 3.0 lays release 2.0's netlist out again on a square outline of
-release 1.0's area, with two macro rows and spare cells (dmrs_jce Block
-Specification, Section 17). Each trial below ran the whole flow from the
-floorplan in a copy of the sources with the settings of that trial. Placed
+Release 3.0 lays the block out again on a square outline of release 1.0's
+area, with two macro rows and spare cells (dmrs_jce Block Specification,
+Section 17). Trials sq-t1 to sq-t28 laid out release 2.0's netlist of
+revision 1.1, and sq-t29, the final layout, revision 1.2 with the settings
+of sq-t28. Each trial below ran the whole flow from the floorplan in a copy
+of the sources with the settings of that trial. Placed
 slack is the layout tool's at SS after placement and repair. Setup is the
 layout tool's on extracted wires after the last stage, at SS in ``func``.
 GR edges over counts the gcell edges of the final global route report
@@ -256,6 +258,15 @@ clock figures at SS, measured where given.
      - 21.8%
      - 2.16/1.99
      - 60.5
+   * - sq-t29
+     - sq-t28's settings on revision 1.2, the zero correlation angle (Zero correlation angle)
+     - -7.1
+     - +18.1
+     - 8
+     - 3.77%
+     - 23.6%
+     - 1.86/1.91
+     - 57.1
 
 The first trial left 33 edges over, at the corridor's mouths, at the
 macros' edges by the die's edges and at a channel mouth. The congestion
@@ -292,36 +303,49 @@ the mean.
 2 Final layout
 ==============
 
-The final layout is sq-t28, which ``make sq-flow`` rebuilt byte for byte at
-commit a479d23 (final DEF sum 7fcdc815c3bc86ba). Its figures from the
-layout's own reports and the project's checks on it are listed below.
+The final layout is sq-t29, revision 1.2 laid out with the settings of
+sq-t28. ``make sq-flow`` built it at commit fd708e8 and the clean run
+signoff-13 rebuilt it byte for byte (final DEF sum f65c132e010a605c). Its
+figures from the layout's own reports and the project's checks on it are
+listed below against those of sq-t28, revision 1.1 with the same settings.
 
-.. table:: Final layout of release 3.0 (sq-t28)
+.. table:: Final layout of release 3.0 (sq-t29) against sq-t28
 
-   ========================================  ==================
-   Figure                                    sq-t28
-   ========================================  ==================
-   Utilization at placement                  62.89%
-   Cells at placement, SLVT                  86,715, 15.44%
-   Setup at SS, layout tool, routed          +14.3 ps
-   Hold at FF, ``cfg_clk`` and ``clk``       +4.95 ps, +3.56 ps
-   Global route edges over                   3
-   Router markers                            0
-   Drop, default activity, VDD and VSS       2.16%, 1.99%
-   Delay cells, SLVT of the final cells      3.06%, 21.8%
-   Clock tree transition, SS and FF          60.5 ps, 53.6 ps
-   Spare cells, clusters                     1,040, 80
-   Largest distance to a spare flop          26.4 um
-   ========================================  ==================
+   ========================================  ==================  ==================
+   Figure                                    sq-t28              sq-t29
+   ========================================  ==================  ==================
+   Utilization at placement                  62.89%              62.80%
+   Cells at placement, SLVT                  86,715, 15.44%      86,347, 12.93%
+   Setup at SS, layout tool, routed          +14.3 ps            +18.1 ps
+   Hold at FF, ``cfg_clk`` and ``clk``       +4.95 ps, +3.56 ps  +7.19 ps, +8.26 ps
+   Global route edges over                   3                   8
+   Router markers                            0                   0
+   Drop, default activity, VDD and VSS       2.16%, 1.99%        1.86%, 1.91%
+   Delay cells of the final cells            3.06%               3.77%
+   SLVT of the final cells                   21.8%               23.62%
+   Clock tree transition, SS and FF          60.5 ps, 53.6 ps    57.1 ps, 46.4 ps
+   Spare cells, clusters                     1,040, 80           1,040, 80
+   Largest distance to a spare flop          26.4 um             26.3 um
+   ========================================  ==================  ==================
+
+Revision 1.2 synthesizes to 79,988 cells against release 2.0's 80,341, so
+placement, the tree and the repair all start from another netlist, and the
+figures move by as much as between trials of one netlist (Section 1). The
+eight edges over lie one track each at scattered gcells of the band, the
+corridor and the channels of both rows. The SLVT share of sq-t29 is counted by the own
+check of the handed-off netlist (``make check-vt``), that of sq-t28 from its
+final DEF less taps, fill and decaps. The spare clusters stand at the same
+origins as in sq-t28 (dmrs_jce Integration Notes, Section 16.4).
 
 3 Release 2.0 against release 3.0
 =================================
 
-The two releases are compared below, each from its clean-run sign-off
-(signoff-11 for 2.0, signoff-12 for 3.0) and its layout's own reports
-(g15-t5a, sq-t28). The wire length groups are those of the dmrs_jce Block
+The two releases are compared below, each from its sign-off (signoff-13
+for 2.0, sq-signoff-1 for 3.0) and its layout's own reports (g15-t5a,
+sq-t29). The wire length groups are those of the dmrs_jce Block
 Specification, Section 17.10, read by ``scripts/wire_lengths.py`` on both
-final DEFs (run wl-2; wl-1 read sq-t16).
+final DEFs (run wl-3; wl-1 and wl-2 read sq-t16 and sq-t28). The clock tree
+power is the sum of sign-off's power of each clock buffer and clock gate.
 
 .. table:: Release 2.0 against release 3.0
 
@@ -329,17 +353,17 @@ final DEFs (run wl-2; wl-1 read sq-t16).
    Figure                                        2.0                 3.0
    ============================================  ==================  ==================
    Outline                                       346.68 x 173.34 um  245.16 x 245.16 um
-   Setup at SS, worst path                       +18.1 ps            +20.9 ps
-   Hold at FF                                    +2.0 ps             +3.2 ps
-   Read nets, routed                             36,416 um           60,771 um
-   Write nets, routed                            89,656 um           99,971 um
-   Output nets, routed                           192,554 um          187,264 um
-   Wire length, all nets                         781,075 um          834,648 um
-   Global route tracks over                      1                   3
-   Drop, default activity, VDD/VSS               2.22% / 2.09%       2.16% / 1.99%
-   Standard-cell power, sign-off, TT             45.43 mW            48.89 mW
-   Clock tree power, sign-off, TT                17.42 mW            19.89 mW
-   Cells, final                                  93,222              93,919
+   Setup at SS, worst path                       +18.1 ps            +22.4 ps
+   Hold at FF                                    +2.0 ps             +5.0 ps
+   Read nets, routed                             36,416 um           56,374 um
+   Write nets, routed                            89,656 um           101,474 um
+   Output nets, routed                           192,554 um          188,816 um
+   Wire length, all nets                         781,075 um          824,949 um
+   Global route tracks over                      1                   8
+   Drop, default activity, VDD/VSS               2.22% / 2.09%       1.86% / 1.91%
+   Standard-cell power, sign-off, TT             45.43 mW            49.05 mW
+   Clock buffers and gates, sign-off, TT         16.96 mW            19.12 mW
+   Cells, final                                  93,222              94,511
    ============================================  ==================  ==================
 
 The routed layouts are shown below, 2.0 first.
@@ -355,63 +379,64 @@ The routed layouts are shown below, 2.0 first.
 4 Sign-off
 ==========
 
-The clean run signoff-12 (``make -j 2 signoff RECORD=1 SIGNOFF_JOBS=12`` in
-a fresh clone of a479d23) signed release 3.0 off right after release 1.0.
-Every check passed but two: the mutant bar (25 of 30, open on the pending
-list as for every release) and the goal of the standard cells' power,
-48.89 mW against 48.2 mW, which gave SIGNOFF FAIL. The figures are listed
-in the dmrs_jce Block Specification, Section 17.11. The project's checks on
-the same build passed (four-state reset, scan shift, gated flops, clock
-figures, power ratio, floorplan with the pin order, spare cells), and the
-budget check missed the power (49.56 mW by its own run), the VDD drop and
-the 3 global route tracks.
+The clean run signoff-13 (``make -j 2 signoff RECORD=1 SIGNOFF_JOBS=12`` in
+a fresh clone of fd708e8 with an empty HOME) took 8,683 s (2 h 25 min) and
+ended with make's exit 2. Every final DEF equalled that of the earlier
+builds byte for byte (1.0 7f6fdf6efb15fa74, 1.1 ffd8279b35cc66dd, 1.2
+92d20eb8d47d50ee and 2.0 7af7bc599ee39011 as in signoff-12, and 3.0
+f65c132e010a605c as in the build of sq-t29), and release 1.0 to 2.0 gave
+the sign-off figures of signoff-12. Release 3.0 failed one item: the bench
+had thirteen runs, with the still case in a run of its own, and sign-off
+takes twelve at most. Every other check of 3.0 passed or was open on the
+pending list (mutants, power goal). The still case then went into the
+windows run (000e4e4), and ``make sq-signoff RECORD=1 SIGNOFF_JOBS=12`` on
+the same build after a pull to 84975b1 (sq-signoff-1, 1,805 s) signed
+release 3.0 off again: SIGNOFF OPEN, 28 passed, with the mutant bar (25 of
+30, the survivors of revision 1.1) and the power goal (49.05 mW) open on
+the pending list, and the same figures as signoff-13. Synthesis ran again, since the
+design file changed, and gave the same netlist, and of the layout only the
+final stage ran again, since the pending list is among its inputs; the final
+DEF was again f65c132e010a605c.
 
-The clean run took 10,879 s (3 h 1 min) and ended with make's exit 2, on
-the budget checks of 2.0 and 3.0, the recovery check of 1.2 and the power
-goal of 3.0. Its verdicts are listed below. Every final DEF equalled that
-of the earlier builds byte for byte (1.0 7f6fdf6efb15fa74, 1.1
-ffd8279b35cc66dd, 1.2 92d20eb8d47d50ee, 2.0 7af7bc599ee39011 as in
-signoff-11, and 3.0 7fcdc815c3bc86ba as in sq-t28), and runs/signoff.csv
-came back with the rows of 3.0 added and every other row unchanged. The
-lock was within reach of the clone, so every configuration compared it.
-
-.. table:: Verdicts of the clean run signoff-12
+.. table:: Verdicts of the clean run signoff-13 and of sq-signoff-1
 
    =======  ================  ======  ===========================================
    Release  Configuration     Passed  Verdict
    =======  ================  ======  ===========================================
    1.0      dmrs_jce          28      SIGNOFF OPEN (mutants)
-   3.0      dmrs_jce-square   28      SIGNOFF FAIL (power goal; mutants open)
+   3.0      dmrs_jce-square   27      SIGNOFF FAIL (design: 13 bench runs; mutants and power goal open)
    1.1      dmrs_jce-eco1     29      SIGNOFF OPEN (mutants)
    1.2      dmrs_jce-r12      29      SIGNOFF OPEN (mutants)
    2.0      dmrs_jce-g15      29      SIGNOFF OPEN (mutants)
+   3.0      dmrs_jce-square   28      SIGNOFF OPEN (mutants, power goal; sq-signoff-1)
    =======  ================  ======  ===========================================
 
-The release run sq-release-2, ``signoff run signoff/dmrs_jce-square.toml
---release -j 12`` on the build of signoff-12, took 1,676 s and ended as
-below (excerpt of its output); the record check compared 26 figures with
-runs/signoff.csv and passed::
+The project's own checks passed on every release: four-state reset, scan
+shift, gated flops, the SLVT share of the handed-off netlist (1.0 15.83%,
+1.1 15.84%, 1.2 19.52%, 2.0 21.32%, 3.0 23.62%), clock figures and power
+ratio, and for 3.0 the floorplan with the pin order and the spare cells.
+make exited 2 on the recovery check of 1.2 and on the budget checks of 2.0
+(drop and one track) and 3.0 (power, 49.71 mW by its own run, and eight
+tracks). runs/signoff.csv was written again, with only the rows of 3.0
+changed. sq-signoff-1 repeated the own checks of 3.0 with the same figures
+and the same two budget misses (make exit 2), and its rows of 3.0 in
+runs/signoff.csv are the ones committed; they differ from signoff-12's only
+where the layout of revision 1.2 differs.
 
-  FAIL  mutants      1 of 2 items passed, 1641 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught
-  FAIL  goals        8 of 9 items passed, 0 s
-          fail standard_cell_power_mw: 48.888 (at most 48.2)
-  PASS  record       26 of 26 items passed, 0 s
-  SIGNOFF FAIL dmrs_jce-square (not signed off): 29 passed; failed: mutants, goals;
-    not applicable: antenna, levels, faults
-
-The earlier release run sq-release-1, ``signoff run --release`` on trial sq-t16 at
-commit 6313a3c, found two faults of that layout that the final one mends:
-the clock skew of the scan ports (a chain end 89 ps after the mean) and no
-row of runs/signoff.csv for the configuration. Its standard cells drew
-48.06 mW.
+Before the clean run, the mutant check alone on revision 1.2 with the still
+case in a run of its own (sq-mutants-1, 351 s) caught 25 of 30 and 14 of 20,
+with the five survivors of revision 1.1. The release runs sq-release-1 and
+sq-release-2 judged sq-t16 and sq-t28, the layouts of revision 1.1; the
+second failed only on the mutant bar and the power goal and passed the
+record check, 26 of 26.
 
 5 Review
 ========
 
 A fresh review of the plan against the requirements, both specifications,
 release 2.0's records and sq-t1's databases gave S1 to S9 (dmrs_jce Design
-Review). S1 (drop) and S2 (global route) stay open, S6 (the ingest placed
+Review). S1 (drop) is met on the final layout with a thin margin, S2
+(global route) stays open, S6 (the ingest placed
 mid-band) is not fixed, and the rest are fixed.
 
 6 New checks seen failing
@@ -432,6 +457,16 @@ below, and failed as it should.
    Floorplan, pin order          sq-t7's floorplan with two ``s_axis`` pins swapped          failed, exit 1
    Floorplan, two macro rows     generated DEFs with a turned macro, a row off the core's    failed, exit 1
                                  edge, a swapped pair and a narrow corridor
+   SLVT share of the final       release 1.0's hand-off netlist at a limit of 15%, the same  failed, exit 1
+   netlist (every release)       with its scan flops made SLVT, without the macro named,
+                                 and cut short
+   Final-stage gate of 3.0       a pending list that names a routing miss under release      not let through
+                                 1.0's name only; a slack miss under 3.0's name is let
+                                 through
+   Equivalence in CI (3.0)       sq-t29's final netlist with one ``NAND2x1`` turned into a   exit 2, failed
+                                 ``NOR2x1``
+   Timing model comparison       a LEF in place of the newer Liberty view, and a view cut    failed, exit 1
+                                 short
    ============================  ==========================================================  ====================
 
 Without the settings of the square and without the pin order argument, the
@@ -442,7 +477,11 @@ placed DEFs of releases 1.0, 1.2 and 2.0.
 ===============
 
 The spare-cell plan was not tried with a functional change: no metal-only
-ECO was built from the spares. The project's equivalence run passed on the
-final netlist with its spares (sq-equiv-1, tools/README.rst), and sign-off's
-equivalence, RTL, structure and gate-level simulation checks passed on
-sq-t16 with its spares (sq-release-1).
+ECO was built from the spares. The change of revision 1.2, a zero-vector
+flag in each of the tracker's three CORDICs, was laid out again instead
+(sq-t29), which also rebuilt the clock tree and the routes; no ECO script
+or patch for it was written. The project's equivalence runs passed on the
+final netlists with their spares (sq-equiv-1 on sq-t28, sq-equiv-final-1
+and sq-equiv-2 on sq-t29), and sign-off's equivalence, RTL, structure and
+gate-level simulation checks passed on sq-t29 with its spares
+(sq-signoff-1).
