@@ -423,6 +423,27 @@ and the same two budget misses (make exit 2), and its rows of 3.0 in
 runs/signoff.csv are the ones committed; they differ from signoff-12's only
 where the layout of revision 1.2 differs.
 
+The end of sq-signoff-1's output, and the own checks' lines on the
+budgets, is given below (excerpt)::
+
+  PASS  slack        36 of 36 items passed, 258 s
+  PASS  rtl          7 of 7 items passed, 950 s
+  PASS  routing      6 of 6 items passed, 1048 s
+  PASS  gatesim      24 of 24 items passed, 1190 s
+  PASS  drc          3 of 3 items passed, 1263 s
+  OPEN  mutants      1 of 2 items passed, 1325 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught
+  PASS  ir           2 of 2 items passed, 1394 s
+  OPEN  goals        8 of 9 items passed, 0 s
+          fail standard_cell_power_mw: 49.047 (at most 48.2)
+  SIGNOFF OPEN dmrs_jce-square (not signed off): 28 passed; open: mutants, goals;
+    not applicable: antenna, levels, faults, record
+  std-cell power, TT full load                 49.71 mW     <= 48.2 mW  FAIL
+  delay cells, share of final cells              3.77 %       <= 5.0 %  PASS
+  static drop VDD, default activity              1.86 %       <= 2.0 %  PASS
+  static drop VSS, default activity              1.91 %       <= 2.0 %  PASS
+  global route tracks over capacity            8 tracks    <= 0 tracks  FAIL
+
 Before the clean run, the mutant check alone on revision 1.2 with the still
 case in a run of its own (sq-mutants-1, 351 s) caught 25 of 30 and 14 of 20,
 with the five survivors of revision 1.1. The release runs sq-release-1 and
