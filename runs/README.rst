@@ -320,6 +320,9 @@ wl-3                  Wire length of the read, write and output nets of 2.0 agai
                       (dmrs_jce Block Specification, Section 17.10)
 libcmp-5              Timing models of sq-t29 read against 2.0 with
                       ``scripts/compare_liberty.py`` (dmrs_jce Integration Notes, Section 16.2)
+sq-release-3          ``signoff run --release`` of 3.0 on the build of sq-signoff-1 (84975b1,
+                      -j 12, 1,383 s): SIGNOFF FAIL, 29 passed, failed mutants and the power
+                      goal, record 26 of 26 (Square derivative, Section 4)
 ci-time-5             .ci/run in a fresh clone of 84975b1 with an empty environment and HOME,
                       alone on the machine: passed in 1,120 s; release 3.0 to its final stage
                       3 min 18 s, its early sign-off 1 min 53 s, its equivalence 25 s

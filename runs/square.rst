@@ -444,6 +444,13 @@ budgets, is given below (excerpt)::
   static drop VSS, default activity              1.91 %       <= 2.0 %  PASS
   global route tracks over capacity            8 tracks    <= 0 tracks  FAIL
 
+The release run sq-release-3, ``signoff run signoff/dmrs_jce-square.toml
+--release -j 12`` on the build of sq-signoff-1, took 1,383 s and ended in
+SIGNOFF FAIL with 29 passed, failed only on the mutant bar (25 of 30) and
+the power goal (49.047 mW), which the release bars allow no pending row
+for; the record check compared 26 figures with runs/signoff.csv and
+passed.
+
 Before the clean run, the mutant check alone on revision 1.2 with the still
 case in a run of its own (sq-mutants-1, 351 s) caught 25 of 30 and 14 of 20,
 with the five survivors of revision 1.1. The release runs sq-release-1 and
