@@ -109,15 +109,29 @@ start. The core reset clears every core register, which has the effects below.
   is held by the configuration side and completed after the core reset ends
   (Section 8). ``cfg_ack`` never rises while the core reset is in progress,
   and the access is performed once, after the reset. The first ``cfg_clk``
-  edge after ``rst_n`` rises counts as the first below, and the edge depends
-  on the phase of the two clocks. An access in progress when the core reset
-  starts is replayed, which goes straight to the wait for the core's
-  acknowledge, and receives ``cfg_ack`` at the seventh or eighth edge. An
-  access whose ``cfg_req`` rises during the reset, or before the second
-  ``cfg_clk`` edge after ``rst_n`` rises, first loads its address and data,
-  and receives ``cfg_ack`` at the eighth or ninth edge, as simulation of the
-  RTL gave for a request raised 50 ns into the reset and for one raised in
-  the cycle after the release (port-timing-1, 40 phases each).
+  edge after ``rst_n`` rises counts as the first below. The edge depends on
+  the phase of the two clocks and on whether the port took the request before
+  it blocked. The port blocks at most 4 T + 4 C after ``rst_n`` falls (T and
+  C as in Section 3.4), and always before the core reset starts. It replays
+  an access that it took before it blocked, which goes straight to the wait
+  for the core's acknowledge, and loads any other access only after the
+  reset. At the ports this gives the following edges.
+
+  - ``cfg_req`` rises before ``rst_n`` falls: the access is replayed and
+    receives ``cfg_ack`` at the seventh or eighth edge.
+  - ``cfg_req`` rises 4 T + 4 C or more after ``rst_n`` falls, or once the
+    core reset has started (``s_axis_tready`` is low from then), or before
+    the second ``cfg_clk`` edge after ``rst_n`` rises: the access first loads
+    its address and data and receives ``cfg_ack`` at the eighth or ninth
+    edge.
+  - ``cfg_req`` rises between these: the access receives ``cfg_ack`` at the
+    seventh, eighth or ninth edge.
+
+  Simulation of the RTL gave the eighth or ninth edge for a request raised
+  50 ns into the reset and for one raised in the cycle after the release
+  (port-timing-1, 40 phases each). The other edges and the 4 T + 4 C bound
+  are read from the design (the configuration side of the register port and
+  the reset sequencing) and were not simulated in the project's runs.
 
 The configuration side itself is not reset by ``rst_n``.
 

@@ -142,5 +142,17 @@ The configuration reset was not exercised, nor were a short ``rst_n`` pulse
 during a read, a pulse while ``cfg_rst_n`` is asserted, or the other reasons
 for the skid buffer to hold a beat (a write meeting a read, both memory halves
 full). ``cfg_ack`` rising during a core reset was checked only for accesses
-held through the reset. The testbench runs in the simulator only and is not
+held through the reset. Accesses whose ``cfg_req`` rises before ``rst_n``
+falls, or between the fall and the moment the configuration side blocks the
+port, were not exercised. The Interface Specification, Section 3.2, gives them
+the seventh or eighth edge and the seventh, eighth or ninth edge from reading
+the configuration side of the register port and the reset sequencing: the port
+takes a new request only while it is not blocked and replays only an access
+that it took before it blocked, so a request first sampled once the port has
+blocked, which can be before the core reset starts, waits and is loaded after
+the reset and receives the eighth or ninth edge. An earlier text of that
+section gave every access raised before the core reset started the seventh or
+eighth edge; a sweep of request times from 10 ns to 35 ns after the fall of
+``rst_n`` outside the project's runs had shown the ninth for requests raised
+after the port blocked. The testbench runs in the simulator only and is not
 part of the sign-off bench.
