@@ -101,3 +101,24 @@ budget_wall_s: $(EQUIVALENCE_WALL_S)
 endef
 comma := ,
 export EQUIVALENCE_JOB
+
+# A changed netlist against one that the job above has proved against the
+# RTL: both are gate netlists, so no hints, and clock gates stand for the
+# enables of their flops, since the two may group the flops under different
+# gates
+define NETLIST_EQUIVALENCE_JOB
+input_paths: ['in/golden.v', 'in/netlist.v']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]
+mode: replace
+golden_x: free
+clock_gates: as_enables
+clock: ['clk', 'cfg_clk']
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
+threads: $(EQUIVALENCE_THREADS)
+budget_wall_s: $(EQUIVALENCE_WALL_S)
+endef
+export NETLIST_EQUIVALENCE_JOB
