@@ -4,25 +4,26 @@
 
 include = "signoff/dmrs_jce-square.limits.toml"
 name    = "dmrs_jce-square"
-design  = "build/square/design.json"
+design  = "build/square/eco/design.json"
 
-# Release 2.0's netlist, revision 1.1 synthesized at 1.5 GHz, laid out on
-# the square with the settings of releases 1.2, 2.0 and 3.0
+# Revision 1.3 synthesized, which equivalence proves the layout against, and
+# the layout of revision 1.2 with the change of revision 1.3 in metal
 [files]
-synth = "build/square/src/build/synth/dmrs_jce.v"
-def   = "build/square/src/build/flow/6_final.def"
-gds   = "build/square/src/build/flow/6_final.gds"
+synth = "build/square/eco/src/build/synth/dmrs_jce.v"
+def   = "build/square/eco/flow/7_metal.def"
+gds   = "build/square/eco/flow/7_metal.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen pins
+# Frozen layout
 # ---------------------------------------------------------------------------
 
-# The square keeps the ports of release 1.0, names, directions and widths;
-# its pins and outline are new
+# The change of revision 1.3 is made in metal on the final layout of
+# revision 1.2, whose ports, pins and outline are those that sign-off held
+# to release 1.0's ports before the change
 [frozen]
-start  = "build/flow/6_final.def"
-keep   = ["ports"]
-reason = "release 3.0 serves the same chip interfaces as release 1.0 in a square slot, so only its pin positions and outline change"
+start  = "build/square/src/build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "revision 1.3 mends the core reset sequencing in metal, on spare cells of the final layout of revision 1.2, so every cell, fill cell, pin and clock tree cell stays where it was"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -139,15 +140,15 @@ to_ns    = "load_end_ns"
 
 [[rebuilt]]
 committed = "handoff/square/dmrs_jce.lef"
-built     = "build/square/src/build/views/dmrs_jce.lef"
+built     = "build/square/eco/src/build/views/dmrs_jce.lef"
 
 [[rebuilt]]
 committed = "handoff/square/dmrs_jce_SS.lib"
-built     = "build/square/src/build/views/dmrs_jce_SS.lib"
+built     = "build/square/eco/src/build/views/dmrs_jce_SS.lib"
 
 [[rebuilt]]
 committed = "handoff/square/dmrs_jce_FF.lib"
-built     = "build/square/src/build/views/dmrs_jce_FF.lib"
+built     = "build/square/eco/src/build/views/dmrs_jce_FF.lib"
 
 # ---------------------------------------------------------------------------
 # Budgets of the grade

@@ -2,14 +2,15 @@
 # square.mk  Release 3.0, the square derivative of release 2.0
 # ---------------------------------------------------------------------------
 
-# Included by the Makefile after g15.mk. The copy of release 3.0 takes the
-# patched sources of revision 1.1 and the grade's change set and constraints
-# as release 2.0 does, and then the change set of revision 1.2 (square/*.patch:
-# RTL, model and tests), whose vectors the patched case generator writes into
-# the copy. It is laid out with the scripts of release 1.0, the overlays of
-# releases 1.2 and 2.0 and then the files under square/flow, whose settings
-# are read last. The copy's build folder stays when the sources are copied
-# again
+# Included by the Makefile after g15.mk. The layout copy of release 3.0 takes
+# the patched sources of revision 1.1 and the grade's change set and
+# constraints as release 2.0 does, and then the change set of revision 1.2
+# (square/*.patch: RTL, model and tests), whose vectors the patched case
+# generator writes into the copy. It is laid out with the scripts of release
+# 1.0, the overlays of releases 1.2 and 2.0 and then the files under
+# square/flow, whose settings are read last. Revision 1.3, the RTL of the
+# release, is made from that layout in metal alone (last section). The
+# copies' build folders stay when the sources are copied again
 
 SQ_NAME     = square
 SQ_DIR      = build/$(SQ_NAME)
@@ -75,13 +76,8 @@ SQ_BUILD    = $(SQ_SRC)/build
 SQ_SYNTH_NETLIST = $(SQ_BUILD)/synth/$(TOP).v
 SQ_FINAL    = $(SQ_BUILD)/flow/6_final
 
-.PHONY: sq-source sq-test sq-synth sq-floorplan sq-place sq-route sq-flow sq-views \
-        sq-checks sq-equivalence
+.PHONY: sq-source sq-synth sq-floorplan sq-place sq-route sq-flow
 sq-source: $(SQ_DESIGN)
-
-# Model self-test, unit tests, the bench and port timing of revision 1.2
-sq-test: $(SQ_DESIGN)
-	$(MAKE) --no-print-directory -C $(SQ_SRC) test
 
 sq-synth: $(SQ_DESIGN)
 	$(SQ_MAKE) synth
@@ -99,24 +95,132 @@ sq-route: $(SQ_DESIGN)
 sq-flow: $(SQ_DESIGN)
 	$(SQ_MAKE) flow
 
-sq-views: sq-flow
-	$(SQ_MAKE) views
+# ---------------------------------------------------------------------------
+# Revision 1.3 in metal
+# ---------------------------------------------------------------------------
 
-sq-checks: sq-flow
-	$(SQ_MAKE) checks
+# Revision 1.3 mends the core reset sequencing (square/eco/*.patch: RTL and
+# the port timing test). Its copy is the layout copy's sources with that
+# change set, and has no layout stages of its own. The change is made in
+# metal on revision 1.2's final database with the spare cells, and the
+# copy's synthesis serves only the equivalence checks, which prove the
+# changed netlist against revision 1.3
+SQ_ECO_DIR     = $(SQ_DIR)/eco
+SQ_ECO_SRC     = $(SQ_ECO_DIR)/src
+SQ_ECO_FLOW    = $(SQ_ECO_DIR)/flow
+SQ_ECO_BUILD   = $(SQ_ECO_SRC)/build
+SQ_ECO_PATCHES = $(sort $(wildcard square/eco/*.patch))
+SQ_ECO_SCRIPT  = square/eco/metal.tcl
 
-# The handed-off netlist against the RTL of revision 1.2
-sq-equivalence: sq-flow
-	$(SQ_MAKE) equivalence EQUIVALENCE_NETLIST=build/views/$(TOP).v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
+$(SQ_ECO_DIR)/source.sha256: $(SQ_SRC)/design.json FORCE
+	$(call refresh_stamp,$(SQ_DIR)/source.sha256 $(SQ_ECO_PATCHES),tar patch -p1)
 
-# For CI: the netlist of the final database, the last that the flow writes
-.PHONY: sq-equivalence-final sq-early
-sq-equivalence-final: sq-flow
-	$(SQ_MAKE) equivalence EQUIVALENCE_NETLIST=build/flow/6_final.v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
+$(SQ_ECO_SRC)/design.json: $(SQ_ECO_DIR)/source.sha256
+	rm -rf $(SQ_ECO_SRC).new
+	mkdir -p $(SQ_ECO_SRC).new $(SQ_ECO_SRC)/build
+	tar -C $(SQ_SRC) --exclude=./build -cf - . | tar -C $(SQ_ECO_SRC).new -xf -
+	for patch in $(SQ_ECO_PATCHES); do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(SQ_ECO_SRC).new < $$patch || exit 1; \
+	done
+	mv $(SQ_ECO_SRC)/build $(SQ_ECO_SRC).new/build
+	rm -rf $(SQ_ECO_SRC)
+	mv $(SQ_ECO_SRC).new $(SQ_ECO_SRC)
+	touch $@
+
+SQ_ECO_DESIGN = $(SQ_ECO_DIR)/design.json
+SQ_ECO_BENCH  = $(SQ_ECO_DIR)/bench
+
+$(SQ_ECO_DESIGN): $(SQ_ECO_SRC)/design.json
+	@mkdir -p $(SQ_ECO_BENCH)
+	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["bench"]["files"]))'); do \
+	    sed 's#"tests/cases/#"$(SQ_ECO_SRC)/tests/cases/#g' $(SQ_ECO_SRC)/$$file > $(SQ_ECO_BENCH)/$$(basename $$file); \
+	done
+	$(PYTHON) -c "$$eco_design_script" $< $@ $(SQ_ECO_SRC) $(SQ_ECO_BENCH)
+
+# The change on the final database of revision 1.2, run in the layout copy
+# with its settings. It stops without a database if a cell was added,
+# removed or moved, or the router left an open, a short or a marker
+SQ_METAL = $(SQ_ECO_FLOW)/7_metal
+
+$(SQ_METAL).sha256: sq-flow FORCE
+	$(call refresh_stamp,$(SQ_ECO_SCRIPT) $(SQ_FINAL).odb $(SQ_DIR)/source.sha256,$(PNR))
+
+$(SQ_METAL).odb $(SQ_METAL).def $(SQ_METAL).gds $(SQ_METAL).v &: private THREADS = $(SQ_THREADS)
+$(SQ_METAL).odb $(SQ_METAL).def $(SQ_METAL).gds $(SQ_METAL).v &: $(SQ_METAL).sha256
+	@mkdir -p $(SQ_ECO_FLOW)/reports $(SQ_ECO_FLOW)/logs
+	cd $(SQ_SRC) && SDC=constraints/$(TOP)_func.sdc IN_DB=build/flow/6_final.odb \
+	    OUT_DB=$(CURDIR)/$(SQ_METAL).odb OUT_DEF=$(CURDIR)/$(SQ_METAL).def \
+	    REPORTS=$(CURDIR)/$(SQ_ECO_FLOW)/reports THREADS=$(THREADS) \
+	    $(PNR) $(CURDIR)/$(SQ_ECO_SCRIPT) > $(CURDIR)/$(SQ_ECO_FLOW)/logs/metal.log 2>&1 \
+	    || { tail -n 30 $(CURDIR)/$(SQ_ECO_FLOW)/logs/metal.log; exit 1; }
+	@for file in $(SQ_METAL).odb $(SQ_METAL).def $(SQ_METAL).gds $(SQ_METAL).v; do \
+	    test -s $$file || { echo "the metal change wrote no $$file"; exit 1; }; \
+	    touch $$file; \
+	done
+
+# The copy's own targets read the changed database, one folder up from the
+# copy, and have no layout stages to rebuild ahead of it
+SQ_ECO_MAKE = $(MAKE) --no-print-directory -C $(SQ_ECO_SRC) THREADS=$(SQ_THREADS) FLOW_STAGES= \
+    VIEWS_DB=../flow/7_metal.odb VIEWS_GDS=../flow/7_metal.gds
+
+.PHONY: sq-test sq-metal sq-synth-eco sq-views sq-checks sq-equivalence sq-equivalence-final
+sq-metal: $(SQ_METAL).odb
+
+# Model self-test, unit tests, the bench and port timing of revision 1.3
+sq-test: $(SQ_ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(SQ_ECO_SRC) test
+
+# Revision 1.3 synthesized, for the equivalence checks alone
+sq-synth-eco: $(SQ_ECO_DESIGN)
+	$(SQ_ECO_MAKE) synth
+
+sq-views: sq-metal
+	$(SQ_ECO_MAKE) views
+
+sq-checks: sq-metal
+	$(SQ_ECO_MAKE) checks
+
+# The changed netlist comes from another synthesis than revision 1.3's, so
+# it is proved in two steps: revision 1.3 synthesized against its RTL, and
+# the changed netlist against that synthesized one. A direct run against
+# the RTL, with the hints of revision 1.3's synthesis, found no answer in
+# 1,800 s (sq-equiv-r13-1)
+SQ_NETLISTS_DIR = $(SQ_ECO_DIR)/equivalence
+
+.PHONY: sq-equivalence-synth sq-equivalence-metal sq-equivalence-views
+sq-equivalence-synth: sq-synth-eco
+	$(SQ_ECO_MAKE) equivalence EQUIVALENCE_NETLIST=build/synth/$(TOP).v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
+
+# $(1) is the changed netlist
+define sq_netlists
+	rm -rf $(SQ_NETLISTS_DIR)
+	mkdir -p $(SQ_NETLISTS_DIR)/in
+	$(PYTHON) -c '$(drop_scan_outputs)' $(SQ_ECO_BUILD)/synth/$(TOP).v $(SQ_NETLISTS_DIR)/in/golden.v
+	$(PYTHON) -c '$(drop_scan_outputs)' $(1) $(SQ_NETLISTS_DIR)/in/netlist.v
+	printf '%s\n' "$$NETLIST_EQUIVALENCE_JOB" > $(SQ_NETLISTS_DIR)/job.yaml
+	cd $$(realpath $(SQ_NETLISTS_DIR)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	    || { tail -n 30 check.log; exit 1; }
+	tail -n 5 $(SQ_NETLISTS_DIR)/check.log
+endef
+
+sq-equivalence-metal sq-equivalence-views: EQUIVALENCE_LIBS := $(R12_EQUIVALENCE_LIBS)
+sq-equivalence-metal: sq-synth-eco sq-metal
+	$(call sq_netlists,$(SQ_METAL).v)
+
+sq-equivalence-views: sq-synth-eco sq-views
+	$(call sq_netlists,$(SQ_ECO_BUILD)/views/$(TOP).v)
+
+# The handed-off netlist against the RTL of revision 1.3
+sq-equivalence: sq-equivalence-synth
+	$(MAKE) --no-print-directory sq-equivalence-views
+
+# For CI: the netlist that the metal change writes
+sq-equivalence-final: sq-equivalence-synth
+	$(MAKE) --no-print-directory sq-equivalence-metal
 
 # Early sign-off of the placed design: unconstrained endpoints and
 # constraints that match nothing
-sq-early: sq-place
+sq-early: $(SQ_ECO_DESIGN) sq-place
 	signoff run $(SQ_CONFIG) --early $(SQ_BUILD)/flow/3_place.def $(signoff_jobs) --out build/signoff_$(SQ_NAME)_early
 
 .PHONY: sq-picture
@@ -124,8 +228,8 @@ sq-picture: sq-flow
 	$(SQ_MAKE) picture
 
 .PHONY: sq-own-checks
-sq-own-checks: sq-flow
-	$(SQ_MAKE) -k $(OWN_CHECKS)
+sq-own-checks: sq-metal
+	$(SQ_ECO_MAKE) -k $(OWN_CHECKS)
 	$(MAKE) --no-print-directory sq-check-floorplan sq-budgets sq-spares
 
 # The floorplan and scan targets of the placed design, with the square's
@@ -142,14 +246,15 @@ SQ_BUDGETS_DIR = $(SQ_DIR)/budgets
 sq-budgets:
 	@mkdir -p $(SQ_BUDGETS_DIR)
 	$(PYTHON) scripts/check_budgets.py \
-	    --netlist $(SQ_BUILD)/views/$(TOP).v --power $(SQ_BUILD)/power/power_windows.txt \
-	    --ir-report $(SQ_BUILD)/flow/reports/finish_ir_drop.txt \
-	    --grt-report $(SQ_BUILD)/flow/reports/global_route_congestion_final.rpt \
+	    --netlist $(SQ_ECO_BUILD)/views/$(TOP).v --power $(SQ_ECO_BUILD)/power/power_windows.txt \
+	    --ir-report $(SQ_ECO_FLOW)/reports/metal_ir_drop.txt \
+	    --grt-report $(SQ_ECO_FLOW)/reports/metal_route_congestion_final.rpt \
 	    --power-limit 48.2 --delay-limit 5 --ir-limit 2 --overflow-limit 0 \
 	    --report $(SQ_BUDGETS_DIR)/budgets.txt
 
-# Spare cells of the final layout: the mix of 80 clusters, tied inputs, open
-# outputs and the largest distance from a cell to a spare of each kind
+# Spare cells as revision 1.2 was laid out: the mix of 80 clusters, tied
+# inputs, open outputs and the largest distance from a cell to a spare of
+# each kind. The metal change takes four of them, which its report names
 SQ_SPARES_DIR = $(SQ_DIR)/spares
 SQ_SPARE_KINDS = SDFHx1=80 NAND2x1=160 NOR2x1=160 INVx2=320 AOI22x1=80 OAI22x1=80 BUFx4f=80
 SQ_SPARE_REACH = 27
@@ -173,15 +278,16 @@ SQ_HANDOFF = handoff/$(SQ_NAME)
 .PHONY: sq-handoff sq-signoff
 sq-handoff: sq-views
 	@mkdir -p $(SQ_HANDOFF)
-	cp $(SQ_BUILD)/views/$(TOP).lef $(SQ_BUILD)/views/$(TOP)_SS.lib $(SQ_BUILD)/views/$(TOP)_FF.lib $(SQ_HANDOFF)/
+	cp $(SQ_ECO_BUILD)/views/$(TOP).lef $(SQ_ECO_BUILD)/views/$(TOP)_SS.lib $(SQ_ECO_BUILD)/views/$(TOP)_FF.lib \
+	    $(SQ_HANDOFF)/
 
 SQ_SIGNOFF_MISSES = build/signoff_$(SQ_NAME)_misses.txt
 
-sq-signoff: $(SQ_DESIGN) sq-flow sq-views
+sq-signoff: $(SQ_ECO_DESIGN) sq-synth-eco sq-metal sq-views
 	@rm -f $(SQ_SIGNOFF_MISSES)
 	signoff run $(SQ_CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff_$(SQ_NAME) \
 	    || echo 'signoff run of $(SQ_NAME) failed' >> $(SQ_SIGNOFF_MISSES)
-	$(SQ_MAKE) -k $(OWN_CHECKS) || echo 'own checks of $(SQ_NAME) failed' >> $(SQ_SIGNOFF_MISSES)
+	$(SQ_ECO_MAKE) -k $(OWN_CHECKS) || echo 'own checks of $(SQ_NAME) failed' >> $(SQ_SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory sq-check-floorplan || echo 'floorplan check of $(SQ_NAME) failed' >> $(SQ_SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory sq-budgets || echo 'budgets of $(SQ_NAME) missed' >> $(SQ_SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory sq-spares || echo 'spare cells of $(SQ_NAME) missed' >> $(SQ_SIGNOFF_MISSES)
