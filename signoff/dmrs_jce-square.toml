@@ -6,10 +6,13 @@ include = "signoff/dmrs_jce-square.limits.toml"
 name    = "dmrs_jce-square"
 design  = "build/square/eco/design.json"
 
-# Revision 1.3 synthesized, which equivalence proves the layout against, and
-# the layout of revision 1.2 with the change of revision 1.3 in metal
+# Revision 1.2's synthesized netlist with the logic of revision 1.3's change,
+# which the changed layout implements and equivalence proves it against, and
+# the layout of revision 1.2 with that change in metal. A fresh synthesis of
+# revision 1.3 regroups the multipliers, whose products equivalence then
+# cannot decide (sq-signoff-2)
 [files]
-synth = "build/square/eco/src/build/synth/dmrs_jce.v"
+synth = "build/square/eco/synth/dmrs_jce.v"
 def   = "build/square/eco/flow/7_metal.def"
 gds   = "build/square/eco/flow/7_metal.gds"
 

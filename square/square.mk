@@ -111,6 +111,7 @@ SQ_ECO_FLOW    = $(SQ_ECO_DIR)/flow
 SQ_ECO_BUILD   = $(SQ_ECO_SRC)/build
 SQ_ECO_PATCHES = $(sort $(wildcard square/eco/*.patch))
 SQ_ECO_SCRIPT  = square/eco/metal.tcl
+SQ_ECO_CHANGE  = square/eco/change.txt
 
 $(SQ_ECO_DIR)/source.sha256: $(SQ_SRC)/design.json FORCE
 	$(call refresh_stamp,$(SQ_DIR)/source.sha256 $(SQ_ECO_PATCHES),tar patch -p1)
@@ -143,12 +144,12 @@ $(SQ_ECO_DESIGN): $(SQ_ECO_SRC)/design.json
 SQ_METAL = $(SQ_ECO_FLOW)/7_metal
 
 $(SQ_METAL).sha256: sq-flow FORCE
-	$(call refresh_stamp,$(SQ_ECO_SCRIPT) $(SQ_FINAL).odb $(SQ_DIR)/source.sha256,$(PNR))
+	$(call refresh_stamp,$(SQ_ECO_SCRIPT) $(SQ_ECO_CHANGE) $(SQ_FINAL).odb $(SQ_DIR)/source.sha256,$(PNR))
 
 $(SQ_METAL).odb $(SQ_METAL).def $(SQ_METAL).gds $(SQ_METAL).v &: private THREADS = $(SQ_THREADS)
 $(SQ_METAL).odb $(SQ_METAL).def $(SQ_METAL).gds $(SQ_METAL).v &: $(SQ_METAL).sha256
 	@mkdir -p $(SQ_ECO_FLOW)/reports $(SQ_ECO_FLOW)/logs
-	cd $(SQ_SRC) && SDC=constraints/$(TOP)_func.sdc IN_DB=build/flow/6_final.odb \
+	cd $(SQ_SRC) && SDC=constraints/$(TOP)_func.sdc IN_DB=build/flow/6_final.odb CHANGE=$(CURDIR)/$(SQ_ECO_CHANGE) \
 	    OUT_DB=$(CURDIR)/$(SQ_METAL).odb OUT_DEF=$(CURDIR)/$(SQ_METAL).def \
 	    REPORTS=$(CURDIR)/$(SQ_ECO_FLOW)/reports THREADS=$(THREADS) \
 	    $(PNR) $(CURDIR)/$(SQ_ECO_SCRIPT) > $(CURDIR)/$(SQ_ECO_FLOW)/logs/metal.log 2>&1 \
@@ -157,6 +158,15 @@ $(SQ_METAL).odb $(SQ_METAL).def $(SQ_METAL).gds $(SQ_METAL).v &: $(SQ_METAL).sha
 	    test -s $$file || { echo "the metal change wrote no $$file"; exit 1; }; \
 	    touch $$file; \
 	done
+
+# Revision 1.2's synthesized netlist with the change's logic, which the
+# changed layout implements, and which sign-off proves the layout against
+SQ_ECO_SYNTH = $(SQ_ECO_DIR)/synth/$(TOP).v
+
+.PHONY: sq-synth-patched
+sq-synth-patched: sq-synth
+	@mkdir -p $(dir $(SQ_ECO_SYNTH))
+	$(PYTHON) scripts/patch_netlist.py $(SQ_SYNTH_NETLIST) $(SQ_ECO_CHANGE) $(SQ_ECO_SYNTH) --suffix _ASAP7_75t_L
 
 # The copy's own targets read the changed database, one folder up from the
 # copy, and have no layout stages to rebuild ahead of it
@@ -187,7 +197,7 @@ sq-checks: sq-metal
 # 1,800 s (sq-equiv-r13-1)
 SQ_NETLISTS_DIR = $(SQ_ECO_DIR)/equivalence
 
-.PHONY: sq-equivalence-synth sq-equivalence-metal sq-equivalence-views
+.PHONY: sq-equivalence-synth sq-equivalence-metal sq-equivalence-views sq-equivalence-patched
 sq-equivalence-synth: sq-synth-eco
 	$(SQ_ECO_MAKE) equivalence EQUIVALENCE_NETLIST=build/synth/$(TOP).v EQUIVALENCE_LIBS='$(R12_EQUIVALENCE_LIBS)'
 
@@ -203,15 +213,19 @@ define sq_netlists
 	tail -n 5 $(SQ_NETLISTS_DIR)/check.log
 endef
 
-sq-equivalence-metal sq-equivalence-views: EQUIVALENCE_LIBS := $(R12_EQUIVALENCE_LIBS)
+sq-equivalence-metal sq-equivalence-views sq-equivalence-patched: EQUIVALENCE_LIBS := $(R12_EQUIVALENCE_LIBS)
 sq-equivalence-metal: sq-synth-eco sq-metal
 	$(call sq_netlists,$(SQ_METAL).v)
 
 sq-equivalence-views: sq-synth-eco sq-views
 	$(call sq_netlists,$(SQ_ECO_BUILD)/views/$(TOP).v)
 
-# The handed-off netlist against the RTL of revision 1.3
+sq-equivalence-patched: sq-synth-eco sq-synth-patched
+	$(call sq_netlists,$(SQ_ECO_SYNTH))
+
+# The patched and the handed-off netlists against the RTL of revision 1.3
 sq-equivalence: sq-equivalence-synth
+	$(MAKE) --no-print-directory sq-equivalence-patched
 	$(MAKE) --no-print-directory sq-equivalence-views
 
 # For CI: the netlist that the metal change writes
@@ -283,7 +297,7 @@ sq-handoff: sq-views
 
 SQ_SIGNOFF_MISSES = build/signoff_$(SQ_NAME)_misses.txt
 
-sq-signoff: $(SQ_ECO_DESIGN) sq-synth-eco sq-metal sq-views
+sq-signoff: $(SQ_ECO_DESIGN) sq-synth-patched sq-metal sq-views
 	@rm -f $(SQ_SIGNOFF_MISSES)
 	signoff run $(SQ_CONFIG) $(signoff_record) $(signoff_jobs) --out build/signoff_$(SQ_NAME) \
 	    || echo 'signoff run of $(SQ_NAME) failed' >> $(SQ_SIGNOFF_MISSES)

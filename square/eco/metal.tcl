@@ -28,37 +28,42 @@ foreach inst [$block getInsts] {
 # Change
 # =============================================================================
 
-# The nets are those of revision 1.2's netlist, in which the reset root
-# takes u_reset._18_ (the synchronized blocked level) and the port's next
-# state takes u_cfg_port._190_ (not blocked, no acknowledge), _191_ and
-# _0964_ (blocked). Revision 1.3 holds the root with itself, and lets the
-# port take or resume an access only with the synchronized notice low too:
-#   root_held = blocked_sync | reset_root       (u_reset._03_, _17_ are their QN)
-#   port_busy = blocked | notice_sync | ack_sync (_034_ is the notice's QN)
-#   port_free = !port_busy
-#   load_hold = blocked | (LOAD or REPLAY) & notice_sync (net389 is state[0]'s QN)
-# Each gate: name of the net it drives, spare kind, input pins and their nets
-set gates {
-  u_reset.root_held     NAND2x1 {A u_reset._03_ B u_reset._17_}
-  u_cfg_port.port_busy  NAND2x1 {A u_cfg_port._190_ B u_cfg_port._034_}
-  u_cfg_port.port_free  INVx2   {A u_cfg_port.port_busy}
-  u_cfg_port.load_hold  OAI22x1 {A1 u_cfg_port._072_ A2 u_cfg_port._072_ B1 net389 B2 u_cfg_port._034_}
+# Gates (net, spare kind, input pins and nets) and moved inputs (cell, its
+# kind, pin, net before, net after), as the change file lists them
+set gates {}
+set moves {}
+set change_file [open [stage_env CHANGE]]
+foreach line [split [read $change_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  switch [lindex $fields 0] {
+    gate {
+      lappend gates [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 end]
+    }
+    move {
+      if {[llength $fields] != 6} {
+        error "change line not read: $line"
+      }
+      lappend moves {*}[lrange $fields 1 end]
+    }
+    default {
+      error "change line not read: $line"
+    }
+  }
 }
-
-# Inputs that move to the new nets: cell, its master, pin, net before, net after
-set moves {
-  u_reset._37_     AND2x2_ASAP7_75t_R  B  u_reset._18_     u_reset.root_held
-  u_cfg_port._487_ AO32x1_ASAP7_75t_R  A2 u_cfg_port._190_ u_cfg_port.port_free
-  u_cfg_port._491_ AO32x1_ASAP7_75t_R  A1 u_cfg_port._190_ u_cfg_port.port_free
-  u_cfg_port._398_ OA211x2_ASAP7_75t_R C  u_cfg_port._191_ u_cfg_port.port_busy
-  u_cfg_port._391_ OR2x2_ASAP7_75t_R   A  _0964_           u_cfg_port.load_hold
+close $change_file
+if {[llength $gates] == 0 || [llength $moves] == 0} {
+  error "no gates or no moves in [stage_env CHANGE]"
 }
 
 # The start netlist must be the one that the change was worked out on
-foreach {name master pin before after} $moves {
+foreach {name kind pin before after} $moves {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "$name is not a $master of the start database"
+  if {$inst eq "NULL" || ![string match ${kind}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    error "$name is not a $kind of the start database"
   }
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL" || [$net getName] ne $before} {
@@ -117,7 +122,7 @@ proc gate_anchor {block net_name pins moves} {
       }
     }
   }
-  foreach {name master pin before after} $moves {
+  foreach {name kind pin before after} $moves {
     if {$after eq $net_name} {
       lappend points [inst_centre [$block findInst $name]]
     }
@@ -192,7 +197,7 @@ foreach {net_name kind pins} $gates {
   lappend taken [list $net_name [$best getName] $kind [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]]
 }
 
-foreach {name master pin before after} $moves {
+foreach {name kind pin before after} $moves {
   set iterm [[$block findInst $name] findITerm $pin]
   touch [$iterm getNet]
   $iterm disconnect
