@@ -41,8 +41,9 @@ holds the reset, handshake and error timing that the dmrs_jce Interface
 Specification gives. ``make eco-test`` runs the same tests on the patched
 sources of revision 1.1, ``make g15-test`` on those of release 2.0, whose
 port timing and four-state reset tests run at 666.6 ps, and ``make sq-test``
-on those of revision 1.2, release 3.0's RTL, whose windows run adds a
-still case.
+on those of revision 1.3, release 3.0's RTL, whose windows run adds a
+still case and whose port timing test adds core resets that follow another
+reset closely.
 
 The flow needs the installed sign-off command ``signoff``, which the
 configurations in signoff/ set up. The parts that belong to a particular

@@ -206,14 +206,20 @@ The findings of the three reviews and the later ones are listed below.
        macro's word reaches the join register 11 cycles after issue.
      - workload, orders
    * - D7
-     - Resets overlap and ``cfg_rst_n`` is released first (worked in
-       Section 3.1). A
-       configuration side that resets to "not blocked" lets the core reset
-       end while ``rst_n`` is still asserted.
+     - Resets overlap or follow each other closely (worked in Section 3.1).
+       A core reset that starts on a blocked level left from the
+       configuration reset or from an earlier core reset ends when that
+       level falls, while ``rst_n`` is still asserted, and the stream port
+       takes beats for about 15 cycles.
      - moderate
-     - The block register of the configuration side resets to blocked and
-       is cleared only after it has seen the core reset request released.
-     - reset_min
+     - The block register of the configuration side resets to blocked. In
+       revision 1.3 the reset root holds itself until the synchronized
+       ``rst_n`` request ends, and the port takes or resumes an access only
+       while the synchronized reset notice is low as well as the blocked
+       level. Revisions 1.0 to 1.2 keep the fault.
+     - reset_min; port timing of revision 1.3, a core reset after a
+       configuration reset and two core resets close together (fails on
+       revision 1.2)
    * - D8
      - A beat counter just wide enough for 1,536 beats wraps, so a tile of
        2,432 beats in slot 0 counts 384 and passes as a legal one-slot tile
@@ -712,9 +718,23 @@ blocked" for the two ``cfg_clk`` cycles that the core reset request takes to
 reach it, and that level crosses into ``clk`` two cycles later. A core reset
 formed from the request and the blocked level then ends for a few cycles while
 ``rst_n`` is asserted, and the core can take a beat or serve a register
-request inside what the ports see as a reset. Resetting the block register to
-blocked removes the gap, because the configuration side then leaves its reset
-blocked and unblocks only on a released core reset request.
+request inside what the ports see as a reset.
+
+Resetting the block register to blocked closes that gap, but not two others
+of the same kind. The blocked level shows the reset notice as the
+synchronizer sampled it two ``cfg_clk`` edges earlier. Where ``rst_n`` falls
+just after ``cfg_rst_n`` rises, the level can take a sample from before the
+notice rose. Where it falls again just after an earlier core reset, the level
+is still high from that reset and can take the short low of the notice
+between the two. Either way the core reset has already started on the
+blocked level, and it ends for one ``cfg_clk`` cycle and about 15 ``clk``
+cycles while ``rst_n`` is low. In revision 1.3 the reset root, once set,
+holds itself until the request ends, and the port takes or resumes an access
+only while the synchronized notice is low too, which keeps it blocked
+through a single low sample. A notice that is low for two samples can still
+open the port for a cycle while the core reset runs. An access taken then is
+dropped when the level rises again and replayed after the reset, which the
+interface specification gives as the seventh, eighth or ninth edge.
 
 3.2 Beat counter wrap (D8)
 --------------------------

@@ -635,13 +635,18 @@ the netlist of 2.0, whose chains hold the same flops in another order.
 Release 3.0 is release 2.0 for a square slot (dmrs_jce Block
 Specification, Section 17). Its registers, ``ID``, clocks, reset lengths
 and port budgets are those of release 2.0 (Section 15), so the chip's
-clocking and software need no change. Its RTL is revision 1.2, whose
-function differs from release 2.0's in one point: a zero correlation,
+clocking and software need no change. Its RTL is revision 1.3, whose
+function differs from release 2.0's in two points. A zero correlation,
 which a still channel below about -33 dBFS gives, has the angle 0, where
 releases 1.0 to 2.0 filter it as a phase step of about 100 degrees per
-slot (dmrs_jce Tracker Numerics, Section 3). The netlist, the outline, the
-pins and the abstract are new, and the layout carries spare cells for
-metal-only changes. The views are in handoff/square.
+slot (dmrs_jce Tracker Numerics, Section 3). A core reset that starts
+shortly after a configuration reset or another core reset runs without a
+break until after ``rst_n`` rises, where releases 1.0 to 2.0 can end it for
+about 15 cycles while ``rst_n`` is low and take stream beats meanwhile
+(dmrs_jce Interface Specification, Section 3.2). The netlist, the outline,
+the pins and the abstract are new, and the layout carries spare cells for
+metal-only changes, four of which carry the reset change of revision 1.3.
+The views are in handoff/square.
 
 16.1 Outline and pins
 ---------------------

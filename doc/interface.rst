@@ -17,9 +17,12 @@ values of the joint estimates and of the slot information are those of the
 bit-exact reference model of the project, whose formats and rounding points
 are given in the dmrs_jce Block Specification, Section 4.
 
-Two revisions are specified. Revision 1.1 adds the ``SATURATION`` register
-(Section 6.4) and a new ``ID`` value, and is otherwise the same as revision
-1.0 at every port and register.
+Revision 1.1 adds the ``SATURATION`` register (Section 6.4) and a new
+``ID`` value, and is otherwise the same as revision 1.0 at every port and
+register. Revision 1.2 changes only the values for a still channel of low
+level (dmrs_jce Tracker Numerics, Section 3). Revision 1.3, the RTL of
+release 3.0, keeps a core reset running until after ``rst_n`` rises where it
+starts shortly after an earlier reset (Section 3.2).
 
 2 Ports
 =======
@@ -88,7 +91,9 @@ register (Section 3.4). Their periods are listed below.
 ``rst_n`` may be asserted and released at any time. It is synchronized into
 ``clk``, and the request then passes to the configuration side, which blocks
 the register port and answers back. Only then does the internal core reset
-start. The core reset clears every core register, which has the effects below.
+start. Once started, it runs until after ``rst_n`` rises, whatever either
+reset does meanwhile. The core reset clears every core register, which has
+the effects below.
 
 * Every tile held by the block, complete or partial, is discarded, and so are
   beats accepted after ``rst_n`` falls but before the core reset starts. Both
@@ -111,15 +116,18 @@ start. The core reset clears every core register, which has the effects below.
   and the access is performed once, after the reset. The first ``cfg_clk``
   edge after ``rst_n`` rises counts as the first below. The edge depends on
   the phase of the two clocks and on whether the port took the request before
-  it blocked. The port blocks at most 4 T + 4 C after ``rst_n`` falls (T and
-  C as in Section 3.4), and always before the core reset starts. It replays
-  an access that it took before it blocked, which goes straight to the wait
-  for the core's acknowledge, and loads any other access only after the
-  reset. At the ports this gives the following edges.
+  it blocked. The port stops taking accesses at most 4 T + 3 C after
+  ``rst_n`` falls (T and C as in Section 3.4) and drops an access already
+  sent to the core at most 4 T + 4 C after the fall. It replays an access
+  that it took before it blocked, which goes straight to the wait for the
+  core's acknowledge, and loads any other access only after the reset. Where
+  ``rst_n`` falls 8 T + 4 C or more after an earlier rise of ``rst_n`` and
+  after the rise of ``cfg_rst_n``, the port blocks before the core reset
+  starts, and the edges at the ports are the following.
 
   - ``cfg_req`` rises before ``rst_n`` falls: the access is replayed and
     receives ``cfg_ack`` at the seventh or eighth edge.
-  - ``cfg_req`` rises 4 T + 4 C or more after ``rst_n`` falls, or once the
+  - ``cfg_req`` rises 4 T + 3 C or more after ``rst_n`` falls, or once the
     core reset has started (``s_axis_tready`` is low from then), or before
     the second ``cfg_clk`` edge after ``rst_n`` rises: the access first loads
     its address and data and receives ``cfg_ack`` at the eighth or ninth
@@ -127,11 +135,28 @@ start. The core reset clears every core register, which has the effects below.
   - ``cfg_req`` rises between these: the access receives ``cfg_ack`` at the
     seventh, eighth or ninth edge.
 
-  Simulation of the RTL gave the eighth or ninth edge for a request raised
-  50 ns into the reset and for one raised in the cycle after the release
-  (port-timing-1, 40 phases each). The other edges and the 4 T + 4 C bound
-  are read from the design (the configuration side of the register port and
-  the reset sequencing) and were not simulated in the project's runs.
+  Where ``rst_n`` falls sooner after either rise, or while ``cfg_rst_n`` is
+  asserted, the core reset can start on the blocked level of that earlier
+  reset, and the port can take or resume an access for one or two cycles
+  while the core reset runs. Any access that is not acknowledged before the
+  core reset starts then receives ``cfg_ack`` at the seventh, eighth or
+  ninth edge, and it is still performed once, after the reset. One raised
+  before the second ``cfg_clk`` edge after ``rst_n`` rises receives it at
+  the eighth or ninth, as above. In revisions
+  1.0 to 1.2 such a core reset could stop for about 15 ``clk`` cycles while
+  ``rst_n`` was low (dmrs_jce Design Review, D7).
+
+  Simulation of revision 1.3 at T = 666.6 ps (sq-test-r13-1, port timing
+  test) gave the edges above in 7,244 trials. In the first sweep ``rst_n``
+  fell from 20 ns before to 25 ns after the rise of ``cfg_rst_n``, in steps
+  of 0.25 ns at 8 phases, with a read raised 11.3 ns after that rise. In the
+  second a pulse of ``rst_n`` followed another by 0 ns to 100 ns at 6
+  phases, with one access raised before, in or between the two. No trial
+  took a beat or raised ``cfg_ack`` during a core reset, ``s_axis_tready``
+  rose at the sixth ``clk`` edge after every release, and each access was
+  performed once, with 1,872 of them acknowledged before the core reset
+  started (Section 8). Revision 1.2 took beats in 660 and 1,535 of the
+  trials (reset-overlap-1).
 
 The configuration side itself is not reset by ``rst_n``.
 

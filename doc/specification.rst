@@ -24,8 +24,10 @@ The ports, stream formats, registers and the outcome wherever requests meet
 are given in the dmrs_jce Interface Specification. Revision 1.1 adds the
 ``SATURATION`` register (Section 4.5) and is built as a functional ECO on the
 routed layout of revision 1.0, as the dmrs_jce Saturation Status ECO Plan
-describes. Revision 1.2, the RTL of release 3.0, is revision 1.1 with a
-zero correlation given the angle 0 (Section 6).
+describes. Revision 1.2 is revision 1.1 with a zero correlation given the
+angle 0 (Section 6). Revision 1.3, the RTL of release 3.0, is revision 1.2
+with the core reset sequencing of Section 8.2 mended, and is built in metal
+on the spare cells of revision 1.2's layout (Section 17.8).
 
 2 Function
 ==========
@@ -518,7 +520,7 @@ recursion and schedule. Its main points are these.
 * A 20-iteration CORDIC in vectoring mode, after a pre-rotation into the
   right half plane, gives the angle of C(s) as a 32-bit binary angle and its
   magnitude, whose gain is removed by a constant multiply. A zero C(s) gives
-  the angle 0 in revision 1.2 (release 3.0) and 99.88 degrees, the sum of
+  the angle 0 from revision 1.2 on (release 3.0) and 99.88 degrees, the sum of
   the angle table, in revisions 1.0 and 1.1 (Tracker Numerics, Section 3).
 * rho(s) = abs(C(s)) / ((P(s-1) + P(s)) / 2) is formed by a divider and
   saturates at 0xFFFF in unsigned Q1.15. A window opens at slot s when rho(s)
@@ -657,10 +659,15 @@ register access is acknowledged while the register file is in reset.
    request.
 
 While ``cfg_rst_n`` is asserted the blocked level reads as blocked, so a core
-reset never waits for a configuration side in reset. The block register of
-the configuration side resets to blocked and is cleared only after it has
-seen the core reset request released, so releasing ``cfg_rst_n`` during a core
-reset never ends the core reset early.
+reset never waits for a configuration side in reset, and the block register
+resets to blocked. The blocked level shows the reset notice as it was two
+``cfg_clk`` edges earlier, so a core reset that starts shortly after a
+configuration reset or after another core reset can start on a level left
+from that reset, which can then fall while ``rst_n`` is low. In revision
+1.3 the reset root holds itself from its rise until the synchronized request
+ends, so a core reset runs without a break until after ``rst_n`` rises, and
+the port takes or resumes an access only while the synchronized notice is
+low as well as the blocked level (dmrs_jce Design Review, D7).
 
 The configuration reset alone clears the configuration side and leaves the
 core running. Because the port registers clear at the fourth ``cfg_clk`` edge
@@ -1524,14 +1531,16 @@ Section 3).
 
 Release 3.0 places the block in a square slot of another chip. It keeps the
 clock, the port budgets and the edge of each interface of release 2.0. Its
-RTL is revision 1.2, which is revision 1.1 with the grade's change set and
-the angle 0 for a zero correlation (Section 6; Tracker Numerics, Section 3),
-synthesized at 666.6 ps; its function differs from release 2.0's only for a
-zero correlation. The outline is a square of release 1.0's area, and
-the floorplan, the pins, the grid and the clock tree are laid out again for
-it. Release 3.0 is the first layout of the block with spare cells, so that a
-later functional fix can be made in metal alone. Releases 1.0 to 2.0 keep
-their sources, settings and layouts.
+layout is that of revision 1.2, which is revision 1.1 with the grade's
+change set and the angle 0 for a zero correlation (Section 6; Tracker
+Numerics, Section 3), synthesized at 666.6 ps. Its RTL is revision 1.3,
+which also mends the core reset sequencing (Section 8.2) and was made in
+metal alone on that layout's spare cells (Section 17.8). Its function
+differs from release 2.0's for a zero correlation and for a core reset that
+closely follows another reset. The outline is a square of release 1.0's
+area, and the floorplan, the pins, the grid and the clock tree are laid out
+again for it. Releases 1.0 to 2.0 keep their sources, settings and
+layouts.
 
 17.2 Outline
 ------------
@@ -1753,7 +1762,21 @@ synthesized one and with the RTL, in which the spare flops have no
 function: with the shift enable held low they feed only the next flop's
 scan input. A project check (make sq-spares) holds the count and mix, the
 ties and open outputs, the scan links of the spare flops and the largest
-distance from every standard cell to a spare of each kind.
+distance from every standard cell to a spare of each kind, on the layout
+before any change.
+
+Revision 1.3 was the first change made on the spares (Section 8.2). It took
+two ``NAND2x1``, one ``INVx2`` and one ``OAI22x1`` of one cluster, 8 to 11
+um from the gates that they serve, and moved five inputs of existing gates
+onto their outputs. No cell was added, removed or moved, and 14 nets were
+routed again (sq-metal-2), so 1,036 spares remain free. One change file
+lists the gates and the moved inputs. The change script checks the start
+netlist that it was worked out on, picks the nearest free spare of each
+kind, and writes no database if a cell moved or the router left an open, a
+short or a marker. The same file patches revision 1.2's synthesized
+netlist, which is proved equal to revision 1.3 synthesized, and sign-off
+proves the changed layout against that patched netlist and holds its base
+layers to those of revision 1.2's layout.
 
 17.9 Targets and their measurement
 ----------------------------------

@@ -73,8 +73,8 @@ step moves clockwise when y is at least 0 (z grows by the table angle), and
 counter-clockwise otherwise. The final z is the angle of C(s), and the final x
 is K abs(C(s)) 2^6.
 
-A zero C(s) (narrowed re = im = 0) has no angle. In revision 1.2, the RTL
-of release 3.0, vectoring keeps z at 0 for it through all 20 steps, so its
+A zero C(s) (narrowed re = im = 0) has no angle. From revision 1.2 on (the
+RTL of release 3.0 is revision 1.3), vectoring keeps z at 0 for it through all 20 steps, so its
 angle is 0 and x stays 0, as atan2(0, 0) = 0 of IEEE 754. A still,
 noise-free channel of low level, whose lag products and powers all round to
 0, therefore measures phase 0 and step 0 on every slot. In revisions 1.0 and

@@ -159,6 +159,8 @@ signoff-13            sign-off     +18.1   0       +2.0            0     37,593 
                                                                                    Section 4 (2.0, clean run)
 sq-signoff-1          sign-off     +22.4   0       +5.0            0     37,765    Square derivative,
                                                                                    Section 4 (3.0)
+sq-metal-2            metal        +18.1   0       +7.2   8        0     37,765    Reset sequencing in metal,
+                                                                                   Section 4 (3.0)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -326,6 +328,37 @@ sq-release-3          ``signoff run --release`` of 3.0 on the build of sq-signof
 ci-time-5             .ci/run in a fresh clone of 84975b1 with an empty environment and HOME,
                       alone on the machine: passed in 1,120 s; release 3.0 to its final stage
                       3 min 18 s, its early sign-off 1 min 53 s, its equivalence 25 s
+reset-overlap-1       Port timing test of revision 1.3 on revision 1.2's sources: FAIL, beats
+                      taken with ``rst_n`` low in 660 of 1,448 and 1,535 of 5,796 trials (Reset
+                      sequencing in metal, Section 2)
+sq-test-r13-1         ``make sq-test`` on revision 1.3 (4 min 38 s): model, unit tests, 12 bench
+                      runs and port timing with the reset sweeps passed (Reset sequencing in
+                      metal, Section 2)
+sq-t30                Revision 1.3 laid out anew with sq-t29's settings: setup +17.7 ps, drop
+                      2.47% and 2.54%, 15 tracks over; not kept (Reset sequencing in metal,
+                      Section 3)
+sq-metal-1            First change in metal, with the layout's own net of state[0]'s inverse
+                      (``net389``); same figures as sq-metal-2, replaced by it so that the
+                      synthesized netlist takes the same change (Reset sequencing in metal,
+                      Section 4)
+sq-equiv-r13-1        Changed netlist of sq-metal-1 against the RTL of revision 1.3 with the
+                      hints of its synthesis: INCONCLUSIVE at 1,800 s (tools/README.rst)
+sq-equiv-r13-2,       ``make sq-equivalence-final``: revision 1.3 synthesized against its RTL,
+sq-equiv-r13-3        then the changed netlist of sq-metal-1 (104 s) and of sq-metal-2 against
+                      it: equivalent
+sq-equiv-bad-2        The second step with the change's ``OAI22x1`` turned ``AOI22x1``:
+                      NOT-EQUIVALENT, exit 1
+sq-equiv-patched-1    ``make sq-equivalence-patched``: revision 1.2's synthesized netlist with
+                      the change against revision 1.3 synthesized: equivalent
+patch-bad-1           ``scripts/patch_netlist.py`` with a move whose net before is wrong: exit 1,
+                      no netlist written
+libcmp-6              Timing models of sq-metal-2 read against those of sq-t29: minimum
+                      ``cfg_clk`` period 3.03 to 3.07 ns at SS, setup and hold of ``cfg_req``
+                      up to +0.36 ps and +0.33 ps, every other arc within 0.09 ps
+sq-signoff-2          ``make sq-signoff RECORD=1 SIGNOFF_JOBS=12`` on sq-metal-1 against revision
+                      1.3 synthesized: SIGNOFF FAIL on equivalence, 92 multiplier product
+                      registers undecided; 27 passed, frozen among them (Reset sequencing in
+                      metal, Section 5)
 ===================== ==========================================================================
 
 4 Records
@@ -364,4 +397,6 @@ Speed grade trials                                 Timing, trials and result of 
 Square derivative                                  Trials, comparison with 2.0 and sign-off of release 3.0
 Zero correlation angle                             The angle of a zero correlation, revision 1.2 and its
                                                    still-channel test
+Reset sequencing in metal                          The core reset after another reset, revision 1.3, its
+                                                   test and its change in metal on release 3.0
 ================================================== ==========================================================

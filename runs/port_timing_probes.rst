@@ -138,21 +138,20 @@ metastability in general, is not seen. The netlist was not simulated. The
 figures rest on the phases sampled, which are listed in the table above, and
 a band edge can move by a step when more are taken.
 
-The configuration reset was not exercised, nor were a short ``rst_n`` pulse
-during a read, a pulse while ``cfg_rst_n`` is asserted, or the other reasons
-for the skid buffer to hold a beat (a write meeting a read, both memory halves
-full). ``cfg_ack`` rising during a core reset was checked only for accesses
-held through the reset. Accesses whose ``cfg_req`` rises before ``rst_n``
-falls, or between the fall and the moment the configuration side blocks the
-port, were not exercised. The Interface Specification, Section 3.2, gives them
-the seventh or eighth edge and the seventh, eighth or ninth edge from reading
-the configuration side of the register port and the reset sequencing: the port
-takes a new request only while it is not blocked and replays only an access
-that it took before it blocked, so a request first sampled once the port has
-blocked, which can be before the core reset starts, waits and is loaded after
-the reset and receives the eighth or ninth edge. An earlier text of that
-section gave every access raised before the core reset started the seventh or
-eighth edge; a sweep of request times from 10 ns to 35 ns after the fall of
-``rst_n`` outside the project's runs had shown the ninth for requests raised
-after the port blocked. The testbench runs in the simulator only and is not
+In port-timing-1 the configuration reset was not exercised, nor were a
+short ``rst_n`` pulse during a read, a pulse while ``cfg_rst_n`` is
+asserted, or the other reasons for the skid buffer to hold a beat (a write
+meeting a read, both memory halves full). The port timing test of revision
+1.3 adds a core reset that falls 20 ns before to 25 ns after the release of
+``cfg_rst_n``, and two core resets 0 to 100 ns apart with accesses raised
+before, in and between them (Reset sequencing in metal, Section 2). Its
+sweeps give the edges of Section 3.2 of the Interface Specification for
+requests raised before ``rst_n`` falls, early and late in the reset and in
+the first cycle after it, with the case boundaries taken at their nominal
+times. They hold ``cfg_rst_n`` low only before the core reset, and raise no
+request while it is low, which the master must not do. The test reports the
+edge of a request raised in the first cycle after a second reset that
+closely follows the first (the eighth or ninth in 661 accesses) but does not
+check it against the eighth or ninth that the specification gives.
+The testbench runs in the simulator only and is not
 part of the sign-off bench.

@@ -504,11 +504,11 @@ placed DEFs of releases 1.0, 1.2 and 2.0.
 7 Runs not made
 ===============
 
-The spare-cell plan was not tried with a functional change: no metal-only
-ECO was built from the spares. The change of revision 1.2, a zero-vector
-flag in each of the tracker's three CORDICs, was laid out again instead
-(sq-t29), which also rebuilt the clock tree and the routes; no ECO script
-or patch for it was written. The project's equivalence runs passed on the
+The change of revision 1.2, a zero-vector flag in each of the tracker's
+three CORDICs, was laid out again (sq-t29), which also rebuilt the clock
+tree and the routes; no ECO script or patch for it was written. The
+spare-cell plan was first used by revision 1.3, whose reset change was made
+in metal on sq-t29 (Reset sequencing in metal). The project's equivalence runs passed on the
 final netlists with their spares (sq-equiv-1 on sq-t28, sq-equiv-final-1
 and sq-equiv-2 on sq-t29), and sign-off's equivalence, RTL, structure and
 gate-level simulation checks passed on sq-t29 with its spares
