@@ -709,14 +709,19 @@ the arcs of that kind, of the change of each table's largest entry.
 
 The pin list, directions, buses and arcs are the same as in release 2.0.
 The register port's hold and clock-to-output change most, since its pins
-now stand in the corridor and its logic beside them.
+now stand in the corridor and its logic beside them. The change in metal
+of revision 1.3 moves the register port's arcs by up to 0.4 ps and the
+minimum ``cfg_clk`` period from 3.03 to 3.07 ns at SS, and no other arc by
+more than 0.09 ps (libcmp-6, against the views of sq-t29 that the table
+reads).
 
 16.3 Power and drop
 -------------------
 
 The power of one instance is listed below against release 2.0, on the
 bench's workload with the windows of Section 11, from the power runs of
-release 3.0 (sq-signoff-1 and the power ratio check of signoff-13) and of
+release 3.0 (sq-signoff-3 and its power ratio check, the same as before the
+change in metal) and of
 release 2.0 (g15-signoff-1; its clock buffers and gates from signoff-13,
 as the sum of sign-off's power of each clock buffer and clock gate). The figures rest on the typical-only macro view and are
 estimates.
@@ -742,7 +747,7 @@ the tree runs in idle too. The standard cells exceed the grade's budget of
 48.2 mW (sign-off reads 49.05 mW).
 
 The static IR drop of the block on both bases is listed below. On the
-default-activity basis the chip grid keeps 1.14% of the supply on VDD and
+default-activity basis the chip grid keeps 1.15% of the supply on VDD and
 1.09% on VSS, against 0.78% and 0.91% with 2.0.
 
 .. table:: Static IR drop of release 3.0
@@ -750,8 +755,8 @@ default-activity basis the chip grid keeps 1.14% of the supply on VDD and
    ==============================  ======  =============  ===============  ================  ===============
    Basis                           Power   Supply         Block, VDD/VSS   Left to the chip  Run
    ==============================  ======  =============  ===============  ================  ===============
-   Sign-off, workload's activity   143 mW  0.70 V (TT)    0.18% / 0.24%    2.82% / 2.76%     sq-signoff-1
-   Layout flow, default activity   318 mW  0.63 V (SS)    1.86% / 1.91%    1.14% / 1.09%     sq-t29
+   Sign-off, workload's activity   143 mW  0.70 V (TT)    0.18% / 0.24%    2.82% / 2.76%     sq-signoff-3
+   Layout flow, default activity   318 mW  0.63 V (SS)    1.85% / 1.91%    1.15% / 1.09%     sq-metal-2
    ==============================  ======  =============  ===============  ================  ===============
 
 16.4 Spare cells
@@ -766,7 +771,11 @@ from the ungated ``clk``, take the shift enable, stand on the scan chains
 and have their data input tied, so a change that uses one frees its data
 input and reads its output, and leaves it on its chain. The chip's scan
 patterns cover them. No standard cell is farther than 26.3 um from a spare
-of each kind (make sq-spares on the final layout, sq-t29). The cluster origins
+of each kind (make sq-spares on the layout of revision 1.2, sq-t29). The
+change of revision 1.3 took both ``NAND2x1``, one ``INVx2`` and the
+``OAI22x1`` of the cluster at (116.2, 44.0) in the south corridor, and the
+other 1,036 spares remain free (dmrs_jce Block Specification, Section
+17.8). The cluster origins
 (x, y in um, from the die's south-west corner, each at the west end of its
 run) are listed below by region.
 

@@ -1846,11 +1846,10 @@ because the output unit spreads into the eastern channels.
 
 The figures of release 3.0 against its targets are listed below. They come
 from the final layout sq-t29, revision 1.2 laid out with the settings of
-trial sq-t28, which the clean run signoff-13 rebuilt byte for byte, from
-the sign-off run sq-signoff-1 of release 3.0 on that build and from the
-project's own checks and budget check in signoff-13. The SLVT share is that
-of the own check of the handed-off netlist. Power and the drop rest on the
-typical-only macro view and are estimates.
+trial sq-t28, with revision 1.3's change in metal (sq-metal-2), from the
+sign-off run sq-signoff-3 of that layout and from its own checks and budget
+check. The SLVT share is that of the own check of the handed-off netlist.
+Power and the drop rest on the typical-only macro view and are estimates.
 
 .. table:: Targets of release 3.0
 
@@ -1862,7 +1861,7 @@ typical-only macro view and are estimates.
                                                  0.5 um
    Setup slack at SS in ``func``                 +10 ps          +22.4 ps                         yes
    Hold slack at FF, TT and SS                   0               +5.0, +15.0, +27.9 ps            yes
-   Setup slack in ``shift`` at SS                0               +206.5 ps                        yes
+   Setup slack in ``shift`` at SS                0               +205.9 ps                        yes
    Tile spacing                                  6,272 cycles    6,255 cycles                     yes
    SLVT share of the final cells                 28%             23.62% of 94,511 cells           yes
    Idle to full-load power, SS and TT            15%             9.91%, 5.23%                     yes
@@ -1870,7 +1869,7 @@ typical-only macro view and are estimates.
    Clock tree transition, SS and FF              66 ps           57.1 ps, 46.4 ps                 yes
    Standard-cell power, TT, full load            48.2 mW         49.71 mW (sign-off 49.05)        no
    Delay cells of the final cells                5%              3.77%                            yes
-   Drop, default activity, VDD and VSS           2%              1.86%, 1.91%                     yes
+   Drop, default activity, VDD and VSS           2%              1.85%, 1.91%                     yes
    Global route tracks over the kept capacity    0               8                                no
    Static drop with the workload                 3%              0.18%, 0.24%                     yes
    Router and DRC markers                        0               0 and 0                          yes

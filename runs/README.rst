@@ -161,6 +161,8 @@ sq-signoff-1          sign-off     +22.4   0       +5.0            0     37,765 
                                                                                    Section 4 (3.0)
 sq-metal-2            metal        +18.1   0       +7.2   8        0     37,765    Reset sequencing in metal,
                                                                                    Section 4 (3.0)
+sq-signoff-3          sign-off     +22.4   0       +5.0            0     37,765    Reset sequencing in metal,
+                                                                                   Section 5 (3.0)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -355,6 +357,9 @@ patch-bad-1           ``scripts/patch_netlist.py`` with a move whose net before 
 libcmp-6              Timing models of sq-metal-2 read against those of sq-t29: minimum
                       ``cfg_clk`` period 3.03 to 3.07 ns at SS, setup and hold of ``cfg_req``
                       up to +0.36 ps and +0.33 ps, every other arc within 0.09 ps
+ci-time-6             .ci/run in a fresh clone of 457c6c5 with an empty environment and HOME:
+                      passed in 1,179 s; release 3.0's final stage 3 min 19 s, its change in
+                      metal 19 s, its early sign-off 1 min 48 s, its equivalence 1 min 43 s
 sq-signoff-2          ``make sq-signoff RECORD=1 SIGNOFF_JOBS=12`` on sq-metal-1 against revision
                       1.3 synthesized: SIGNOFF FAIL on equivalence, 92 multiplier product
                       registers undecided; 27 passed, frozen among them (Reset sequencing in

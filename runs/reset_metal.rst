@@ -190,6 +190,57 @@ it equal to revision 1.3 synthesized (sq-equiv-patched-1). The patcher
 stops without writing a netlist where a moved input is not on the net that
 the change file gives (patch-bad-1).
 
+``make sq-signoff RECORD=1 SIGNOFF_JOBS=12`` on sq-metal-2 against that
+netlist (sq-signoff-3, 1,631 s) ended in SIGNOFF OPEN with 28 passed, the
+mutant bar and the power goal open on the pending list as before. The
+equivalence, RTL, frozen, gate-level simulation and routing checks passed,
+and the figures were those of sq-signoff-1 but the TT and shift setup
+slack, listed below with lines of the output (excerpt)::
+
+  PASS  equiv        6 of 6 items passed, 212 s
+  PASS  frozen       6 of 6 items passed, 262 s
+  PASS  rtl          7 of 7 items passed, 957 s
+  PASS  gatesim      24 of 24 items passed, 1339 s
+  OPEN  mutants      1 of 2 items passed, 1304 s
+  OPEN  goals        8 of 9 items passed, 0 s
+  SIGNOFF OPEN dmrs_jce-square (not signed off): 28 passed; open: mutants,
+    goals; not applicable: antenna, levels, faults, record
+
+.. table:: Sign-off of release 3.0 before and after the change
+
+   ======================================  ================  ================
+   Figure                                  sq-signoff-1      sq-signoff-3
+   ======================================  ================  ================
+   Setup at SS, TT and FF in ``func``      +22.4, +116.0,    +22.4, +116.2,
+                                           +155.6 ps         +155.6 ps
+   Setup at SS in ``shift``                +206.5 ps         +205.9 ps
+   Hold at FF, TT and SS                   +5.0, +15.0,      +5.0, +15.0,
+                                           +27.9 ps          +27.9 ps
+   Standard-cell power, TT                 49.05 mW          49.05 mW
+   Drop with the workload, VDD and VSS     0.18%, 0.24%      0.18%, 0.24%
+   Cells added, removed, moved             none judged       0, 0, 0
+   Mutants caught                          25 of 30,         25 of 30,
+                                           14 of 20          14 of 20
+   ======================================  ================  ================
+
+Its own checks passed as before, with the same two budget misses (power
+49.71 mW by the project's run, and eight tracks), so make exited 2. The
+five surviving mutants of the full draw are those of revision 1.1. One of
+the six of the control draw, which release 1.0's control draw in CI also
+leaves (ci-time-6), holds the acknowledge term of the port's ``IDLE``
+condition at its idle value. ``LOAD`` still waits for a low
+acknowledge before it raises the request, so every access completes with
+the same data, but where a request follows an acknowledge closely its
+``cfg_ack`` can come one edge sooner. The sign-off bench checks values and
+not that edge, and the port timing test, which checks edges, is not part of
+the mutant runs; no test was added for it in this change, and it stays
+listed (README, Open).
+
+CI passed in a fresh clone of 457c6c5 with an empty environment and HOME
+(ci-time-6, 1,179 s). Release 3.0's final stage took 3 min 19 s, the change
+in metal 19 s, the early sign-off 1 min 48 s and the two-step equivalence
+1 min 43 s.
+
 6 Not checked
 =============
 

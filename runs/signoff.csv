@@ -103,12 +103,12 @@ dmrs_jce-square,die_area_um2,60103.4
 dmrs_jce-square,die_width_less_height_um,0
 dmrs_jce-square,excepted_endpoints,316
 dmrs_jce-square,exceptions,8
-dmrs_jce-square,hold_slack_ns,0.005034
+dmrs_jce-square,hold_slack_ns,0.005035
 dmrs_jce-square,max_delays_ns,0.6666
 dmrs_jce-square,period_ns,0.6666
 dmrs_jce-square,power_mw,142.538
 dmrs_jce-square,setup_slack_ns,0.022387
-dmrs_jce-square,standard_cell_power_mw,49.0469
-dmrs_jce-square,synth_cells,79988
+dmrs_jce-square,standard_cell_power_mw,49.047
+dmrs_jce-square,synth_cells,79992
 dmrs_jce-square,timed_endpoints,84744
-dmrs_jce-square,wire_length_um,824949
+dmrs_jce-square,wire_length_um,825063
