@@ -146,8 +146,9 @@ the effects below.
   1.0 to 1.2 such a core reset could stop for about 15 ``clk`` cycles while
   ``rst_n`` was low (dmrs_jce Design Review, D7).
 
-  Simulation of revision 1.3 at T = 666.6 ps (sq-test-r13-1, port timing
-  test) gave the edges above in 7,244 trials. In the first sweep ``rst_n``
+  Simulation of revision 1.3 at T = 666.6 ps (port timing test,
+  sq-test-r13-1 and port-timing-r13-2) gave the edges above in 7,244
+  trials. In the first sweep ``rst_n``
   fell from 20 ns before to 25 ns after the rise of ``cfg_rst_n``, in steps
   of 0.25 ns at 8 phases, with a read raised 11.3 ns after that rise. In the
   second a pulse of ``rst_n`` followed another by 0 ns to 100 ns at 6

@@ -336,6 +336,9 @@ reset-overlap-1       Port timing test of revision 1.3 on revision 1.2's sources
 sq-test-r13-1         ``make sq-test`` on revision 1.3 (4 min 38 s): model, unit tests, 12 bench
                       runs and port timing with the reset sweeps passed (Reset sequencing in
                       metal, Section 2)
+port-timing-r13-2     The port timing test of revision 1.3 with the close-reset first-cycle
+                      edge checked: PASS, 8 or 9 in 661 accesses; the same test on revision
+                      1.2 fails only on the two ``s_axis_tready`` figures
 sq-t30                Revision 1.3 laid out anew with sq-t29's settings: setup +17.7 ps, drop
                       2.47% and 2.54%, 15 tracks over; not kept (Reset sequencing in metal,
                       Section 3)

@@ -149,9 +149,8 @@ sweeps give the edges of Section 3.2 of the Interface Specification for
 requests raised before ``rst_n`` falls, early and late in the reset and in
 the first cycle after it, with the case boundaries taken at their nominal
 times. They hold ``cfg_rst_n`` low only before the core reset, and raise no
-request while it is low, which the master must not do. The test reports the
-edge of a request raised in the first cycle after a second reset that
-closely follows the first (the eighth or ninth in 661 accesses) but does not
-check it against the eighth or ninth that the specification gives.
+request while it is low, which the master must not do. A request raised in the
+first cycle after a second reset that closely follows the first is checked
+against the eighth or ninth edge too (661 accesses, port-timing-r13-2).
 The testbench runs in the simulator only and is not
 part of the sign-off bench.

@@ -50,8 +50,11 @@ reads until the release (5,796 trials). Each trial checks that
 ``s_axis_tready`` stays low from its fall until after the release and takes
 no beat, that no ``cfg_ack`` rises during a core reset, the edge of each
 acknowledge against the interface specification, Section 3.2, that each
-access is performed once, and every value read. The results are listed
-below.
+access is performed once, and every value read. The edge of a request
+raised in the first cycle after a close second reset was first only
+reported and is now checked as well (eighth or ninth in 661 accesses,
+port-timing-r13-2, the port timing test alone on revision 1.3). The results
+are listed below.
 
 .. table:: Port timing test with the reset sweeps
 

@@ -247,7 +247,8 @@
 +    case (kind)
 +      BEFORE_FALL:                       return edge_bits(REPLAY_ACK_FIRST, REPLAY_ACK_LAST);
 +      EARLY_IN_RESET, CLOSE:             return edge_bits(REPLAY_ACK_FIRST, HELD_ACK_LAST);
-+      LATE_IN_RESET, FIRST_CYCLE, APART: return edge_bits(HELD_ACK_FIRST, HELD_ACK_LAST);
++      LATE_IN_RESET, FIRST_CYCLE, APART,
++      CLOSE_FIRST_CYCLE:                 return edge_bits(HELD_ACK_FIRST, HELD_ACK_LAST);
 +      default:                           return '1;
 +    endcase
 +  endfunction
@@ -779,8 +780,7 @@
 +    figure("two rst_n pulses: wrong reads, not once", "0",
 +           $sformatf("%0d of %0d trials, %0d reads", value_trials, trials, reads_checked),
 +           value_trials == 0 && reads_checked > 0);
-+    $display("two rst_n pulses: cfg_req in first cycle after a close second reset, no stated edge, seen %s (%0d accesses)",
-+             edge_text(case_seen[CLOSE_FIRST_CYCLE]), case_count[CLOSE_FIRST_CYCLE]);
++    ack_figure("two rst_n pulses: ack, first cycle after close 2nd", CLOSE_FIRST_CYCLE);
 +  endtask
 +
 +  // -------------------------------------------------------------------------
