@@ -163,6 +163,8 @@ sq-metal-2            metal        +18.1   0       +7.2   8        0     37,765 
                                                                                    Section 4 (3.0)
 sq-signoff-3          sign-off     +22.4   0       +5.0            0     37,765    Reset sequencing in metal,
                                                                                    Section 5 (3.0)
+signoff-14            sign-off     +22.4   0       +5.0            0     37,765    Reset sequencing in metal,
+                                                                                   Section 5 (3.0, clean run)
 ===================== ============ ======= ======= ====== ======== ===== ========= ==============================
 
 2 Synthesized cells
@@ -338,7 +340,7 @@ sq-test-r13-1         ``make sq-test`` on revision 1.3 (4 min 38 s): model, unit
                       metal, Section 2)
 port-timing-r13-2     The port timing test of revision 1.3 with the close-reset first-cycle
                       edge checked: PASS, 8 or 9 in 661 accesses; the same test on revision
-                      1.2 fails only on the two ``s_axis_tready`` figures
+                      1.2 fails only on the two ``s_axis_tready`` figures (reset-overlap-2)
 sq-t30                Revision 1.3 laid out anew with sq-t29's settings: setup +17.7 ps, drop
                       2.47% and 2.54%, 15 tracks over; not kept (Reset sequencing in metal,
                       Section 3)
@@ -360,6 +362,12 @@ patch-bad-1           ``scripts/patch_netlist.py`` with a move whose net before 
 libcmp-6              Timing models of sq-metal-2 read against those of sq-t29: minimum
                       ``cfg_clk`` period 3.03 to 3.07 ns at SS, setup and hold of ``cfg_req``
                       up to +0.36 ps and +0.33 ps, every other arc within 0.09 ps
+signoff-14            ``make -j 2 signoff RECORD=1 SIGNOFF_JOBS=12`` in a fresh clone of 6130a3c
+                      with an empty environment and HOME (7,655 s): 1.0, 1.1, 1.2, 2.0 and 3.0
+                      SIGNOFF OPEN with their earlier figures, every final DEF as before, the
+                      changed DEF of 3.0 73eaaa8ded5cb778, runs/signoff.csv unchanged; make
+                      exit 2 on the budget and recovery checks (Reset sequencing in metal,
+                      Section 5)
 ci-time-6             .ci/run in a fresh clone of 457c6c5 with an empty environment and HOME:
                       passed in 1,179 s; release 3.0's final stage 3 min 19 s, its change in
                       metal 19 s, its early sign-off 1 min 48 s, its equivalence 1 min 43 s

@@ -239,6 +239,16 @@ not that edge, and the port timing test, which checks edges, is not part of
 the mutant runs; no test was added for it in this change, and it stays
 listed (README, Open).
 
+The clean run signoff-14, ``make -j 2 signoff RECORD=1 SIGNOFF_JOBS=12`` in
+a fresh clone of 6130a3c with an empty environment and HOME, took 7,655 s.
+It rebuilt every final DEF byte for byte (1.0 7f6fdf6efb15fa74, 1.1
+ffd8279b35cc66dd, 1.2 92d20eb8d47d50ee, 2.0 7af7bc599ee39011, sq-t29
+f65c132e010a605c and the changed layout of 3.0 73eaaa8ded5cb778), signed
+every release off as SIGNOFF OPEN with its earlier figures (3.0 with 28
+passed, as in sq-signoff-3), and wrote runs/signoff.csv again without a
+change. make exited 2 on the recovery check of 1.2 and the budget checks of
+2.0 and 3.0, as before.
+
 CI passed in a fresh clone of 457c6c5 with an empty environment and HOME
 (ci-time-6, 1,179 s). Release 3.0's final stage took 3 min 19 s, the change
 in metal 19 s, the early sign-off 1 min 48 s and the two-step equivalence
