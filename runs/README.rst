@@ -368,6 +368,9 @@ signoff-14            ``make -j 2 signoff RECORD=1 SIGNOFF_JOBS=12`` in a fresh 
                       changed DEF of 3.0 73eaaa8ded5cb778, runs/signoff.csv unchanged; make
                       exit 2 on the budget and recovery checks (Reset sequencing in metal,
                       Section 5)
+sq-release-4          ``signoff run signoff/dmrs_jce-square.toml --release -j 12`` on the build of
+                      signoff-14 (6130a3c, 1,405 s): SIGNOFF FAIL, 29 passed, failed the mutant
+                      bar (25 of 30) and the power goal (49.047 mW), record 26 of 26
 ci-time-6             .ci/run in a fresh clone of 457c6c5 with an empty environment and HOME:
                       passed in 1,179 s; release 3.0's final stage 3 min 19 s, its change in
                       metal 19 s, its early sign-off 1 min 48 s, its equivalence 1 min 43 s

@@ -247,7 +247,12 @@ f65c132e010a605c and the changed layout of 3.0 73eaaa8ded5cb778), signed
 every release off as SIGNOFF OPEN with its earlier figures (3.0 with 28
 passed, as in sq-signoff-3), and wrote runs/signoff.csv again without a
 change. make exited 2 on the recovery check of 1.2 and the budget checks of
-2.0 and 3.0, as before.
+2.0 and 3.0, as before. The release run on that build, ``signoff run
+signoff/dmrs_jce-square.toml --release -j 12`` (sq-release-4, 1,405 s),
+ended in SIGNOFF FAIL with 29 passed, failed only on the mutant bar (25 of
+30) and the power goal (49.047 mW), which the release bars allow no pending
+row for, and its record check compared 26 figures with runs/signoff.csv and
+passed.
 
 CI passed in a fresh clone of 457c6c5 with an empty environment and HOME
 (ci-time-6, 1,179 s). Release 3.0's final stage took 3 min 19 s, the change
